@@ -87,6 +87,8 @@ module sbe
   logic [LINE_W-1:0]     head_data;
   logic [BE_W-1:0]       head_be;
   logic                  head_pop;
+  logic                  second_valid;
+  logic [ADDR_W-1:0]     second_addr;
   logic                  line_accepted;
   logic                  fifo_empty;
 
@@ -108,6 +110,8 @@ module sbe
     .head_data      (head_data),
     .head_be        (head_be),
     .head_pop       (head_pop),
+    .second_valid   (second_valid),
+    .second_addr    (second_addr),
     .accepted       (line_accepted),
     .empty          (fifo_empty)
   );
@@ -173,6 +177,8 @@ module sbe
     .head_full           (&head_be),
     .head_sharers        (head_sharers),
     .head_pop            (head_pop),
+    .second_valid        (second_valid),
+    .second_addr         (second_addr),
     .alloc_valid         (alloc_valid),
     .alloc_index         (alloc_index),
     .snoop_new_valid     (snoop_new_valid),
@@ -225,6 +231,7 @@ module sbe
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .head_valid       (head_valid),
     .alloc_valid      (alloc_valid),
     .alloc_index      (alloc_index),
     .alloc_data       (head_data),

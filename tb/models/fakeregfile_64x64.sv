@@ -1,0 +1,36 @@
+module fakeregfile_64x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [64];
+
+  // masked write
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // registered read, output held while ren_in is low
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  // the macro gives no defined result for a read and a write of one word on one edge
+  always_ff @(posedge rclk) begin
+    if (ren_in && wen_in && raddr_in == waddr_in) begin
+      $error("fakeregfile_64x64: read and write of word %0d on one edge", raddr_in);
+    end
+  end
+
+endmodule
