@@ -1,7 +1,7 @@
 module sbe
   import sbe_pkg::*;
 #(
-  parameter int WRITE_ENTRIES = 64,
+  parameter int WRITE_ENTRIES = 48,
   parameter int HOST_CREDITS = 16,
   parameter int POOL_CREDITS = 16
 ) (

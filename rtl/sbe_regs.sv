@@ -1,7 +1,7 @@
 module sbe_regs
   import sbe_pkg::*;
 #(
-  parameter int WRITE_ENTRIES = 64
+  parameter int WRITE_ENTRIES = 48
 ) (
   input  logic              clk,
   input  logic              rst_n,
