@@ -1,0 +1,41 @@
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBERTY := $(foreach vt,L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
+	$(LIBERTY_DIR)/fakeregfile_64x64.lib
+
+# synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version)
+synthesize = NUM_THREADS=$(NUM_THREADS) gatesyn $(SYNTH_SCRIPT) $(1) $(SDC_FUNC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+	|| { tail -n 20 $(1)/synth.log; exit 1; }
+synthesize_by_unit = SYNTH_UNITS=1 NUM_THREADS=$(NUM_THREADS) gatesyn $(SYNTH_SCRIPT) $(1) $(SDC_FUNC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+	|| { tail -n 20 $(1)/synth.log; exit 1; }
+
+# layout: $(call layout_stage,OUTPUT,SCRIPT) runs flow/SCRIPT.tcl
+LAYOUT_VERSION := $(shell laypnr --version)
+layout_stage = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) \
+	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(BUILD_DIR)/logs/$(1).log flow/$(2).tcl > /dev/null \
+	|| { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+layout_views = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) \
+	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(BUILD_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null \
+	|| { tail -n 30 $(BUILD_DIR)/logs/views_$(1).log; exit 1; }
+write_netlist = DATABASE=$(1) NETLIST=$(2) laypnr -exit -no_init -no_splash tools/eqcheck/netlist.tcl > /dev/null
+
+# simulation
+SIM_VERSION := $(shell verilator --version)
+bench_build = verilator --binary --timing -j $(NUM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--top-module $(BENCH_TOP) -Mdir $(1) -o $(BENCH_TOP) $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $(1)/build.log 2>&1 \
+	|| { tail -n 30 $(1)/build.log; exit 1; }
+four_state_run = poppy sim --top $(BENCH_TOP) --timescale 1ns/1ps $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) $(1)
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# equivalence: the RTL as reference, against a netlist without its scan outputs
+EQCHECK_VERSION := $(shell eqcheck --version)
+eqcheck_reference = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
+	--findings $(1)/ref.found -o $(1)/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
+eqcheck_netlist = python3 tools/eqcheck/without_scan_out.py $(1) $(2)
+eqcheck_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma),$(strip $(SLOW_LIBERTY)))|' -e 's|@THREADS@|$(NUM_THREADS)|' \
+	tools/eqcheck/job.yaml > $(1)
+eqcheck_run = cd $(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -n 1 run.log; exit $$status
