@@ -1,0 +1,192 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := ci-flow
+
+DESIGN := sbe
+BUILD_DIR ?= build/$(DESIGN)
+NUM_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SDC_FUNC := constraints/sbe_func.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+RTL_FILES := $(call design_list,["files"])
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(call design_list,["bench"]["files"])
+BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
+
+include tools/tools.mk
+
+# Run the command $(4) unless $(1) exists and the hash of the files $(2) and the
+# settings $(3) equals the one stored beside $(1). Stages are redone when their
+# inputs change in content, whatever their dates.
+define by_content
+@hash=$$( { sha256sum $(2) && echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+if [ -f $(1) ] && [ "$$(cat $(1).sha256 2>/dev/null)" = "$$hash" ]; then \
+	echo "$(1): inputs unchanged"; \
+else \
+	echo "$(1): building"; \
+	rm -f $(1).sha256; \
+	$(4) || exit 1; \
+	[ -f $(1) ] || { echo "$(1) was not written"; exit 1; }; \
+	echo "$$hash" > $(1).sha256; \
+fi
+endef
+
+STAGES := floorplan place cts route final
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl),$(shell find flow -type f 2>/dev/null | sort))
+FORCE:
+
+.PHONY: bench bench-poppy model synth synth-units floorplan place cts route final views eqcheck early \
+	ci-flow ci ci-signoff floorplan-check signoff clean
+
+# testbench
+BENCH_DIR := $(BUILD_DIR)/bench
+BENCH_BINARY := $(BENCH_DIR)/$(BENCH_TOP)
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+$(BENCH_BINARY): FORCE
+	@mkdir -p $(BENCH_DIR)
+	$(call by_content,$@,$(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES),$(SIM_VERSION),$(call bench_build,$(BENCH_DIR)))
+
+bench: $(BENCH_BINARY)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while read -r words; do \
+		name=$$(echo "$$words" | tr -d '+' | tr ' ' ','); \
+		log=$(BENCH_DIR)/$$name.log; \
+		$(BENCH_BINARY) $$words +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+		if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+			passed=$$((passed + 1)); echo "pass  $$name"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL  $$name  ($$log)"; \
+		fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# the same runs in the four-state simulator
+bench-poppy:
+	@mkdir -p $(BENCH_DIR)/poppy
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/poppy/runs.txt
+	@passed=0; failed=0; \
+	while read -r words; do \
+		name=$$(echo "$$words" | tr -d '+' | tr ' ' ','); \
+		log=$(BENCH_DIR)/poppy/$$name.log; \
+		if $(call four_state_run,$$words +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1 < /dev/null && grep -q '^BENCH PASS' $$log; then \
+			passed=$$((passed + 1)); echo "pass  $$name"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL  $$name  ($$log)"; \
+		fi; \
+	done < $(BENCH_DIR)/poppy/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# protocol models, run outside CI
+-include model/murphi/model.mk
+
+# synthesis
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_NETLIST): FORCE
+	@mkdir -p $(SYNTH_DIR)
+	$(call by_content,$@,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(SYNTH_VERSION),$(call synthesize,$(SYNTH_DIR)))
+
+synth: $(SYNTH_NETLIST)
+	@tail -n +2 $(SYNTH_DIR)/results.rpt | head -n 5
+
+synth-units:
+	@mkdir -p $(SYNTH_DIR)/units
+	$(call synthesize_by_unit,$(SYNTH_DIR)/units)
+	@awk '/^=== / { unit = $$2; units[++count] = unit } \
+		/ cells$$/ { cells[unit] = $$1; area[unit] = $$2 } \
+		/DFF|SDF/ { registers[unit] += $$1 } \
+		END { printf "%-18s %8s %10s %10s\n", "unit", "cells", "registers", "area_um2"; \
+			for (i = 1; i <= count; i++) printf "%-18s %8d %10d %10.1f\n", units[i], cells[units[i]], registers[units[i]], area[units[i]] }' \
+		$(SYNTH_DIR)/units/cells_by_unit.rpt | tee $(SYNTH_DIR)/units/summary.txt
+
+# layout stages, each reading the previous database
+$(BUILD_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) FORCE
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(call by_content,$@,flow/floorplan.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,2_floorplan,floorplan))
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call by_content,$@,flow/place.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,3_place,place))
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb FORCE
+	$(call by_content,$@,flow/cts.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,4_cts,cts))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call by_content,$@,flow/route.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_route,route))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb FORCE
+	$(call by_content,$@,flow/final.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,6_final,final))
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.odb
+
+# hand-off views, one session a corner
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := SS TT FF
+
+views: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	$(foreach corner,$(VIEW_CORNERS),$(call layout_views,$(corner)) && ) true
+	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(CONSTRAINTS) $(VIEWS_DIR)/
+
+# equivalence of the last netlist of the CI flow with the RTL
+EQCHECK_DIR := $(BUILD_DIR)/eqcheck
+EQCHECK_DATABASE ?= $(BUILD_DIR)/3_place.odb
+
+eqcheck: $(EQCHECK_DATABASE)
+	@echo "eqcheck: $< against the RTL"
+	@rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	@$(call write_netlist,$<,$(EQCHECK_DIR)/placed.v)
+	@$(call eqcheck_netlist,$(EQCHECK_DIR)/placed.v,$(EQCHECK_DIR)/in/netlist.v)
+	@$(call eqcheck_reference,$(EQCHECK_DIR)/in)
+	@cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	@$(call eqcheck_job,$(EQCHECK_DIR)/job.yaml)
+	@$(call eqcheck_run,$$(realpath $(EQCHECK_DIR)))
+
+# sign-off's early check of the constraints and taps on the placed design
+early: $(BUILD_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff-early -j $(NUM_THREADS)
+
+floorplan-check: $(BUILD_DIR)/3_place.odb
+	BUILD_DIR=$(BUILD_DIR) python3 scripts/check_floorplan.py
+
+# continuous integration
+CI_CHECKS ?= lock,design,bench
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci -j $(NUM_THREADS)
+
+ci-flow: $(BUILD_DIR)/3_place.odb
+
+ci:
+	$(MAKE) ci-signoff
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) floorplan-check
+
+# the whole level from a clean build, then sign-off and the own checks
+OWN_CHECKS := $(sort $(wildcard scripts/check_*.py))
+
+signoff: $(BUILD_DIR)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS); status=$$?; \
+	for check in $(OWN_CHECKS); do \
+		BUILD_DIR=$(BUILD_DIR) python3 $$check || status=1; \
+	done; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD_DIR) build/signoff-ci build/signoff-early
