@@ -1,0 +1,103 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_libraries
+read_db $build_dir/3_place.odb
+read_constraints $sdc_func
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# macro clock pins
+# The tree builder would give the macros a tree of their own, clocked apart from their registers, so their clock pins
+# leave the net now and join the register tree after.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} { continue }
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set sinks {}
+    foreach sink [$net getITerms] {
+      if {[[$sink getInst] getMaster] ne [$inst getMaster] && [[$sink getMTerm] getName] eq "CLK" &&
+          [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+        lappend sinks $sink
+      }
+    }
+    lappend macro_clock_pins [list $iterm $sinks]
+    $iterm disconnect
+  }
+}
+
+# tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_cells -max_skew $cts_max_skew
+
+# Each macro gets a clock buffer at its pin edge, fed one level above the leaves that took over its registers, from the
+# branch whose driver is nearest. The buffer and its wire then stand in for the leaf buffer, so the macro clock arrives
+# with its registers and not a leaf later.
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macros_done {}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm sinks
+  set inst [$iterm getInst]
+  if {[lsearch -exact $macros_done $inst] >= 0} { continue }
+  lappend macros_done $inst
+  set pin_box [$iterm getBBox]
+  set x [expr {[$pin_box xMin] - round(($macro_halo + 0.5) * $dbu)}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set branches {}
+  foreach sink $sinks {
+    set leaf_driver [driver_inst [$sink getNet]]
+    if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} { continue }
+    set branch [[$leaf_driver findITerm A] getNet]
+    if {[lsearch -exact $branches $branch] < 0} { lappend branches $branch }
+  }
+  set best ""
+  set best_distance 0
+  foreach branch $branches {
+    set driver [driver_inst $branch]
+    if {$driver eq ""} { continue }
+    set box [$driver getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $branch
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no clock branch for [$inst getName]" }
+
+  set name [regsub -all {[.\[\]]} [$inst getName] _]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock]
+  $buffer setLocation [expr {$x - [$buffer_master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block ${name}_clock]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $macro_net
+  foreach pin {wclk rclk} { [$inst findITerm $pin] connect $macro_net }
+}
+
+# timing with the tree
+set ::clock_tree_built 1
+read_constraints $sdc_func
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+without_partial_blockages {
+  detailed_placement
+  check_placement -verbose
+}
+
+# reports
+estimate_parasitics -placement
+check_unconstrained $report_dir/cts_unconstrained.rpt
+write_timing_report $report_dir/cts_timing.rpt
+close [open $report_dir/cts_clock.rpt w]
+foreach corner $timing_corners {
+  report_clock_latency -corner $corner >> $report_dir/cts_clock.rpt
+  report_clock_skew -corner $corner >> $report_dir/cts_clock.rpt
+}
+report_design_area > $report_dir/cts_area.rpt
+
+write_stage 4_cts

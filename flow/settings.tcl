@@ -1,0 +1,218 @@
+set flow_dir [file normalize [file dirname [info script]]]
+set build_dir [file normalize $::env(BUILD_DIR)]
+set report_dir $build_dir/reports
+file mkdir $report_dir $build_dir/logs
+set_thread_count $::env(NUM_THREADS)
+set sdc_func [file normalize $::env(SDC_FUNC)]
+
+# platform
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef]
+set macro_master fakeregfile_64x64
+set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+set site asap7sc7p5t
+
+# liberty per corner
+# The macro has a typical view only, so every corner reads the same file.
+set corner_process {slow SS fast FF typical TT}
+set corner_liberty [dict create]
+dict for {corner process} $corner_process {
+  set files {}
+  foreach vt {LVT SLVT} {
+    lappend files \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  lappend files $lib_dir/fakeregfile_64x64.lib
+  dict set corner_liberty $corner $files
+}
+set timing_corners {slow fast}
+
+# cells
+# Flops without a scan twin and the 1p/xp drive strengths stay out of repair.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*}
+set tap_cell TAPCELL_ASAP7_75t_L
+# Fill comes in both flavors, because a gap takes the threshold implant of the cells beside it.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+set clock_buffer_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# layers
+# M1 carries the cell pins and rails, so signal routing starts on M2.
+set signal_layers M2-M7
+set clock_layers M5-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# outline
+# Core at 52% starting utilization of the first synthesis (scan flops and macros included), 3:2 long east-west.
+set core_width 187.92
+set core_height 125.28
+set core_margin 2.16
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set start_utilization 0.52
+
+# floorplan
+set macro_columns 5
+set macro_rows 2
+set macro_halo 1.08
+set macro_row_gap 10.8
+set channel_width 7.56
+set east_strip 10.8
+set channel_density 50
+set eco_band_width 16.2
+set eco_density 90
+set host_edge_share 0.6
+set tap_distance 25
+
+# placement
+set place_density 0.62
+set scan_chains_clk 15
+set scan_chains_hclk 1
+
+# clock tree
+set cts_max_skew 60
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25
+
+proc read_libraries {} {
+  global tech_lef cell_lefs macro_lefs corner_liberty timing_corners
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  foreach lef $macro_lefs { read_lef $lef }
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach lib [dict get $corner_liberty $corner] { read_liberty -corner $corner $lib }
+  }
+}
+
+proc set_wire_values {} {
+  global rc_script dont_use_cells
+  source $rc_script
+  # clock wires go on M5 and M6, not the platform's averaged 51 ohm/um
+  set_wire_rc -clock -layers {M6 M5}
+  set_dont_use $dont_use_cells
+}
+
+# Every get_* in the SDC that finds nothing is counted, and the stage stops on any.
+proc read_constraints {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  set ::sdc_misses {}
+  foreach query $queries {
+    rename $query _sdc_$query
+    proc $query {args} [format {
+      set found [_sdc_%1$s {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} { lappend ::sdc_misses "%1$s $args" }
+      return $found
+    } $query]
+  }
+  set status [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename $query {}
+    rename _sdc_$query $query
+  }
+  if {$status} { error $message }
+  if {[llength $::sdc_misses] > 0} {
+    foreach miss $::sdc_misses { puts "constraint matches nothing: $miss" }
+    error "[llength $::sdc_misses] constraints in $file match nothing"
+  }
+}
+
+# check_setup only warns, so its verbose report is read back and counted. Once clocks are propagated it also lists an
+# input port that drives nothing (ahb_htrans[0]), which ends no path, so input ports are left out of the count.
+proc check_unconstrained {file} {
+  check_setup -unconstrained_endpoints -verbose > $file
+  set handle [open $file]
+  set endpoints {}
+  foreach line [split [read $handle] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} { continue }
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1 && [get_property $port direction] eq "input"} { continue }
+    lappend endpoints $name
+  }
+  close $handle
+  if {[llength $endpoints] > 0} {
+    error "[llength $endpoints] unconstrained endpoints, such as [lindex $endpoints 0], see $file"
+  }
+}
+
+# The detailed placer reads a partial blockage as a full one and fails the taps beneath it, so the blockages are
+# taken out while it runs and put back after, for the global placer and the checks of later stages.
+proc without_partial_blockages {body} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      set box [$blockage getBBox]
+      lappend saved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage getMaxDensity]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  set status [catch {uplevel 1 $body} result]
+  foreach entry $saved {
+    lassign $entry x0 y0 x1 y1 density
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setMaxDensity $density
+  }
+  if {$status} { error $result }
+}
+
+# New cells of the tree and of repair join the supplies here, and a stage stops on any supply pin left open.
+proc check_supply_pins {} {
+  global_connect
+  set floating 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr floating
+      }
+    }
+  }
+  if {$floating > 0} { error "$floating supply pins are unconnected" }
+}
+
+proc driver_inst {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc write_stage {name} {
+  global build_dir
+  check_supply_pins
+  write_db $build_dir/$name.odb
+}
+
+proc write_timing_report {file} {
+  report_worst_slack -max > $file
+  report_tns -max >> $file
+  report_worst_slack -min >> $file
+  report_tns -min >> $file
+  report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} >> $file
+  report_checks -path_delay min -corner fast -group_path_count 3 >> $file
+}
