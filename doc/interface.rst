@@ -1,0 +1,893 @@
+Ports, protocols and registers
+==============================
+
+This document gives what is seen at the ports and registers of ``sbe``. Every
+input is sampled at a rising edge of its clock, and every output except
+``fab_wr_ready`` comes straight from a register. Cycle *k* of a clock lies
+between its edge *k* and edge *k* + 1. A value on a pin in cycle *k* - 1 is
+sampled at edge *k*, and a register loaded at edge *k* drives its pin in cycle
+*k*. Edge 0 of a write is the edge at which its fabric handshake is sampled.
+
+Port budgets are the outside share of the period, counted from the mean clock
+arrival at the registers. Host channel vectors hold host 0 in their lowest bits,
+so host *h* uses ``host_bisnp_addr[46h+45:46h]`` and ``host_bisnp_tag[6h+5:6h]``.
+Line addresses are byte address bits 51 to 6.
+
+Ports
+-----
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 10 8 14 42
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - south-west
+     - 
+     - 
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - 1
+     - in
+     - south-west
+     - clk
+     - asynchronous
+     - core reset, low active, asserted asynchronously, released through the
+       reset synchronizer
+   * - ``hclk``
+     - 1
+     - in
+     - south-west
+     - 
+     - 
+     - management clock, 250 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - 1
+     - in
+     - south-west
+     - hclk
+     - 2000 ps
+     - management reset, low active, released on an ``hclk`` edge, used as a
+       synchronous reset
+
+Fabric (west)
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 10 8 14 42
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Meaning
+   * - ``fab_wr_valid``
+     - 1
+     - in
+     - west
+     - clk
+     - 400 ps
+     - a write is offered
+   * - ``fab_wr_ready``
+     - 1
+     - out
+     - west
+     - clk
+     - 400 ps
+     - the engine takes a write at the next edge, ready register AND ``rst_n``
+   * - ``fab_wr_addr``
+     - 46
+     - in
+     - west
+     - clk
+     - 400 ps
+     - line address
+   * - ``fab_wr_host``
+     - 3
+     - in
+     - west
+     - clk
+     - 400 ps
+     - source host
+   * - ``fab_wr_data``
+     - 512
+     - in
+     - west
+     - clk
+     - 400 ps
+     - line data, byte *b* on bits ``8b+7:8b``
+   * - ``fab_wr_be``
+     - 64
+     - in
+     - west
+     - clk
+     - 400 ps
+     - byte enables, bit *b* for byte *b*
+
+Host channels (north)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 10 8 14 42
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Meaning
+   * - ``host_bisnp_valid``
+     - 8
+     - out
+     - north
+     - clk
+     - 550 ps
+     - one BISnp to host *h* in this cycle
+   * - ``host_bisnp_addr``
+     - 8 x 46
+     - out
+     - north
+     - clk
+     - 550 ps
+     - line address of the BISnp
+   * - ``host_bisnp_tag``
+     - 8 x 6
+     - out
+     - north
+     - clk
+     - 550 ps
+     - write entry index
+   * - ``host_bisnp_credit``
+     - 8
+     - in
+     - north
+     - clk
+     - 550 ps
+     - one BISnp credit returned by host *h*
+   * - ``host_birsp_valid``
+     - 8
+     - in
+     - north
+     - clk
+     - 550 ps
+     - one BIRsp from host *h*
+   * - ``host_birsp_tag``
+     - 8 x 6
+     - in
+     - north
+     - clk
+     - 550 ps
+     - tag of the BISnp answered
+
+Pool port (east)
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 10 8 14 42
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Meaning
+   * - ``pool_wr_valid``
+     - 1
+     - out
+     - east
+     - clk
+     - 450 ps
+     - one pool write in this cycle
+   * - ``pool_wr_addr``
+     - 46
+     - out
+     - east
+     - clk
+     - 450 ps
+     - line address
+   * - ``pool_wr_host``
+     - 3
+     - out
+     - east
+     - clk
+     - 450 ps
+     - source host of the write
+   * - ``pool_wr_tag``
+     - 6
+     - out
+     - east
+     - clk
+     - 450 ps
+     - write entry index
+   * - ``pool_wr_data``
+     - 512
+     - out
+     - east
+     - clk
+     - 450 ps
+     - line data, defined only in enabled bytes
+   * - ``pool_wr_be``
+     - 64
+     - out
+     - east
+     - clk
+     - 450 ps
+     - byte enables
+   * - ``pool_wr_poison``
+     - 1
+     - out
+     - east
+     - clk
+     - 450 ps
+     - a parity error in an enabled byte
+   * - ``pool_wr_credit``
+     - 1
+     - in
+     - east
+     - clk
+     - 450 ps
+     - one pool write credit returned
+   * - ``pool_cpl_valid``
+     - 1
+     - in
+     - east
+     - clk
+     - 450 ps
+     - one pool completion
+   * - ``pool_cpl_tag``
+     - 6
+     - in
+     - east
+     - clk
+     - 450 ps
+     - tag of the completed pool write
+
+Read path (south)
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 10 8 14 42
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Meaning
+   * - ``rdp_start_valid``
+     - 1
+     - in
+     - south
+     - clk
+     - 450 ps
+     - the read path has started a read of the pool
+   * - ``rdp_start_id``
+     - 4
+     - in
+     - south
+     - clk
+     - 450 ps
+     - read id
+   * - ``rdp_start_addr``
+     - 46
+     - in
+     - south
+     - clk
+     - 450 ps
+     - line address of the read
+   * - ``rdp_done_valid``
+     - 1
+     - in
+     - south
+     - clk
+     - 450 ps
+     - the read path has finished a read
+   * - ``rdp_done_id``
+     - 4
+     - in
+     - south
+     - clk
+     - 450 ps
+     - read id
+   * - ``rdp_hold``
+     - 16
+     - out
+     - south
+     - clk
+     - 450 ps
+     - bit *id* high: read *id* must not return data yet
+
+AHB-Lite (south)
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 10 8 14 42
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Meaning
+   * - ``ahb_hsel``
+     - 1
+     - in
+     - south
+     - hclk
+     - 2000 ps
+     - slave select
+   * - ``ahb_haddr``
+     - 12
+     - in
+     - south
+     - hclk
+     - 2000 ps
+     - byte address
+   * - ``ahb_htrans``
+     - 2
+     - in
+     - south
+     - hclk
+     - 2000 ps
+     - transfer type
+   * - ``ahb_hwrite``
+     - 1
+     - in
+     - south
+     - hclk
+     - 2000 ps
+     - write when high
+   * - ``ahb_hsize``
+     - 3
+     - in
+     - south
+     - hclk
+     - 2000 ps
+     - transfer size, only word (``3'b010``) is served
+   * - ``ahb_hwdata``
+     - 32
+     - in
+     - south
+     - hclk
+     - 2000 ps
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - 1
+     - in
+     - south
+     - hclk
+     - 2000 ps
+     - the previous transfer on the bus has ended
+   * - ``ahb_hreadyout``
+     - 1
+     - out
+     - south
+     - hclk
+     - 2000 ps
+     - the transfer ends in this cycle
+   * - ``ahb_hresp``
+     - 1
+     - out
+     - south
+     - hclk
+     - 2000 ps
+     - ERROR when high
+   * - ``ahb_hrdata``
+     - 32
+     - out
+     - south
+     - hclk
+     - 2000 ps
+     - read data
+
+Scan (south)
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 10 8 14 42
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Meaning
+   * - ``scan_en``
+     - 1
+     - in
+     - south
+     - 
+     - static
+     - shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - 1
+     - in
+     - south
+     - 
+     - static
+     - scan mode, bypasses the reset synchronizer
+   * - ``scan_in[14:0]``
+     - 15
+     - in
+     - south
+     - clk
+     - 450 ps
+     - chain inputs of the ``clk`` chains
+   * - ``scan_out[14:0]``
+     - 15
+     - out
+     - south
+     - clk
+     - 450 ps
+     - chain outputs of the ``clk`` chains
+   * - ``scan_in[15]``
+     - 1
+     - in
+     - south
+     - hclk
+     - 2000 ps
+     - chain input of the ``hclk`` chain
+   * - ``scan_out[15]``
+     - 1
+     - out
+     - south
+     - hclk
+     - 2000 ps
+     - chain output of the ``hclk`` chain
+
+``scan_en`` and ``scan_mode`` are 0 in ``func`` and 1 in ``shift``. In ``func``
+the scan outputs carry no meaning.
+
+Fabric write
+------------
+
+A write is accepted at an edge at which ``fab_wr_valid`` and ``fab_wr_ready`` are
+both high. The fabric holds ``fab_wr_valid`` and the write steady until it is
+accepted. ``fab_wr_ready`` does not depend on ``fab_wr_valid`` in the same cycle.
+It is high in a cycle when all of the following hold:
+
+* the core is out of reset and ``rst_n`` is high,
+* ``CTRL.EN`` was 1 and no picker was aged in the previous cycle,
+* the ingress FIFO has a free slot after the edge that starts the cycle.
+
+While the match stage allocates one line a cycle, ``fab_wr_ready`` stays high and
+one line is accepted at every edge. A write with all 64 byte enables high is a
+full write. Any other, including one with no byte enable, is a partial write.
+
+A write accepted at edge 0 into an empty FIFO is matched in cycle 0. When it is
+allocated free to snoop, its BISnp to each host in its outstanding mask is on the
+port in cycle 3 if that host has a credit in hand. A write that is not stalled,
+with no stalled line ahead of it in the FIFO and with a credit in hand at every
+host, sends every BISnp within 5 cycles of its acceptance.
+
+BISnp and credits
+-----------------
+
+``host_bisnp_valid[h]`` is high for one cycle for each BISnp, with the line
+address and the entry index as the tag. BISnps can go out in consecutive cycles.
+Every BISnp takes one credit. Each snoop unit's credit counter is
+``HOST_CREDITS`` (16) after a core reset and counts up by one for every cycle in
+which ``host_bisnp_credit[h]`` is sampled high. A host returns a credit only for a
+queue slot that it frees, so the counter never exceeds 16. A credit sampled at
+edge *c* can serve a pick in cycle *c* + 1, and that BISnp is on the port in cycle
+*c* + 3.
+
+Each write sends one BISnp to every host in its outstanding mask, which is the
+sharer mask of its line less the source host. A chained write sends its BISnps
+only after the completion of its predecessor has been taken.
+
+BIRsp
+-----
+
+A BIRsp is always taken. ``host_birsp_valid[h]`` is high for one cycle with the
+tag of the BISnp that it answers. A host answers every BISnp exactly once and no
+earlier than the edge after the BISnp was on its port. A BIRsp sampled at edge *b*
+clears host *h*'s bit in the entry at edge *b* + 1. A BIRsp for an entry whose bit
+for that host is already clear is ignored.
+
+Pool write and credits
+----------------------
+
+``pool_wr_valid`` is high for one cycle for each pool write. The pool takes every
+pool write. Every pool write takes one credit. The credit counter is
+``POOL_CREDITS`` (16) after a core reset and counts up by one for every cycle in
+which ``pool_wr_credit`` is sampled high. The pool returns a credit only for a
+slot that it frees. A credit sampled at edge *c* can serve a pick in cycle *c* + 1,
+and that pool write is on the port in cycle *c* + 5.
+
+``pool_wr_tag`` is the entry index, from 0 to ``WRITE_ENTRIES`` - 1, and
+``pool_wr_host`` is the write's source host. ``pool_wr_be`` gives the enabled
+bytes, and the pool writes only those. ``pool_wr_data`` is undefined in bytes that
+are not enabled. ``pool_wr_poison`` is high when the stored parity of any enabled
+byte does not match its data.
+
+Completion
+----------
+
+A completion is always taken, at most one a cycle. The pool sends one completion
+for each pool write, with its tag, no earlier than the edge after the pool write
+was on the port. Completions can come in any order. A completion sampled at edge
+*c* retires its entry at edge *c* + 1, and the entry can be allocated again in
+cycle *c* + 1. A completion whose tag names an entry that is not SENT is ignored.
+
+Read start, done and hold
+-------------------------
+
+Starts and dones are always taken while the core is out of reset.
+``rdp_start_valid`` reports a read of the pool with its id and line address. An
+id is free from the edge after its done is sampled, and a start uses only a free
+id. A start and a done of the same id are never sampled at the same edge.
+
+A start sampled at edge *r* writes read entry *id* at edge *r* + 1. It is held
+when one of the following holds in cycle *r*, in this order.
+
+1. A live write entry holds the line (valid, and its completion not sampled at
+   edge *r*). The read is held on the line's tail entry.
+2. The head of the ingress FIFO holds the line and was already the head in cycle
+   *r* - 1. The read is held on the head, and then on the entry to which the head
+   is allocated. When the head is allocated in cycle *r*, the read is held on that
+   entry.
+
+``rdp_hold[id]`` is a register output. For a held start sampled at edge *r* it
+rises at edge *r* + 1, so the read path sees it at edge *r* + 2, and it must not
+return data for that read before edge *r* + 2. A hold falls at edge *c* + 1 after
+the completion of the entry it is held on is sampled at edge *c*. A done sampled
+at edge *d* clears the read entry and its hold at edge *d* + 1. A held read must
+take its data from the pool after its hold falls. ``rdp_hold`` of a free id is 0.
+
+A valid read entry that is not held stalls a write of its line in the match
+stage, and so does a start sampled at the edge at which that write enters the
+match stage. Held reads never stall writes.
+
+AHB-Lite slave
+--------------
+
+The slave serves 32-bit word accesses at a 12-bit byte address. A transfer starts
+when ``ahb_hsel`` and ``ahb_hready`` are high and ``ahb_htrans`` is NONSEQ or SEQ
+at an ``hclk`` edge. IDLE and BUSY transfers end at once with OKAY.
+``ahb_haddr[1:0]`` is ignored. A transfer with ``ahb_hsize`` other than a word
+ends with ERROR and does not reach the core.
+
+Every register lives in the core domain and is reached through the register
+bridge, so the data phase holds ``ahb_hreadyout`` low for a number of wait states
+that is not fixed. While both clocks run and the core is out of reset, an access
+ends within 16 ``hclk`` cycles. It ends with OKAY, ``ahb_hreadyout`` high and,
+for a read, the data on ``ahb_hrdata`` in that cycle, or with the two-cycle ERROR
+response (``ahb_hreadyout`` low and ``ahb_hresp`` high, then both high).
+``ahb_hrdata`` is defined only in the last cycle of an OKAY read.
+
+An access ends with ERROR when its size is not a word, when its address is
+unmapped, and when the core is in reset. A write to a read-only register is
+ignored and ends with OKAY.
+
+Register map
+~~~~~~~~~~~~
+
+Every register resets to 0 except ``PARAMS``. Bits not listed read 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 58
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - [0] ``EN``, [1] ``PAR_INJECT``, [2] ``CNT_CLEAR``
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - [0] ``IDLE``, [15:8] write entries in use, [20:16] read entries valid,
+       [24] a picker is aged
+   * - 0x008
+     - ``PARAMS``
+     - RO
+     - [7:0] ``WRITE_ENTRIES``, [15:8] read entries (16), [19:16] hosts (8),
+       [31:24] revision (0x01 base, 0x02 ECO)
+   * - 0x010
+     - ``DBG_SEL``
+     - RW
+     - [5:0] entry index
+   * - 0x014
+     - ``DBG_ENTRY``
+     - RO
+     - [0] valid, [3:1] state, [4] tail, [7:5] host, [13:8] successor index,
+       [14] has a successor, [23:16] outstanding mask
+   * - 0x018
+     - ``DBG_ADDR_LO``
+     - RO
+     - line address [31:0] of the selected entry
+   * - 0x01C
+     - ``DBG_ADDR_HI``
+     - RO
+     - [13:0] line address [45:32] of the selected entry
+   * - 0x100 + 0x20 *r*
+     - ``REGION_BASE_LO``
+     - RW
+     - base line address [31:0] of region *r* (0 to 7)
+   * - 0x104 + 0x20 *r*
+     - ``REGION_BASE_HI``
+     - RW
+     - [13:0] base line address [45:32]
+   * - 0x108 + 0x20 *r*
+     - ``REGION_LIMIT_LO``
+     - RW
+     - limit line address [31:0]
+   * - 0x10C + 0x20 *r*
+     - ``REGION_LIMIT_HI``
+     - RW
+     - [13:0] limit line address [45:32]
+   * - 0x110 + 0x20 *r*
+     - ``REGION_MASK``
+     - RW
+     - [7:0] sharer mask, [8] region valid
+   * - 0x200 + 4 *n*
+     - ``COUNTER`` *n*
+     - RO
+     - 32-bit event counter *n* (0 to 11)
+
+Every other offset is unmapped: 0x00C, 0x020 to 0x0FF, 0x114 to 0x11C in each
+region's window, and 0x230 to 0xFFF.
+
+Control
+~~~~~~~
+
+A write to ``CTRL`` sets all three fields, so software keeps ``EN`` high in the
+value that it writes to clear the counters or inject a parity error.
+
+* ``EN`` allows the ingress to accept lines. It does not stop lines already
+  accepted. Once the write that clears ``EN`` has ended on AHB, no further line is
+  accepted.
+* ``PAR_INJECT`` written 1 inverts the parity of every byte of the next line
+  allocated, and clears itself at the edge that allocates that line. It reads 1
+  until then, and writing 0 cancels it. Software writes 1 only while it reads 0.
+  The line reaches the pool with ``pool_wr_poison`` high if any byte is enabled.
+* ``CNT_CLEAR`` written 1 clears every counter at one core edge, and events of the
+  cycle before that edge are not counted. It reads 0.
+
+Status and parameters
+~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.IDLE`` is 1 when the ingress FIFO is empty and no write entry is valid.
+The two counts are the valid write entries and the valid read entries.
+``STATUS`` [24] is 1 while any picker is aged.
+
+A picker is aged after it has picked the entry allocated in the previous cycle 16
+times in a row while at least one other entry was pending for it. It stops being
+aged when it makes a round-robin pick or has no pending entry. While any picker is
+aged, ``fab_wr_ready`` is low from the next cycle on.
+
+Debug window
+~~~~~~~~~~~~
+
+``DBG_SEL`` selects a write entry, and ``DBG_ENTRY`` and ``DBG_ADDR`` read it in
+the core at the time of the access. States are coded as in *Zinderel-SBE design
+specification*, section Entry states. An index at or above ``WRITE_ENTRIES`` reads
+0. The address of an entry that is FREE is undefined, because a free entry's
+address register can load the head's address before the entry is allocated.
+
+Region table
+~~~~~~~~~~~~
+
+A region counts only while its valid bit is set. A line address *a* is in region
+*r* when base ≤ *a* ≤ limit, compared unsigned. The sharer mask of a write is the
+OR of the masks of every valid region that holds its line, looked up in the cycle
+in which the write is matched. A region write takes effect at one core edge, and
+a write matched in that cycle still sees the old table. Software that changes a
+region while writes to it are in flight cannot tell which mask those writes take.
+
+Counters
+~~~~~~~~
+
+Counters count up at ``clk`` and wrap at 2^32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 68
+
+   * - *n*
+     - Name
+     - Counts
+   * - 0
+     - ``LINES_ACCEPTED``
+     - fabric handshakes
+   * - 1
+     - ``LINES_RETIRED``
+     - completions taken at the pool port
+   * - 2
+     - ``BISNP_SENT``
+     - BISnps on the host ports, up to eight in a cycle
+   * - 3
+     - ``BIRSP_TAKEN``
+     - BIRsps taken at the host ports, up to eight in a cycle
+   * - 4
+     - ``POOL_WRITES``
+     - pool writes
+   * - 5
+     - ``PARITY_ERRORS``
+     - pool writes with ``pool_wr_poison`` high
+   * - 6
+     - ``READ_STALL_CYCLES``
+     - cycles in which the head stalls on a read
+   * - 7
+     - ``LINE_STALL_CYCLES``
+     - cycles in which a partial head stalls behind a write to its line and not
+       on a read
+   * - 8
+     - ``CHAINED_WRITES``
+     - full writes allocated as a successor
+   * - 9
+     - ``FULL_STALL_CYCLES``
+     - cycles in which the head stalls only for want of a free entry
+   * - 10
+     - ``READS_HELD``
+     - read starts that are held
+   * - 11
+     - ``AGED_CYCLES``
+     - cycles in which any picker is aged
+
+Resets
+------
+
+Each reset is held asserted for at least eight ``hclk`` cycles (32 ns), so that
+each domain sees the other's reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+When ``rst_n`` falls, ``fab_wr_ready`` is low in that cycle, because it is gated
+by the pin. From the next ``clk`` edge the core holds its reset values: no write
+entry, read entry or pending BISnp, the region table and ``CTRL`` cleared, the
+counters at 0 and both credit counters at 16. ``host_bisnp_valid``,
+``pool_wr_valid`` and ``rdp_hold`` are low. Writes in flight are dropped, and
+inputs on the fabric, host, pool and read-path ports are not taken. The fabric,
+hosts, pool and read path are reset with the port group.
+
+The management domain runs on. An AHB access during the core reset ends with
+ERROR. An access that is waiting for the core when ``rst_n`` falls ends within
+five ``hclk`` cycles, with OKAY if the core had already answered and with ERROR
+otherwise. Either way the core holds its reset values afterwards, and the request
+is never performed after the core reset ends.
+
+The core leaves reset at the third ``clk`` edge after ``rst_n`` rises, and inputs
+sampled at that edge are taken. The read path sends its first start no earlier
+than that edge. ``fab_wr_ready`` stays low until software has written the region
+table and set ``CTRL.EN``, and it rises one cycle after ``EN`` is set. An AHB
+access whose address phase is sampled at the fifth ``hclk`` edge after ``rst_n``
+rises, or later, is performed. An earlier one can end with ERROR.
+
+Management reset alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+While ``hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no
+transfer is performed. The core keeps its registers, and traffic goes on with the
+region table that it holds. A register write in flight when ``hresetn`` falls is
+performed whole or not at all, never with a damaged address or data. A transfer
+whose address phase is sampled at the first ``hclk`` edge after ``hresetn`` rises
+is performed.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever requests can meet on one address or
+resource, or says that the order is free. Cycle numbers refer to the match stage
+or to the edge at which a port is sampled, as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - Completion of line L's tail sampled at the edge that starts the cycle in
+       which a write to L is matched (DR-2)
+     - The retiring tail does not match. With no other live entry of L, the write
+       is allocated free to snoop as the new tail, full or partial.
+   * - Completion of a predecessor that releases a chained entry with an empty
+       outstanding mask (DR-4)
+     - The entry becomes SNOOPED at the edge at which its predecessor retires.
+       Pool writes of one line keep accept order whatever the pool credit.
+   * - Memory writer and write staging hold the same entry (DR-3)
+     - The memory writer skips that entry for the cycle. A word is never read and
+       written at one edge.
+   * - Read start of L sampled at the edge at which a write to L enters the match
+       stage, no live entry of L (DR-5)
+     - The write stalls until that read is done. The read is not held.
+   * - Read start of L sampled at the edge at which a write to L enters the match
+       stage, a live entry of L present
+     - The read is held on L's tail. The write stalls in that cycle only and then
+       chains or stalls as its own rules say.
+   * - Read start of L while a write to L has been stalled at the head since the
+       previous cycle, no live entry of L
+     - The read is held on the head and then on the entry allocated to it. It does
+       not stall the write.
+   * - Read start of L sampled in the cycle in which the head write to L is
+       allocated, head already in the match stage before
+     - The read is held on the new entry.
+   * - Read start of L sampled at the edge at which the completion of L's only
+       live entry is sampled
+     - The read is not held.
+   * - Several reads of L while a write to L is stalled
+     - Reads valid and not held when the write entered the match stage stall it.
+       Later reads are held and do not stall it, so the write waits only for the
+       first group.
+   * - Completion of the entry a read is held on, and the read's done, at one
+       edge
+     - The read entry and its hold clear at the next edge.
+   * - Done of a held read
+     - The read entry and its hold clear. The read path returns no data for it.
+   * - Start and done of one id at one edge
+     - Not allowed.
+   * - Two BIRsps for one entry from different hosts at one edge
+     - Both bits clear at the next edge. The entry becomes SNOOPED at that edge if
+       no other bit remains. The order is free.
+   * - BIRsp for a bit that is already clear
+     - Ignored, but counted in ``BIRSP_TAKEN``.
+   * - Credit pulse and pick in one cycle (host or pool)
+     - Both count. A pick needs a credit counted before that cycle, and the
+       returned credit serves a pick from the next cycle.
+   * - New entry and released entry for one picker in one cycle (DR-6)
+     - The new entry is picked. The released entry waits in the round-robin set.
+   * - Picker aged while lines are in the ingress FIFO (DR-17)
+     - ``fab_wr_ready`` falls in the next cycle. Lines in the FIFO go on, and
+       ``fab_wr_ready`` returns one cycle after the picker makes a round-robin
+       pick.
+   * - Partial write to L from host *h* behind a live entry of L, base revision
+     - Stalls until no write entry holds L.
+   * - Partial write to L from host *h* behind L's tail from host *h* in WAITING
+       or QUEUED, ECO revision (DR-7)
+     - Merged into the tail. No entry is allocated, the tail's outstanding mask
+       is kept, and the pool write carries the OR of both byte enables.
+   * - Merge into an entry that becomes SNOOPED in the same cycle, ECO revision
+       (DR-3)
+     - The memory writer skips the entry while its word is in write staging, so
+       the pool write carries the merged bytes.
+   * - Region write and a write matched in the same cycle
+     - The write takes the old table. From software the order is free.
+   * - ``CNT_CLEAR`` and counted events in one cycle
+     - The clear wins, and those events are not counted.
+   * - Pool completion with a tag that is not SENT
+     - Ignored, but counted in ``LINES_RETIRED``.
+   * - BISnps to one host for different lines, pool writes for different lines
+     - The order is free.
+   * - Fabric handshake in the cycle in which ``rst_n`` falls
+     - No line is accepted, because ``fab_wr_ready`` is low.
+   * - Read start sampled while the core is in reset
+     - Not taken. The read path is released as in *Integration notes*, section
+       Reset sequencing.
+   * - AHB access during a core reset
+     - ERROR.
+   * - ``rst_n`` falls while an AHB access waits for the core
+     - OKAY if the core had answered, otherwise ERROR, within five ``hclk``
+       cycles. The request is never performed after the core reset.
+   * - ``hresetn`` asserted during an AHB write (DR-16)
+     - The register is written with the whole new value or keeps its old value.
+       The transfer ends without a response, as AHB allows during reset.

@@ -1,0 +1,132 @@
+Model checking
+==============
+
+The ordering rules of the engine are checked in two Murphi models under ``model/murphi``. The message model treats every unit as an agent that takes one message at a time. The pipeline model steps the tracker, the snoop units and the memory writer one clock edge at a time, with the same registers as the RTL. Both are compiled with Rumur and run by ``make -f model/murphi/model.mk model`` (the ``model`` target), outside CI. Every run uses 4 threads and must end within 300 s.
+
+Message model
+-------------
+
+``sbe_messages.m`` holds the engine with 2 write entries and 2 read entries, 3 hosts with a cache of one line each, the pool and the read path, all on one line of 2 bytes. Every host shares the line. The messages are the fabric write, BISnp, BIRsp, the pool write and its completion, the read start, the read hold (the hold level of a registered read) and the read done. A message that its receiver does not expect in its present state is an error: a BIRsp for an entry that is not issued or whose bit is clear, a completion for an entry that was not sent, a second BISnp to a host for one entry. The sender of a fabric write drops its own copy, because the engine never snoops the source host.
+
+The model checks:
+
+- ownership: once the engine has taken the BIRsp of host ``h`` for a write, the cache of ``h`` never holds bytes older than that write;
+- data: with no live write entry, the pool equals the newest accepted data of each byte, merged bytes included;
+- order: pool writes arrive in accept order, and a read returns at least every write accepted before its start was registered;
+- deadlock: a state with no enabled rule other than the final idle state is an error, and from every state a state with no live write entry can be reached (a Rumur liveness property).
+
+Pipeline model
+--------------
+
+``sbe_pipeline.m`` has 3 write entries, 2 read entries, 2 hosts, 2 lines and 2 byte enables. Line 0 is shared by both hosts and line 1 by host 1 alone, so a write to line 1 from host 1 has an empty outstanding mask. It holds the write entries (state, line, host, tail, successor, outstanding mask), the read entries (hold, hold index, hold on the head), the line buffer words, the write staging register, for each host the pending bits, the new and release registers, the pick register, the BISnp output register and the credit count, the memory writer pick register and credit count, the pool port register, and the registered BIRsp, completion, read start and read done. Each ``clock`` rule is one edge. Inputs (fabric writes, BIRsp, completions, read starts, read done and the read path's pool read) are set between edges into the port registers, so several can land on one edge.
+
+The timing follows the unit contract. The match decision, the hold decision for the registered start, the retire of the registered completion and the pick of the memory writer are all taken from the state at the start of the cycle. The memory writer samples the macros at the edge after its pick register loads, and the pool port register follows at that edge.
+
+Switches
+--------
+
+Each fix is a constant at the top of the pipeline or message model (1 is on, as shipped).
+
+============================ ============================================================
+Constant                     Rule
+============================ ============================================================
+``ECO``                      merge of a partial write into a waiting or queued tail of its host (0 in the base revision)
+``RETIRE_EXCLUDE``           an entry whose completion is taken in the match cycle does not match (DR-2)
+``STAGING_SKIP``             the memory writer never picks the entry in write staging (DR-3)
+``RELEASE_SNOOPED``          a chained entry with an empty mask becomes snooped at its release, not at allocation (DR-4)
+``START_MATCH``              the match also compares the read start registered at the same edge (DR-5)
+``HOLD_LIVE``                a read start that hits a live write entry is held on the line's tail
+``HOLD_HEAD``                a read start of the line of a stalled head is held on that write
+``HOLD_HEAD_FIRST``          the head hold is tried before the tail hold (0 as shipped, both orders pass)
+``HOLD_FOLLOWS_CHAIN``       a hold moves to the successor when its entry retires with one
+``READ_FROM_PICK``           the macros are read at the edge that loads the pick register (0 as shipped)
+============================ ============================================================
+
+Rules settled in the models
+---------------------------
+
+The plan leaves the following open. The models use these rules, and the RTL must follow them.
+
+1. A held read stays held while its line has a chain. When the entry named by a read's hold index retires and has a successor, the hold index becomes that successor at the same edge, and the hold falls only when an entry without a successor retires. Without this, a write chained after the read started is snooped while the read is in flight and the reading host caches the older line (case ``held_read_chain``).
+2. The read path takes the pool data of a read no earlier than the edge after its start is registered, and for a held read only after ``rdp_hold`` has fallen. Data taken earlier is discarded.
+3. In the ECO revision, a read held on the stalled head is held on the merge target when the head merges.
+4. The successor link that the retire uses is the one registered before the cycle. A full write chained onto the tail in the cycle of its completion is therefore not released, which is why the DR-2 exclusion is needed.
+5. A read start in the cycle in which the line's only live entry takes its completion is not held, because that write is already in the pool.
+6. With the pick register in the read path, no entry in write staging can be read at the edge of its macro write, so the DR-3 skip is margin. It becomes necessary if the macros are read from the pick itself, and must stay in the RTL.
+7. A write stalled on a read waits only for reads that were valid, held or not, or whose start was registered at the same edge, when it entered the match stage.
+
+Results
+-------
+
+Run with Rumur 2025.02.02, 4 threads. Times are the verifier's own, compilation excluded, and include the liveness proof of the message model. The whole ``model`` target, counterexample runs included, takes about 180 s with three runs at a time.
+
+=============================== ================================= ============ ==========
+Run                             Configuration                     States       Time (s)
+=============================== ================================= ============ ==========
+``messages_base``               2 writes, 2 reads                 1,928,203    47
+``messages_eco``                ``ECO=1``                         2,027,377    51
+``pipeline_base``               3 writes, 1 read                  5,796,641    43
+``pipeline_eco``                ``ECO=1``                         6,248,359    59
+``pipeline_eco_no_skip``        ``ECO=1 STAGING_SKIP=0``          6,087,365    44
+``pipeline_eco_early_read``     ``ECO=1 READ_FROM_PICK=1``        5,519,597    46
+``pipeline_reads``              2 writes, 2 reads                 1,072,088    14
+``pipeline_reads_head_first``   ``HOLD_HEAD_FIRST=1``             1,080,038    14
+``pipeline_eco_reads``          ``ECO=1``, 2 writes, 2 reads      1,096,330    12
+=============================== ================================= ============ ==========
+
+The message model with 3 writes did not finish within 120 s (22.7 million states), so it runs with 2. The pipeline model with 3 writes and 2 reads did not finish within 280 s (33.9 million states), so it runs as two configurations, one with 3 writes and 1 read and one with 2 writes and 2 reads.
+
+Counterexamples
+---------------
+
+Each run below switches one fix off and must end in the recorded error. Its trace is in ``tests/cases`` under the case name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Switch
+     - Error
+     - Fix
+   * - ``retire_race``
+     - ``RETIRE_EXCLUDE=0``
+     - waiting entry without a live predecessor
+     - exclusion of the retiring entry (DR-2)
+   * - ``staging_read_race``
+     - ``ECO=1 STAGING_SKIP=0 READ_FROM_PICK=1``
+     - memory writer reads a word before its macro write
+     - skip of the staged entry (DR-3)
+   * - ``chained_empty_mask``
+     - ``RELEASE_SNOOPED=0``
+     - successor sent before its predecessor retired
+     - snooped at release (DR-4)
+   * - ``start_same_cycle``
+     - ``MAX_WRITES=2 MAX_READS=2 START_MATCH=0``
+     - read misses a write allocated in its start cycle
+     - compare with the registered start (DR-5)
+   * - ``read_after_write``
+     - ``MAX_WRITES=2 MAX_READS=2 HOLD_LIVE=0``
+     - read misses a write that was still live
+     - hold on the line's tail
+   * - ``read_overtake``
+     - ``MAX_WRITES=2 MAX_READS=2 HOLD_HEAD=0``
+     - stalled write waits for a younger read
+     - hold on the stalled head
+   * - ``held_read_chain``
+     - ``HOLD_FOLLOWS_CHAIN=0`` in the message model
+     - host caches an older line after a snoop
+     - rule 1 above
+
+In ``staging_read_race`` the shortest failure is a write from host 1 to line 1, whose mask is empty, so the entry is snooped at allocation and picked in the next cycle, one edge before its word is written. The merge of DR-3 fails the same way one cycle later.
+
+What the models leave out
+-------------------------
+
+- the ageing of picker entries and the ready drop that it causes (DR-6), since no entry can wait 16 cycles at this size;
+- credit depths above one (one BISnp credit per host and one pool credit);
+- the region table, which is fixed (line 0 shared by both hosts, line 1 by host 1);
+- parity, poison and the stale byte enables of DR-1 (a buffer word is undefined once its entry retires, so any read of an unwritten byte is an error instead);
+- resets, the management port and the counters;
+- round robin in the snoop pickers, which take the lowest pending index after the new entry (the memory writer may take any snooped entry);
+- more than 3 writes in a run, and 2 reads in the pipeline model only with 2 writes;
+- in the message model, more than one line, and the wire delays of the pipeline (each message is taken whole).

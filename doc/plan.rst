@@ -1,0 +1,781 @@
+Zinderel-SBE design specification
+=================================
+
+Zinderel-SBE is the shared-memory write broadcast engine of one memory-pool port
+group in a multi-host CXL switch. It takes posted line writes from the switch
+fabric, orders them against each other and against reads in flight, invalidates
+the hosts that share each line with back-invalidate snoops (BISnp), and writes the
+finished line to the memory pool. The switch carries four engines, one per port
+group. This document specifies one engine, the block ``sbe``, which is laid out
+flat in ASAP7 at 1.0 GHz with about 51,000 standard cells and ten
+``fakeregfile_64x64`` macros.
+
+The block ships in two revisions. The base revision stalls a partial write behind
+a pending write to the same line. The ECO revision merges such a write into the
+pending entry (see `Functional ECO`_). Ports, protocols, registers and every case
+in which requests meet are specified in *Ports, protocols and registers*. Reset
+sequencing, credits, clocks and power at the boundary are in *Integration notes*.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 1.0 GHz, met at SS (0.63 V, 100 C) with 5% OCV. Hold met at SS and FF.
+       Setup uncertainty 30 ps, hold uncertainty 8 ps.
+   * - Management clock ``hclk``
+     - 250 MHz, asynchronous to ``clk``
+   * - Scan shift
+     - 100 MHz on both clocks
+   * - Throughput
+     - one 64-byte line per ns while entries are free (an x8 port at 64 GT/s)
+   * - Accept to BISnp
+     - at most 5 cycles for a write that is not stalled and has a credit in hand
+   * - Write entries
+     - ``WRITE_ENTRIES`` planned 64, accepted range 48 to 64
+   * - Core clock tree
+     - insertion delay at most 350 ps from the pin, skew at most 80 ps
+   * - Threshold voltage
+     - SLVT at most 32% of cells, LVT unrestricted
+   * - Outline
+     - 3:2, long east-west, 52% starting utilization, fixed at RTL freeze
+   * - Layers
+     - signals on M1 to M7, power on M8 and M9
+   * - Static IR drop
+     - within 3% of the supply on each rail, each macro counted at 2 mW
+
+Port budgets are given by interface in *Ports, protocols and registers*.
+
+Function
+--------
+
+Write path
+~~~~~~~~~~
+
+A write arrives on the west edge with a valid/ready handshake: a 46-bit line
+address (byte address bits 51 to 6), the 3-bit source host, 512 bits of data and
+64 byte enables. A write with every byte enable set is a full write, and any other
+is a partial write. The line enters a two-entry ingress FIFO, and the oldest line
+in the FIFO (the head) is decided on in the match stage.
+
+In the match stage the head address is compared with every valid write entry,
+with every valid read entry and with the read start registered at the same edge.
+The region table is looked up at the same time. The sharer mask of the line is
+the OR of the masks of every valid region whose base and limit (line addresses,
+inclusive) contain it. The outstanding mask of the new entry is the sharer mask
+less the source host. A line that no region contains has an empty mask and goes
+to the pool without snoops.
+
+The match stage makes one of the following decisions, in this order of priority.
+
+1. A hit on a read entry that is valid and not held stalls the head. So does a
+   match with the read start registered at the same edge, when the head is in its
+   first cycle in the match stage (DR-5).
+2. A partial write that hits a live write entry stalls until no write entry holds
+   its line.
+3. No free write entry stalls the head.
+4. A full write that hits a live write entry is allocated as the new tail of that
+   line and waits on the old tail (chaining).
+5. Otherwise the write is allocated and is free to snoop.
+
+A write entry is live when it is valid and its pool completion is not being taken
+in the same cycle. Excluding the retiring entry keeps a new write from chaining
+onto an entry that leaves at the next edge (DR-2). A stalled head blocks every
+line behind it. Lines enter the match stage in accept order.
+
+Snoops
+~~~~~~
+
+At allocation the entry's index is offered to the snoop unit of each host in its
+outstanding mask. Each of the eight snoop units keeps a pending bit for every
+entry and picks one entry a cycle while it holds a credit. The entry allocated in
+the previous cycle is picked first, and the other pending entries are picked in
+round-robin order. The picked index reads the entry's address through the
+tracker, and the BISnp leaves from an output register with the entry index as its
+tag. The host answers with a BIRsp carrying the same tag, which clears its bit in
+the entry's outstanding mask.
+
+A picker that has picked the new entry 16 times in a row while other entries were
+pending is aged. While any picker is aged the ingress stops accepting lines
+(``fab_wr_ready`` falls one cycle later). Lines already in the FIFO go on, and the
+aged picker drops the condition as soon as it makes a round-robin pick. The match
+stage is never stalled for ageing, so a write that is accepted and not stalled
+still reaches its host within the bound of five cycles.
+
+A chained entry waits without snooping. When its predecessor retires it becomes
+queued, or snooped at once if its outstanding mask is empty (DR-4), and its
+pending bits are set as round-robin candidates.
+
+Pool write
+~~~~~~~~~~
+
+An entry is snooped when it is free to snoop and its outstanding mask is empty.
+The memory writer picks one snooped entry a cycle in round-robin order, only with
+a pool credit in hand and never the entry whose index is in the write staging
+register. It reads the entry's word from all ten macros, checks the even parity
+of every enabled byte and drives the pool write from registers at the east edge.
+The pool write carries the line address, the source host, the entry index as its
+tag, the data and the byte enables. A parity mismatch on any enabled byte sets
+``pool_wr_poison``. A pool completion with the entry's tag retires the entry, and
+a successor waiting on it is released at the same edge.
+
+Reads
+~~~~~
+
+The read path reports each read of the pool that it starts and each that it
+finishes, with a 4-bit id, on the south edge. Both notifications are always taken.
+A start allocates read entry ``id``. It is held when a write to its line is still
+pending in the engine, as follows.
+
+* If a live write entry holds the line, the read is held on that line's tail
+  entry.
+* Otherwise, if the head holds the line and was already in the match stage in the
+  previous cycle, the read is held on the head. When the head is allocated as
+  entry ``e``, the read is held on ``e``.
+* Otherwise the read is not held.
+
+A held read drives ``rdp_hold[id]`` high until the edge after the completion of
+the entry it is held on has been taken. The read path must not return data for a
+held read, and takes its data from the pool only after the hold falls. Held reads
+never stall writes. A write therefore waits only for reads that were valid and not
+held when it reached the match stage, and later reads of its line are held at the
+read path instead. The finding DR-19 of the *Design review* describes a start that
+finds its line's write still in the ingress FIFO, which this rule does not hold.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+* Writes to one line reach the pool in accept order. The pool write of a later
+  write to a line is sent only after the completion of the earlier one has been
+  taken, and the BISnps of a chained write leave only after that completion.
+* BISnps to one host for different lines, and pool writes for different lines,
+  leave in any order.
+* A write that hits a valid read entry that is not held does not reach the pool
+  until that read is done.
+* A read held on an entry is released only after every earlier write to its line
+  has completed at the pool.
+
+Pipeline
+~~~~~~~~
+
+Cycles are counted from the edge at which the fabric handshake is sampled (edge 0).
+Cycle *k* lies between edge *k* and edge *k* + 1, and a value registered at edge
+*k* is seen in cycle *k*. The timing below is for a line that enters an empty FIFO
+and is not stalled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge or cycle
+     - Action
+   * - Edge 0
+     - The line enters the ingress FIFO and is the head in cycle 0.
+   * - Cycle 0
+     - Match stage: address match, region lookup, decision and allocation, all in
+       this one cycle, because the next line's match must see this entry.
+   * - Edge 1
+     - The entry is written (valid, address, host, tail, outstanding mask, state).
+       Each host in the outstanding mask registers the new index. The line, its
+       byte enables and the parity inject flag move into write staging.
+   * - Cycle 1
+     - Each snoop unit with a credit picks the new entry.
+   * - Edge 2
+     - The macros write the entry's word. The pick register loads and the host
+       credit is counted down.
+   * - Edge 3
+     - The BISnp output register loads the address and tag, and the BISnp is on
+       the port in cycle 3. Accept to BISnp is three cycles.
+   * - Edge 4
+     - The entry becomes issued.
+   * - BIRsp sampled at edge *b*
+     - The host's bit clears at edge *b* + 1, and the entry becomes snooped at
+       that edge if it was the last bit.
+   * - Snooped from edge *s*
+     - The memory writer picks in cycle *s* at the earliest. The pick register
+       loads and the pool credit is counted down at *s* + 1, the macros read at
+       *s* + 2, the read data is captured at *s* + 3 and the pool write is on the
+       port in cycle *s* + 4.
+   * - Completion sampled at edge *c*
+     - The entry retires at *c* + 1 and its index is free in cycle *c* + 1. A
+       successor is released at *c* + 1 and reaches the pickers' round-robin
+       sets at *c* + 2. Reads held on the entry are released at *c* + 1.
+   * - Read start sampled at edge *r*
+     - The read entry and ``rdp_hold[id]`` are written at *r* + 1.
+
+Entry states
+~~~~~~~~~~~~
+
+Every write entry holds a valid bit, the line address, the source host, the
+outstanding mask, its state, a tail bit that marks the youngest write to its line,
+and the index of its successor with a flag that it has one. The state is readable
+over AHB for debug.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - FREE
+     - not in use
+   * - 1
+     - WAITING
+     - chained, waiting for its predecessor to retire
+   * - 2
+     - QUEUED
+     - pending in the snoop units, no BISnp has left yet
+   * - 3
+     - ISSUED
+     - its first BISnp has been on a port, BIRsps are outstanding
+   * - 4
+     - SNOOPED
+     - no BIRsp outstanding, ready for the memory writer
+   * - 5
+     - SENT
+     - picked by the memory writer, waiting for the pool completion
+
+An entry leaves QUEUED for ISSUED at the edge that ends the cycle in which its
+first BISnp is on a port. An entry that is free to snoop with an empty
+outstanding mask goes straight to SNOOPED.
+
+Throughput
+~~~~~~~~~~
+
+The sustained rate is ``WRITE_ENTRIES`` lines over the round trip from accept to
+retire, capped at one line a cycle. With 64 entries the round trip must stay
+below 64 cycles for one line per ns. The credit loops that this needs are given in
+*Integration notes*, section Credits.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Frequency
+     - Domain
+   * - ``clk``
+     - 1.0 GHz
+     - ingress, region table, tracker, line buffer, snoop units, memory writer,
+       control and status registers, counters, core side of the register bridge
+   * - ``hclk``
+     - 250 MHz, asynchronous
+     - AHB-Lite slave and the ``hclk`` side of the register bridge
+
+``rst_n`` resets the core domain. It is asserted asynchronously and released
+through a two-flop reset synchronizer on ``clk``. Every other core flip-flop takes
+the synchronized reset synchronously, so that every one of them can be a scan flop
+(no ASAP7 scan flop has an asynchronous reset). ``hresetn`` resets the management
+domain. AHB releases it on an ``hclk`` edge, so the AHB slave and the ``hclk``
+side of the bridge use it directly as a synchronous reset.
+
+The two domains meet only in the register bridge. The ``hclk`` side holds the
+address, data and write flag of an access in registers without reset and raises
+its request one ``hclk`` edge after they load, so that an asserted ``hresetn``
+can cancel a request but never alter it. The request and the acknowledge cross
+through two-flop synchronizers in a four-phase handshake. A reset of one domain
+alone clears only that domain, and the bridge comes out of either reset with no
+request in flight.
+
+Two timing modes are signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Mode
+     - Clocks
+     - Static inputs
+   * - ``func``
+     - ``clk`` at 1.0 ns, ``hclk`` at 4.0 ns
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - both clocks at 10 ns
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+Units
+-----
+
+The engine is one RTL hierarchy under ``sbe``, one module per file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Unit
+     - Module
+     - Contents
+   * - Ingress
+     - ``sbe_ingress``
+     - two-entry FIFO, ``fab_wr_ready`` from a register
+   * - Region table
+     - ``sbe_region_table``
+     - eight regions of base, limit and sharer mask, looked up in the match stage
+   * - Ordering tracker
+     - ``sbe_tracker``
+     - write entries and 16 read entries, the 80-way match, chaining, read stall
+       and hold, free list, retire, the eight 64-to-1 address reads for the snoop
+       units
+   * - Line buffer
+     - ``sbe_linebuf``, ``sbe_linebuf_ram``
+     - ten macros behind one wrapper each, write staging, read capture, byte parity
+   * - Host snoop unit
+     - ``sbe_snoop_unit`` (8 copies)
+     - pending bits, picker and ageing, credit counter, BISnp output register,
+       BIRsp capture
+   * - Memory writer
+     - ``sbe_mem_writer``
+     - pick of snooped entries, read of the line buffer, parity check, pool write
+       under credit, completions
+   * - Registers
+     - ``sbe_ahb_slave``, ``sbe_reg_bridge``, ``sbe_regs``, ``sbe_counters``
+     - AHB-Lite slave on ``hclk``, register bridge, control and status, twelve
+       32-bit event counters
+   * - Wrappers
+     - ``sbe_clock_gate``, ``sbe_sync``, ``sbe_reset_sync``
+     - the ASAP7 ICG cell, two-flop synchronizer, reset synchronizer
+
+``WRITE_ENTRIES`` is fixed after the first synthesis to bring the cell count
+nearest to 52,000. Entry indices and tags are 6 bits at any setting, and the line
+buffer is 64 words deep.
+
+Line buffer
+-----------
+
+The ten macros are ASAP7 ``fakeregfile_64x64``: 64 words of 64 bits, one write
+and one read port, a write mask bit per data bit, 8.36 x 28.0 um, with 208 signal
+pins at a 0.096 um pitch on M4 along the left edge and obstructions on M1 to M4.
+Word ``i`` of every macro belongs to write entry ``i``. A read is synchronous,
+and its data is valid 218 ps after the clock edge in the typical-only Liberty, so
+figures that rest on the macro are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Macros
+     - Word contents
+     - Write mask bit ``8j+k``
+   * - ``u_data0`` to ``u_data7``
+     - bytes ``8m`` to ``8m+7`` of the line in macro ``m``
+     - byte enable ``8m+j``
+   * - ``u_be``
+     - the 64 byte enables
+     - all ones
+   * - ``u_parity``
+     - bit ``b`` is the even parity of byte ``b``
+     - bit ``b`` takes byte enable ``b``
+
+``u_be`` is written in full at allocation, so that no enable of the word's
+previous line survives (DR-1). Bytes that are not enabled keep stale data and
+parity, so the parity check and the pool write look only at enabled bytes.
+``CTRL.PAR_INJECT`` inverts the parity of every byte of the next line allocated,
+so that the check and the poison path can be tested from the ports.
+
+The memory writer never picks the entry in write staging, and its pick register
+adds one edge before the read, so a word is never read at the edge at which it is
+written. The write lands two edges after the decision and the read two edges
+after the pick.
+
+Sizes and margins
+-----------------
+
+The figures below are estimates from the ASAP7 libraries at SS and the unit
+contents. None comes from a run yet.
+
+Cell count and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group
+     - Cells
+     - Area (um2)
+   * - scan flip-flops (about 10,700, 0.36 um2 each)
+     - 10,700
+     - 3,900
+   * - 80 comparators of 46 bits
+     - 5,600
+     - 594
+   * - eight 64-to-1 address reads of 46 bits
+     - 15,800
+     - 1,620
+   * - clock gates, control, decision, parity, counters, buffers
+     - 19,000
+     - 1,400
+   * - total
+     - 51,000
+     - 7,500
+
+With 2,341 um2 of macros, 52% starting utilization (standard cells with scan
+flops plus macros, over the core area) needs about 18,900 um2, which at 3:2 is a
+core of about 169 x 112 um. The outline follows the first synthesis. The first
+synthesis record gives the cell count and the core outline that this method
+derives from it, and that outline is fixed at RTL freeze.
+
+The tracker band, about 80 um wide, holds the write and read entries, the FIFO,
+the comparators and the address reads, about 5,000 um2 in 9,000 um2 (55%).
+
+Pins
+~~~~
+
+The block has 1,952 pins, of which ``clk``, ``rst_n``, ``hclk`` and ``hresetn``
+are four. Pins on the west and east edges are on M4 and pins on the north and
+south edges on M5, both with 0.048 um tracks. At a spacing of three tracks
+(0.144 um) every edge has room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 12 20 36
+
+   * - Edge
+     - Length (um)
+     - Pins
+     - Span at 0.144 um
+     - Groups
+   * - West
+     - 112
+     - 627
+     - 90 um (80%)
+     - ``fab_``
+   * - East
+     - 112
+     - 641
+     - 92 um (82%)
+     - ``pool_``
+   * - North
+     - 169
+     - 488
+     - 70 um (42%)
+     - ``host_``, 61 pins per host within its own 21 um, host 0 at the west end
+   * - South
+     - 169
+     - 196
+     - 28 um (17%)
+     - ``rdp_`` (72), ``ahb_`` (86), ``scan_`` (34), and the four clock and reset
+       pins at the west end
+
+The short edges carry the wide buses, so the west and east pins use most of their
+edge. The pool output registers and the FIFO stand against those edges.
+
+Macro channels and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand in two rows of five columns. Each column is placed R0, with its
+pin edge facing the north-south channel to its west, and the westmost column faces
+the tracker band. Five columns of 8.36 um and four channels of about 8 um fill
+x = 86 to 158 um, and the two rows fill y = 26 to 86 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Route
+     - Tracks
+     - Wires
+     - Use
+   * - one channel, north-south on M3, M5 and M7 (8 um)
+     - 513
+     - 143
+     - 28%
+   * - over the array, east-west on M6 (60 um)
+     - 937
+     - 640
+     - 68%
+   * - north band, east-west on M4 and M6 (26 um)
+     - 947
+     - 530
+     - 56%
+   * - south band, east-west on M4 and M6 (26 um)
+     - 947
+     - 320
+     - 34%
+
+Each macro sends about 143 wires along its channel to the channel mouth: 64 write
+data, 8 byte enables that fan out to the 64 mask pins beside the macro, 64 read
+data and the shared address and enable lines. Write staging and read capture are
+placed in the channel mouths. Read data crosses the array to the east on M6 over
+the macros. The write buses reach the staging from the west
+along the bands north and south of the array, because M6 over the macros cannot
+carry both (DR-23). The north band also carries the index and address of the
+snoop units of hosts 4 to 7, which stand above the array.
+
+Match loop
+~~~~~~~~~~
+
+The match and allocation close in one cycle. The budget below starts from the
+period and takes the full skew limit, which is pessimistic for registers within
+about 90 um of each other. Clock-to-q and setup are those of ``SDFHx1`` (LVT) at
+SS with 20 ps slews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - period
+     - 1000
+   * - setup uncertainty
+     - -30
+   * - skew limit
+     - -80
+   * - setup
+     - -24
+   * - left for clock-to-q and logic before the 5% derate
+     - 866
+   * - after the derate
+     - 825
+   * - clock-to-q at 2.9 fF
+     - -73
+   * - left for logic and wire
+     - 752
+
+The critical path runs from the FIFO head select through the address fan-out to
+80 comparators, the 46-bit reduction, the hit reduction, the decision and the
+allocation fan-out into the entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Gate levels
+   * - head select
+     - 1
+   * - fan-out of 46 bits to 80 comparators
+     - 3
+   * - compare
+     - 1
+   * - 46-bit AND
+     - 4
+   * - qualify with valid, retire and hold
+     - 1
+   * - 64-way OR of write hits (read hits in parallel)
+     - 5
+   * - decision
+     - 2
+   * - allocation fan-out and entry update
+     - 4
+   * - total
+     - 21
+
+At about 30 ps a level for LVT at SS, and about 100 ps of wire across the band,
+the loop needs about 730 ps and leaves about 20 ps. SLVT on the cone, about 15%
+faster, leaves about 120 ps. The loop therefore closes only if it is kept flat,
+ends at flip-flops and takes SLVT where synthesis needs it. The clock gates of the
+entry address registers and of write staging must not take their enables from
+the decision, because a gate's enable is due about 85 ps before a flip-flop's data
+(45 ps of gate setup against 24 ps, on a gate clock about 65 ps earlier than the
+leaves). Their
+enables come from the lowest free entry and a valid head, which are known at the
+start of the cycle, and only the valid, state and link bits on free-running clocks
+take the decision (DR-22). The region lookup (two 46-bit magnitude compares per
+region and an 8-way OR) runs beside the compare and is about six levels shorter.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers. The block's share
+is the period less the outside budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 18 18 39
+
+   * - Interface
+     - Outside (ps)
+     - Inside (ps)
+     - Registers
+   * - fabric (west)
+     - 400
+     - 570
+     - FIFO slots and ready register at the pins
+   * - pool (east)
+     - 450
+     - 520
+     - pool output and input registers at the pins
+   * - host (north)
+     - 550
+     - 420
+     - BISnp output and BIRsp and credit registers below the pins
+   * - read path (south)
+     - 450
+     - 520
+     - start, done and hold registers
+   * - AHB (south)
+     - 2000
+     - 1970 of 4000
+     - AHB slave
+
+The host outputs are the tightest. After 73 ps of clock-to-q about 350 ps remain
+for the wire to the pin, so the BISnp output registers stand under their own pins.
+Port registers stay on ungated leaves with load enables, so that their clock
+arrival stays within sign-off's port window.
+
+Clock tree
+~~~~~~~~~~
+
+The longest clock route, from the southwest pin to the northeast corner, is about
+280 um. With repeated clock wire on M5 and M6 at about 0.5 ps/um, about four
+levels of fan-out to the registers and one clock gate, the insertion delay is
+about 290 ps at SS, 60 ps inside the limit of 350 ps. Skew is limited to 80 ps.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of 0.7 V, 21 mV on VDD and 21 mV on VSS, measured from the M9
+strap pins of the block. The macros draw 20 mW. The standard cells are estimated
+at about 20 mW at one line per ns, about 8 mW of it in the clock network. About
+40 mW is 57 mA per rail. The macro array draws about 8.5 uW/um2 against about
+1.2 uW/um2 for the standard cells, so the straps over the array are denser. The
+power from the activity of the ``workload`` run replaces this estimate.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis uses LVT first and SLVT where timing needs it. The whole match cone (the
+comparators, their reductions, the address fan-out, the decision and the
+allocation fan-out) is about 6,500 cells, 13% of the block, against a limit of
+32%.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - West band
+     - The ingress FIFO against the west pins. The tracker's entries, comparators
+       and the eight address reads in a band about 80 um wide, so that the match
+       loop stays in one region. Only the snoop units' indices (8 x 6 bits) go
+       north and their addresses (8 x 46 bits) come back.
+   * - Macro array
+     - Two rows of five columns at about x = 86 to 158 um and y = 26 to 86 um.
+       Write staging and read capture in the channel mouths, under a partial
+       placement blockage that leaves room for the router.
+   * - ECO rows
+     - About 10% free sites in the rows where the match decision meets the write
+       staging, between the tracker band and the first column.
+   * - East strip
+     - The memory writer and the pool registers against the east pins.
+   * - North band
+     - The eight snoop units below their own host pins, host 0 at the west end.
+   * - South band
+     - The AHB slave, the register bridge, the region table, the counters and the
+       read-path registers. The clock and reset pins at the southwest corner.
+
+Clock tree, scan and power
+--------------------------
+
+``clk`` enters at the southwest corner. The tree builder builds the whole tree
+from the pin, balancing the gated branches, with clock wires estimated on M5 and
+M6 and strong clock buffers. A hand-built trunk is used only if the insertion
+delay is missed, and then with the gated branches balanced by hand. The macros'
+clock pins hang on the register tree. If hold at the macro inputs (50 ps in the
+macro's Liberty) costs too many delay cells, the macro clock pins are taken from
+an earlier tap. Each write entry, read entry and FIFO slot is behind its own clock
+gate, whose test enable is ``scan_en``. The project's own script reports insertion
+delay from the pin and skew over every register and macro clock pin at each
+corner.
+
+Full scan uses 16 chains, stitched by location after the first global placement.
+Chains 0 to 14 are on ``clk`` with about 700 flip-flops each, and chain 15 is on
+``hclk`` with about 140. A load takes about 7 us at 100 MHz. The reset
+synchronizer is bypassed by ``scan_mode``, and its two flip-flops, which have an
+asynchronous reset, are the only ones outside the chains. No chain ends on the
+first stage of a synchronizer.
+
+Rails are on M1 and M2, and the straps on M8 and M9 are joined to the rails by
+sparse stacks. The M9 straps are the block's supply pins.
+
+Functional ECO
+--------------
+
+The ECO revision merges a partial write into the tail entry of its line when the
+source host matches and no BISnp of that entry has left yet (the tail is WAITING
+or QUEUED). A read hit still stalls first. The merge writes only the new bytes
+into the data and parity macros and ORs the byte enables by writing ones into
+``u_be`` under the new byte enables. No entry is allocated, and the tail keeps its
+outstanding mask. The merge write lands two edges after the decision, before any
+BIRsp for that entry can be taken, and the memory writer skips the word in write
+staging, which covers a merge into an entry that becomes snooped in the same
+cycle (DR-3). A read held on the head that merges is held on the merge target.
+``PARAMS`` reads revision 0x02.
+
+The base revision already stores the source host and the state of every entry,
+so the ECO adds about 250 to 330 gates and two flip-flops on the match path
+beside the macro write ports (DR-13). Macros, pins, clock tree and power grid are
+frozen, at most 400 existing cells move, and new flip-flops join existing clock
+leaves and scan chains. The ECO is a script on the routed database, proved
+equivalent to the changed RTL and signed off again with the same limits.
+
+Verification
+------------
+
+The message protocol and the tracker pipeline are model-checked in Murphi before
+the tracker RTL is written (``make model``). The models, their sizes, what they
+leave out and what they found are in :doc:`Model checking <model_checking>`.
+A Python reference model follows this specification.
+
+The self-checking testbench is written from this specification by someone other
+than the RTL's author. Its runs finish within 40 seconds together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``test=workload``
+     - distinct lines that every host shares, round trip below ``WRITE_ENTRIES``
+       cycles, prints ``FIGURE lines_per_ns`` (goal 1.0) and gives the activity
+       for power
+   * - ``test=chains``
+     - same-line full writes, pool order per line with pool credit withheld
+   * - ``test=partial_stall``
+     - partial write behind a pending write, entry reuse full then partial
+   * - ``test=read_stall``
+     - write behind a read, read start and same-line write in one cycle
+   * - ``test=picker``
+     - picker traffic of DR-6 and DR-17, accept to BISnp at most 5 cycles with a
+       credit in hand, every entry retires
+   * - ``test=retire_race``
+     - completion and same-line write in one cycle
+   * - ``test=registers``
+     - register map, counters, parity inject, debug window, error responses
+   * - ``test=core_reset``
+     - core reset alone in mid-traffic, read start at the third edge, first write
+       after the engine accepts again
+   * - ``test=mgmt_reset``
+     - management reset alone in mid-traffic, AHB write in the first cycle after
+       ``hresetn`` rises, read back
+   * - ``test=reads``
+     - read hold, overlapping reads of one line, hold release
+   * - ``test=random``
+     - mixed traffic checked against the reference model
+
+Sign-off checks the testbench on RTL and netlists, coverage and mutants,
+equivalence, clock-domain crossings, timing in both modes at SS and FF, the port
+budgets, electrical limits, the layout, the power grid with static IR drop, DRC
+and LVS. The project's own scripts cover a scan shift simulation through every
+chain, a four-state simulation in which no control output is unknown after reset,
+clock insertion and skew, the SLVT share, and the starting utilization and
+outline. Flat timing across a hierarchy does not apply to this flat block.

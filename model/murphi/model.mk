@@ -1,0 +1,54 @@
+MODEL_DIR := model/murphi
+MODEL_BUILD := build/model
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 300
+MODEL_CC := cc -O2 -mcx16
+
+# name=value pairs become edits of the constants at the top of a model
+model_edits = $(foreach pair,$(1),-e 's/^  $(word 1,$(subst =, ,$(pair))): [0-9]*;/  $(word 1,$(subst =, ,$(pair))): $(word 2,$(subst =, ,$(pair)));/')
+
+# $(1) run name, $(2) model file, $(3) constant edits, $(4) deadlock mode,
+# $(5) empty for a run that must pass, else text that its error must contain
+define model_run
+MODEL_RESULTS += $(MODEL_BUILD)/$(1).ok
+$(MODEL_BUILD)/$(1).ok: $(MODEL_DIR)/$(2) $(MODEL_DIR)/model.mk
+	@mkdir -p $(MODEL_BUILD)
+	sed $(call model_edits,$(3)) -e '' $$< > $(MODEL_BUILD)/$(1).m
+	rumur --quiet --threads $(MODEL_THREADS) --deadlock-detection $(4) --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
+	$(MODEL_CC) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+	@status=0; timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1 || status=$$$$?; \
+	  tail -n 4 $(MODEL_BUILD)/$(1).log | grep -E 'states|error' || true; \
+	  if [ $$$$status = 124 ]; then echo "$(1): over $(MODEL_TIMEOUT) s"; exit 1; fi; \
+	  if [ -z "$(5)" ]; then \
+	    if [ $$$$status != 0 ]; then echo "$(1): failed"; exit 1; fi; \
+	  else \
+	    if [ $$$$status = 0 ] || ! grep -q "$(5)" $(MODEL_BUILD)/$(1).log; then \
+	      echo "$(1): expected counterexample not found"; exit 1; fi; \
+	  fi
+	@touch $$@
+endef
+
+READS_CONFIG := MAX_WRITES=2 MAX_READS=2
+
+# models that must pass
+$(eval $(call model_run,messages_base,sbe_messages.m,,stuck,))
+$(eval $(call model_run,messages_eco,sbe_messages.m,ECO=1,stuck,))
+$(eval $(call model_run,pipeline_base,sbe_pipeline.m,,off,))
+$(eval $(call model_run,pipeline_eco,sbe_pipeline.m,ECO=1,off,))
+$(eval $(call model_run,pipeline_reads,sbe_pipeline.m,$(READS_CONFIG),off,))
+$(eval $(call model_run,pipeline_reads_head_first,sbe_pipeline.m,$(READS_CONFIG) HOLD_HEAD_FIRST=1,off,))
+$(eval $(call model_run,pipeline_eco_reads,sbe_pipeline.m,ECO=1 $(READS_CONFIG),off,))
+$(eval $(call model_run,pipeline_eco_early_read,sbe_pipeline.m,ECO=1 READ_FROM_PICK=1,off,))
+$(eval $(call model_run,pipeline_eco_no_skip,sbe_pipeline.m,ECO=1 STAGING_SKIP=0,off,))
+
+# one fix switched off each, must give the recorded counterexample
+$(eval $(call model_run,case_retire_race,sbe_pipeline.m,RETIRE_EXCLUDE=0,off,waiting entry has a live predecessor))
+$(eval $(call model_run,case_staging_read_race,sbe_pipeline.m,ECO=1 STAGING_SKIP=0 READ_FROM_PICK=1,off,reads a word before its write))
+$(eval $(call model_run,case_chained_empty_mask,sbe_pipeline.m,RELEASE_SNOOPED=0,off,successor not waiting))
+$(eval $(call model_run,case_start_same_cycle,sbe_pipeline.m,$(READS_CONFIG) START_MATCH=0,off,read misses an earlier write))
+$(eval $(call model_run,case_read_after_write,sbe_pipeline.m,$(READS_CONFIG) HOLD_LIVE=0,off,read misses an earlier write))
+$(eval $(call model_run,case_read_overtake,sbe_pipeline.m,$(READS_CONFIG) HOLD_HEAD=0,off,younger read))
+$(eval $(call model_run,case_held_read_chain,sbe_messages.m,HOLD_FOLLOWS_CHAIN=0,stuck,no stale copy))
+
+.PHONY: model
+model: $(MODEL_RESULTS)
