@@ -476,7 +476,8 @@ module sbe_tracker
       end else if (on_second_q && alloc_go) begin
         on_head_q <= 1'b1;
         on_second_q <= 1'b0;
-      end else if (hold_retired) begin
+      // the hold follows the chain, so that a later write's snoop cannot overtake the read's data
+      end else if (hold_retired && !release_valid) begin
         held_q <= 1'b0;
       end
     end
@@ -486,6 +487,8 @@ module sbe_tracker
         hold_index_q <= start_hold_index;
       end else if (head_taken) begin
         hold_index_q <= free_index_q;
+      end else if (hold_retired) begin
+        hold_index_q <= release_index;
       end
     end
 
