@@ -9,15 +9,19 @@ module sbe_counters
   output logic [31:0] read_value
 );
 
+  logic [3:0]  increment_q [COUNTERS];
   logic [31:0] count_q [COUNTERS];
 
+  // events are registered first, because they come from every edge of the block
   // a clear wins over the events of its own cycle
   always_ff @(posedge clk) begin
     for (int n = 0; n < COUNTERS; n++) begin
       if (!rst_n || clear) begin
+        increment_q[n] <= '0;
         count_q[n] <= '0;
       end else begin
-        count_q[n] <= count_q[n] + 32'(increment[n]);
+        increment_q[n] <= increment[n];
+        count_q[n] <= count_q[n] + 32'(increment_q[n]);
       end
     end
   end
