@@ -67,8 +67,9 @@ foreach entry $macro_clock_pins {
   }
   if {$best eq ""} { error "no clock branch for [$inst getName]" }
 
+  # Buffer and net are named apart, since a SPEF reader takes NAME:N for pin N of an instance NAME.
   set name [regsub -all {[.\[\]]} [$inst getName] _]
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
   $buffer setLocation [expr {$x - [$buffer_master getWidth]}] $y
   $buffer setPlacementStatus PLACED
   set macro_net [odb::dbNet_create $block ${name}_clock]

@@ -6,15 +6,20 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_wire_values
 
+# The partial blockages only steered the placer. A fresh check_placement reads them as full blockages and fails every
+# cell beneath them, so the final database and DEF are written without them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+
 # fill
 filler_placement $fill_cells
-without_partial_blockages {
-  check_placement -verbose
-}
+check_placement -verbose
 
 # reports
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 write_timing_report $report_dir/final_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt
 report_design_area > $report_dir/final_area.rpt
 
 # views

@@ -15,6 +15,9 @@ source $flow_dir/scan_stitch.tcl
 # timing-driven placement
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density -random_seed 1
 estimate_parasitics -placement
+
+# An LVT buffer at every switching port. Left to itself the command picks an SLVT one.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
 without_partial_blockages {
   detailed_placement

@@ -16,6 +16,9 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers land on long nets such as the macro write masks, where their output slew can pass the limit.
+repair_design
 without_partial_blockages {
   detailed_placement
   check_placement -verbose

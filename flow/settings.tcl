@@ -64,9 +64,11 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # outline
-# Core at 52% starting utilization of the first synthesis (scan flops and macros included), 3:2 long east-west.
-set core_width 187.92
-set core_height 125.28
+# The 48-entry synthesis has 54,909 cells of 8,565 um2 with their scan flops, and the macros add 2,341 um2. At 52%
+# and 3:2 that is a core of 177.4 x 118.2 um, taken to 177.984 x 118.80 um on the 0.432 and 2.16 um macro grid
+# (51.6%, ratio 1.498).
+set core_width 177.984
+set core_height 118.80
 set core_margin 2.16
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -91,8 +93,11 @@ set scan_chains_clk 15
 set scan_chains_hclk 1
 
 # clock tree
+# The stages time both corners in one session, where the inputs' driving cell keeps its slow timing at the fast
+# corner. Sign-off times each corner alone and found input paths about 10 ps shorter at FF (rdp_start_addr[7] to
+# start_addr_q[7] at -1.9 ps after a margin of 10), so the margin is 20.
 set cts_max_skew 60
-set hold_margin 10
+set hold_margin 20
 
 # routing
 set route_adjustment 0.25

@@ -1,10 +1,14 @@
 include = "signoff/sbe.limits.toml"
 design = "design.json"
 
+# a frozen copy of a layout can be judged with -D layout=FOLDER
+[vars]
+layout = "sbe"
+
 [files]
-synth = "build/sbe/synth/sbe.v"
-def = "build/sbe/6_final.def"
-gds = "build/sbe/6_final.gds"
+synth = "build/$layout/synth/sbe.v"
+def = "build/$layout/6_final.def"
+gds = "build/$layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,86 @@
+Layout runs
+===========
+
+Each run takes a synthesized netlist of ``sbe`` through the layout stages in
+``flow/`` to a routed database and its GDS. Setup figures are at SS and hold
+figures at FF, both in ``func``, from the final stage's report after extraction.
+That report times both corners in one session, and sign-off's own figures stand
+in the records where they differ. Every path that touches a line buffer macro
+rests on the macro's typical-only Liberty, used at every corner with a 10%
+derate, so those figures are estimates. Overflow is that of the global route
+after repair, and the DRC count is that of the router's checker. Area is the
+standard cell and macro area of the final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit or netlist
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC count
+     - Area
+     - Notes
+   * - ``first_pass_64``
+     - 64-entry netlist, before 92e3eed
+     - GDS
+     - -27.36 ps
+     - -110.44 ps
+     - -2.04 ps
+     - 0
+     - 0
+     - 13,995 um2
+     - core 187.92 x 125.28 um, snoop address read misses setup
+   * - ``outline_48``
+     - RTL d99edfe, 48 entries
+     - GDS
+     - +46.11 ps
+     - 0
+     - +4.04 ps
+     - 0
+     - 0
+     - 12,261 um2
+     - core 177.984 x 118.80 um, sign-off finds four layout faults
+   * - ``signoff_fixes_48``
+     - RTL d99edfe, 48 entries
+     - GDS
+     - +56.40 ps
+     - 0
+     - +9.27 ps
+     - 0
+     - 0
+     - 12,688 um2
+     - port buffers, hold margin 20 ps, blockages and macro clock names mended, slew of 11 hold buffers over the limit
+   * - ``route_repair_48``
+     - RTL d99edfe, 48 entries
+     - GDS
+     - +60.65 ps
+     - 0
+     - +11.26 ps
+     - 0
+     - 0
+     - 12,689 um2
+     - design repair after hold repair in the routing stage, layout checks of sign-off pass
+
+Records
+-------
+
+- ``first_pass_64.rst``: the first netlist, which missed setup on the snoop
+  address read.
+- ``outline_48.rst``: the 48-entry netlist on its own outline, and the sign-off
+  faults that it showed.
+- ``signoff_fixes_48.rst``: the same netlist with those faults mended, and the
+  slew fault of hold buffers that it showed.
+- ``route_repair_48.rst``: the routing stage with a design repair after its hold
+  repair, the layout of the hand-off views.
+
+The congestion map of the macro channels after placement of
+``signoff_fixes_48`` is ``img/congestion_48.png``, with red for the most used
+gcells. The channels between the macro columns are among the least used, and the
+tracker band west of the array is the most used region.
+
+.. image:: img/congestion_48.png
+   :width: 400
