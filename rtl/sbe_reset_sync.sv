@@ -18,6 +18,14 @@ module sbe_reset_sync (
     end
   end
 
-  assign sync_rst_n = scan_mode ? async_rst_n : stage2_q;
+  // scan bypass as one kit cell: a multiplexer from synthesis can keep async_rst_n in a redundant
+  // term that case analysis on scan_mode does not cut, and the raw reset would then reach every flop.
+  // while async_rst_n is low both flops are cleared, so the OR form equals the multiplexer.
+  AO21x1_ASAP7_75t_L u_bypass (
+    .A1 (scan_mode),
+    .A2 (async_rst_n),
+    .B  (stage2_q),
+    .Y  (sync_rst_n)
+  );
 
 endmodule

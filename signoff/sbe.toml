@@ -47,6 +47,11 @@ modes = ["shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ transfers alike, so only htrans[1] is read"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
@@ -54,8 +59,8 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 # register bridge handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bridge.request_q", "u_reg_bridge.core_up_q", "u_reg_bridge.ack_q", "u_reg_bridge.idle_q"]
-reason = "the request level enters clk, and the core-up, acknowledge and idle levels enter hclk, each through a two-flop synchronizer"
+from = ["u_reg_bridge.request_q", "u_reg_bridge.core_up_q", "u_reg_bridge.ack_q"]
+reason = "the request level enters clk, and the core-up and acknowledge levels enter hclk, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

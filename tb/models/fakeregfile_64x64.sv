@@ -20,16 +20,13 @@ module fakeregfile_64x64 (
   end
 
   // registered read, output held while ren_in is low
-  always_ff @(posedge rclk) begin
-    if (ren_in) begin
-      rdata_out <= memory[raddr_in];
-    end
-  end
-
-  // the macro gives no defined result for a read and a write of one word on one edge
+  // the macro gives no defined result for a read of the word written on the same edge, so the
+  // model returns that word inverted, which the bench's data check then catches
   always_ff @(posedge rclk) begin
     if (ren_in && wen_in && raddr_in == waddr_in) begin
-      $error("fakeregfile_64x64: read and write of word %0d on one edge", raddr_in);
+      rdata_out <= ~memory[raddr_in];
+    end else if (ren_in) begin
+      rdata_out <= memory[raddr_in];
     end
   end
 
