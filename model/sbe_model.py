@@ -1,0 +1,344 @@
+#!/usr/bin/env python3
+"""Transaction-level reference model of the Zinderel-SBE write broadcast engine."""
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass, field
+
+HOSTS = 8
+READ_ENTRIES = 16
+REGIONS = 8
+LINE_BYTES = 64
+ADDR_MASK = (1 << 46) - 1
+FULL_BE = (1 << LINE_BYTES) - 1
+
+STALL = "stall"
+CHAIN = "chain"
+ALLOCATE = "allocate"
+
+
+@dataclass
+class Region:
+    base: int = 0
+    limit: int = 0
+    mask: int = 0
+    valid: bool = False
+
+
+class RegionTable:
+    def __init__(self):
+        self.regions = [Region() for _ in range(REGIONS)]
+
+    def set(self, index, base, limit, mask, valid=True):
+        self.regions[index] = Region(base & ADDR_MASK, limit & ADDR_MASK, mask & 0xFF, valid)
+
+    def lookup(self, addr):
+        # every valid region that holds the line adds its sharers
+        mask = 0
+        for region in self.regions:
+            if region.valid and region.base <= addr <= region.limit:
+                mask |= region.mask
+        return mask
+
+    def outstanding(self, addr, host):
+        return self.lookup(addr) & ~(1 << host) & 0xFF
+
+
+@dataclass
+class Write:
+    addr: int
+    host: int
+    be: int
+    data: bytes
+
+    @property
+    def full(self):
+        return self.be == FULL_BE
+
+
+@dataclass
+class Entry:
+    index: int
+    addr: int
+    host: int
+    tail: bool = True
+    waiting: bool = False
+    retiring: bool = False
+
+
+@dataclass
+class Read:
+    rid: int
+    addr: int
+    held: bool = False
+    hold_index: int = -1
+
+
+@dataclass
+class Tracker:
+    """State seen by the match stage in one cycle."""
+
+    entries: int = 64
+    writes: dict = field(default_factory=dict)
+    reads: dict = field(default_factory=dict)
+
+    def free_index(self):
+        for index in range(self.entries):
+            if index not in self.writes:
+                return index
+        return -1
+
+    def matching(self, addr):
+        # an entry whose completion is taken in this cycle does not match
+        return [e for e in self.writes.values() if e.addr == addr and not e.retiring]
+
+    def tail_of(self, addr):
+        for entry in self.matching(addr):
+            if entry.tail:
+                return entry
+        return None
+
+    def decide(self, write, read_start=None, first_cycle=True):
+        """Match decision for the head write. read_start is the (rid, addr) registered at this edge."""
+        for read in self.reads.values():
+            if read.addr == write.addr and not read.held:
+                return STALL
+        if read_start is not None and read_start[1] == write.addr and first_cycle:
+            return STALL
+        hits = self.matching(write.addr)
+        if hits and not write.full:
+            return STALL
+        if self.free_index() < 0:
+            return STALL
+        if hits:
+            return CHAIN
+        return ALLOCATE
+
+    def allocate(self, write, decision):
+        index = self.free_index()
+        tail = self.tail_of(write.addr)
+        if decision == CHAIN and tail is not None:
+            tail.tail = False
+        self.writes[index] = Entry(index, write.addr, write.host, True, decision == CHAIN)
+        return index
+
+    def start_read(self, rid, addr, stalled_head=None):
+        """A read start compared with live entries and with a head stalled since the previous cycle."""
+        read = Read(rid, addr)
+        tail = self.tail_of(addr)
+        if tail is not None:
+            read.held = True
+            read.hold_index = tail.index
+        elif stalled_head is not None and stalled_head.addr == addr:
+            read.held = True
+        self.reads[rid] = read
+        return read
+
+    def retire(self, index):
+        entry = self.writes.pop(index)
+        for read in self.reads.values():
+            if read.held and read.hold_index == index:
+                read.held = False
+                read.hold_index = -1
+        for other in self.writes.values():
+            if other.addr == entry.addr and other.waiting:
+                other.waiting = False
+                break
+
+
+class Engine:
+    """Expected pool contents and snoops for an accepted sequence, whatever the timing."""
+
+    def __init__(self, table):
+        self.table = table
+        self.image = {}
+        self.image_be = {}
+        self.snoops = [0] * HOSTS
+        self.order = {}
+        self.accepted = 0
+
+    def accept(self, write):
+        self.accepted += 1
+        mask = self.table.outstanding(write.addr, write.host)
+        for host in range(HOSTS):
+            if mask >> host & 1:
+                self.snoops[host] += 1
+        self.order.setdefault(write.addr, []).append(write)
+        line = bytearray(self.image.get(write.addr, bytes(LINE_BYTES)))
+        for byte in range(LINE_BYTES):
+            if write.be >> byte & 1:
+                line[byte] = write.data[byte]
+        self.image[write.addr] = bytes(line)
+        self.image_be[write.addr] = self.image_be.get(write.addr, 0) | write.be
+        return mask
+
+
+def record(kind, gap=0, host=0, addr=0, be=0, data=0):
+    value = (kind << 636) | ((gap & 0xFF) << 628) | ((host & 7) << 625) | ((addr & ADDR_MASK) << 579)
+    value |= (be & FULL_BE) << 512
+    value |= data & ((1 << 512) - 1)
+    return f"{value:0160x}"
+
+
+def generate(seed, count):
+    rng = random.Random(seed)
+    table = RegionTable()
+    engine = Engine(table)
+    lines = [0xF000 + i for i in range(40)] + [0x3_0000_0100 + i for i in range(8)]
+    stimulus = []
+    regions = [
+        (0, 0xF000, 0xF013, rng.randrange(256), True),
+        (1, 0xF010, 0xF01F, rng.randrange(256), True),
+        (2, 0xF007, 0xF007, rng.randrange(256), True),
+        (3, 0x3_0000_0100, 0x3_0000_0107, rng.randrange(256), True),
+        (4, 0xF020, 0xF027, 0xFF, False),
+    ]
+    for index, base, limit, mask, valid in regions:
+        table.set(index, base, limit, mask, valid)
+        stimulus.append(record(4, host=index, addr=base,
+                               data=limit | (mask << 46) | (int(valid) << 54)))
+    for _ in range(count):
+        if rng.random() < 0.12:
+            stimulus.append(record(2, gap=rng.randrange(4), addr=rng.choice(lines), data=rng.randrange(24)))
+            continue
+        be = FULL_BE if rng.random() < 0.5 else (rng.getrandbits(64) & rng.getrandbits(64)) or 1
+        data = rng.getrandbits(512)
+        write = Write(rng.choice(lines), rng.randrange(HOSTS), be, data.to_bytes(LINE_BYTES, "little"))
+        engine.accept(write)
+        gap = rng.randrange(6) if rng.random() < 0.3 else 0
+        stimulus.append(record(1, gap=gap, host=write.host, addr=write.addr, be=be, data=data))
+    results = []
+    for addr in sorted(engine.image):
+        results.append(record(5, addr=addr, be=engine.image_be[addr],
+                              data=int.from_bytes(engine.image[addr], "little")))
+    for host in range(HOSTS):
+        results.append(record(6, host=host, data=engine.snoops[host]))
+    results.append(record(7, data=engine.accepted))
+    return stimulus, results
+
+
+def write_case(path, lines, seed, count):
+    with open(path, "w") as handle:
+        handle.write(f"// generated by model/sbe_model.py --generate --seed {seed} --count {count}\n")
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def self_test():
+    failures = []
+
+    def check(name, condition):
+        if not condition:
+            failures.append(name)
+
+    table = RegionTable()
+    table.set(0, 0x100, 0x1FF, 0b0000_0110)
+    table.set(1, 0x180, 0x180, 0b1000_0000)
+    table.set(2, 0x100, 0x1FF, 0b0000_0001, valid=False)
+    check("region inclusive base", table.lookup(0x100) == 0b0110)
+    check("region inclusive limit", table.lookup(0x1FF) == 0b0110)
+    check("region overlap ORs masks", table.lookup(0x180) == 0b1000_0110)
+    check("no region gives an empty mask", table.lookup(0x200) == 0)
+    check("source host is not snooped", table.outstanding(0x100, 1) == 0b0100)
+
+    line = bytes(LINE_BYTES)
+    full_a = Write(0x100, 1, FULL_BE, line)
+    partial_a = Write(0x100, 2, 0xFF, line)
+    tracker = Tracker(entries=4)
+    check("idle line allocates", tracker.decide(full_a) == ALLOCATE)
+    first = tracker.allocate(full_a, ALLOCATE)
+    check("full write chains on the tail", tracker.decide(full_a) == CHAIN)
+    second = tracker.allocate(full_a, CHAIN)
+    check("chained entry waits", tracker.writes[second].waiting and not tracker.writes[first].tail)
+    check("partial write stalls behind the line", tracker.decide(partial_a) == STALL)
+
+    # DR-2: a tail retiring in the match cycle does not match
+    tracker.writes[first].retiring = True
+    tracker.writes[second].retiring = True
+    check("retiring tail does not match", tracker.decide(full_a) == ALLOCATE)
+    tracker.writes[first].retiring = False
+    tracker.writes[second].retiring = False
+    tracker.retire(first)
+    check("successor released at retire", not tracker.writes[second].waiting)
+    tracker.retire(second)
+    check("partial write goes once the line is empty", tracker.decide(partial_a) == ALLOCATE)
+
+    # no free entry
+    full_tracker = Tracker(entries=1)
+    full_tracker.allocate(Write(0x300, 0, FULL_BE, line), ALLOCATE)
+    check("no free entry stalls", full_tracker.decide(full_a) == STALL)
+
+    # DR-5: a start registered at the head's first match cycle stalls it, and the read is not held
+    tracker = Tracker(entries=4)
+    check("same-edge read start stalls the write", tracker.decide(full_a, read_start=(0, 0x100)) == STALL)
+    read = tracker.start_read(0, 0x100)
+    check("same-edge read start is not held", not read.held)
+    check("unheld read stalls the write", tracker.decide(full_a) == STALL)
+    del tracker.reads[0]
+
+    # read after an accepted write is held on the tail until it retires
+    index = tracker.allocate(full_a, ALLOCATE)
+    read = tracker.start_read(1, 0x100)
+    check("read after a write is held", read.held and read.hold_index == index)
+    check("held read does not stall writes", tracker.decide(full_a) == CHAIN)
+    later = tracker.allocate(full_a, CHAIN)
+    tracker.retire(index)
+    check("hold ends with the tail it named", not tracker.reads[1].held)
+    tracker.retire(later)
+    del tracker.reads[1]
+
+    # a read of the line of a head stalled since the previous cycle is held behind it
+    tracker.start_read(2, 0x100)
+    check("write stalls behind an unheld read", tracker.decide(full_a) == STALL)
+    head = Entry(-1, 0x100, 1)
+    read = tracker.start_read(3, 0x100, stalled_head=head)
+    check("read behind a stalled head is held", read.held)
+    del tracker.reads[2]
+    check("stalled write waits only for the older read", tracker.decide(full_a) == ALLOCATE)
+
+    # expected pool contents and snoops
+    engine = Engine(table)
+    data_a = bytes(range(LINE_BYTES))
+    data_b = bytes([0xEE] * LINE_BYTES)
+    engine.accept(Write(0x180, 0, FULL_BE, data_a))
+    engine.accept(Write(0x180, 7, 0x3, data_b))
+    check("order per line merges in accept order", engine.image[0x180][:2] == b"\xee\xee" and
+          engine.image[0x180][2:] == data_a[2:])
+    check("snoops follow the sharer mask less the source",
+          engine.snoops == [0, 2, 2, 0, 0, 0, 0, 1])
+
+    stimulus, results = generate(7, 50)
+    check("generator gives fixed-width records", all(len(r) == 160 for r in stimulus + results))
+    if failures:
+        for name in failures:
+            print(f"FAIL {name}")
+        print(f"0 passed, {len(failures)} failed")
+        return 1
+    print("self-test passed")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--generate", action="store_true", help="write the model case into tests/cases")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--count", type=int, default=1500)
+    parser.add_argument("--out", default="tests/cases")
+    args = parser.parse_args()
+    if args.self_test:
+        return self_test()
+    if args.generate:
+        stimulus, results = generate(args.seed, args.count)
+        stimulus.append(record(0))
+        results.append(record(0))
+        write_case(f"{args.out}/model_case.hex", stimulus, args.seed, args.count)
+        write_case(f"{args.out}/model_case_expect.hex", results, args.seed, args.count)
+        return 0
+    parser.print_help()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

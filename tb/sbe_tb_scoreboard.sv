@@ -1,0 +1,635 @@
+module sbe_tb_scoreboard
+  import sbe_pkg::*;
+  import sbe_bench_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    hclk,
+  input  logic                    hresetn,
+  input  int                      cycle,
+  input  int                      entries,
+  input  logic                    check_latency,
+
+  input  logic                    fab_wr_valid,
+  input  logic                    fab_wr_ready,
+  input  logic [ADDR_W-1:0]       fab_wr_addr,
+  input  logic [HOST_W-1:0]       fab_wr_host,
+  input  logic [LINE_W-1:0]       fab_wr_data,
+  input  logic [BE_W-1:0]         fab_wr_be,
+
+  input  logic [HOSTS-1:0]        host_bisnp_valid,
+  input  logic [HOSTS*ADDR_W-1:0] host_bisnp_addr,
+  input  logic [HOSTS*TAG_W-1:0]  host_bisnp_tag,
+  input  logic [HOSTS-1:0]        host_bisnp_credit,
+  input  logic [HOSTS-1:0]        host_birsp_valid,
+  input  logic [HOSTS*TAG_W-1:0]  host_birsp_tag,
+
+  input  logic                    pool_wr_valid,
+  input  logic [ADDR_W-1:0]       pool_wr_addr,
+  input  logic [HOST_W-1:0]       pool_wr_host,
+  input  logic [TAG_W-1:0]        pool_wr_tag,
+  input  logic [LINE_W-1:0]       pool_wr_data,
+  input  logic [BE_W-1:0]         pool_wr_be,
+  input  logic                    pool_wr_poison,
+  input  logic                    pool_wr_credit,
+  input  logic                    pool_cpl_valid,
+  input  logic [TAG_W-1:0]        pool_cpl_tag,
+
+  input  logic                    rdp_start_valid,
+  input  logic [RID_W-1:0]        rdp_start_id,
+  input  logic [ADDR_W-1:0]       rdp_start_addr,
+  input  logic                    rdp_done_valid,
+  input  logic [RID_W-1:0]        rdp_done_id,
+  input  logic [READ_ENTRIES-1:0] rdp_hold,
+
+  input  logic                    ahb_hsel,
+  input  logic [11:0]             ahb_haddr,
+  input  logic [1:0]              ahb_htrans,
+  input  logic                    ahb_hwrite,
+  input  logic [31:0]             ahb_hwdata,
+  input  logic                    ahb_hready,
+  input  logic                    ahb_hreadyout,
+  input  logic                    ahb_hresp,
+
+  output int                      errors,
+  output int                      accepted,
+  output int                      completed,
+  output int                      pool_writes,
+  output int                      bisnps,
+  output int                      birsps,
+  output int                      poisoned,
+  output int                      live,
+  output int                      held_reads,
+  output int                      snoops_to_host [HOSTS]
+);
+
+  int count_errors;
+  int count_accepted;
+  int count_completed;
+  int count_pool_writes;
+  int count_bisnps;
+  int count_birsps;
+  int count_poisoned;
+  int count_live;
+  int count_held_reads;
+  int count_snoops [HOSTS];
+
+  typedef struct {
+    line_t            line;
+    logic [HOSTS-1:0] expect_mask;
+    logic [HOSTS-1:0] snoop_mask;
+    logic [HOSTS-1:0] rsp_mask;
+    int               tag;
+    int               accept_edge;
+    int               out_edge;
+    int               pool_edge;
+    bit               poison;
+    bit               latency_check;
+    bit               credit_short;
+    logic [READ_ENTRIES-1:0] blocked_by;
+  } write_t;
+
+  // read states
+  localparam int READ_IDLE = 0;
+  localparam int READ_STARTED = 1;
+  localparam int READ_HELD = 2;
+  localparam int READ_UNHELD = 3;
+  localparam int READ_RELEASED = 4;
+
+  typedef struct {
+    int                state;
+    logic [ADDR_W-1:0] addr;
+    int                start_edge;
+    int                done_edge;
+    int                stale_edges;
+  } read_t;
+
+  write_t  writes[$];
+  int      live_list[$];
+  int      tag_owner[64];
+  read_t   reads[READ_ENTRIES];
+  int      host_credits[HOSTS];
+  int      pool_credits;
+  bit      judging;
+  int      reset_edges;
+
+  // shadow of the region table and control, from the AHB port
+  logic [ADDR_W-1:0] region_base [REGIONS];
+  logic [ADDR_W-1:0] region_limit [REGIONS];
+  logic [HOSTS-1:0]  region_mask [REGIONS];
+  bit                region_valid [REGIONS];
+  bit                enable_allowed;
+  bit                enable_cleared;
+  int                disable_grace;
+  bit                inject_pending;
+
+  bit                ahb_pending;
+  logic [11:0]       ahb_addr_q;
+  bit                ahb_write_q;
+
+  task automatic fail(input string text);
+    count_errors++;
+    $display("error: scoreboard edge %0d: %s", cycle, text);
+  endtask
+
+  function automatic logic [HOSTS-1:0] lookup(input logic [ADDR_W-1:0] addr);
+    logic [HOSTS-1:0] mask;
+    mask = '0;
+    for (int r = 0; r < REGIONS; r++) begin
+      if (region_valid[r] && region_base[r] <= addr && addr <= region_limit[r]) begin
+        mask |= region_mask[r];
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic int oldest_live(input logic [ADDR_W-1:0] addr);
+    foreach (live_list[i]) begin
+      if (writes[live_list[i]].line.addr == addr) begin
+        return live_list[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int count_live_for(input logic [ADDR_W-1:0] addr);
+    int n;
+    n = 0;
+    foreach (live_list[i]) begin
+      if (writes[live_list[i]].line.addr == addr) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  task automatic clear_core_state();
+    writes.delete();
+    live_list.delete();
+    foreach (tag_owner[t]) tag_owner[t] = -1;
+    foreach (reads[i]) begin
+      reads[i].state = READ_IDLE;
+      reads[i].done_edge = -100;
+      reads[i].stale_edges = 0;
+    end
+    foreach (host_credits[h]) host_credits[h] = HOST_DEPTH;
+    pool_credits = POOL_DEPTH;
+    for (int r = 0; r < REGIONS; r++) begin
+      region_valid[r] = 0;
+      region_base[r] = '0;
+      region_limit[r] = '0;
+      region_mask[r] = '0;
+    end
+    enable_allowed = 0;
+    inject_pending = 0;
+    disable_grace = 0;
+  endtask
+
+  initial begin
+    count_errors = 0;
+    count_accepted = 0;
+    count_completed = 0;
+    count_pool_writes = 0;
+    count_bisnps = 0;
+    count_birsps = 0;
+    count_poisoned = 0;
+    count_live = 0;
+    count_held_reads = 0;
+    foreach (count_snoops[h]) count_snoops[h] = 0;
+    errors = count_errors;
+    accepted = count_accepted;
+    completed = count_completed;
+    pool_writes = count_pool_writes;
+    bisnps = count_bisnps;
+    birsps = count_birsps;
+    poisoned = count_poisoned;
+    live = count_live;
+    held_reads = count_held_reads;
+    snoops_to_host = count_snoops;
+    judging = 0;
+    reset_edges = 0;
+    ahb_pending = 0;
+    enable_cleared = 0;
+    clear_core_state();
+  end
+
+  // tag binding
+  task automatic bind_tag(input int index, input int tag, input string what);
+    if (writes[index].tag < 0) begin
+      if (tag >= entries) begin
+        fail($sformatf("%s tag %0d is not an entry index", what, tag));
+      end
+      if (tag_owner[tag] >= 0) begin
+        fail($sformatf("%s tag %0d for line %h is still held by the write to line %h",
+                       what, tag, writes[index].line.addr, writes[tag_owner[tag]].line.addr));
+      end
+      writes[index].tag = tag;
+      tag_owner[tag] = index;
+    end else if (writes[index].tag != tag) begin
+      fail($sformatf("%s tag %0d for line %h, expected %0d", what, tag,
+                     writes[index].line.addr, writes[index].tag));
+    end
+  endtask
+
+  task automatic take_bisnp(input int host, input logic [ADDR_W-1:0] addr, input int tag);
+    int index;
+    count_bisnps++;
+    count_snoops[host]++;
+    if (host_credits[host] <= 0) begin
+      fail($sformatf("BISnp to host %0d for line %h without a credit", host, addr));
+    end
+    host_credits[host]--;
+    index = oldest_live(addr);
+    if (index < 0) begin
+      fail($sformatf("BISnp to host %0d for line %h, which has no write in flight", host, addr));
+      return;
+    end
+    bind_tag(index, tag, $sformatf("BISnp to host %0d", host));
+    if (!writes[index].expect_mask[host]) begin
+      fail($sformatf("BISnp to host %0d for line %h (write %0d), outside the sharers %b less the source",
+                     host, addr, index, writes[index].expect_mask));
+    end
+    if (writes[index].snoop_mask[host]) begin
+      fail($sformatf("second BISnp to host %0d for write %0d to line %h", host, index, addr));
+    end
+    if (writes[index].blocked_by != 0) begin
+      fail($sformatf("BISnp for write %0d to line %h while reads %h of the line stall it",
+                     index, addr, writes[index].blocked_by));
+    end
+    writes[index].snoop_mask[host] = 1'b1;
+    if (writes[index].out_edge < 0) begin
+      writes[index].out_edge = cycle;
+    end
+  endtask
+
+  task automatic take_pool_write();
+    int index;
+    count_pool_writes++;
+    if (pool_wr_poison) begin
+      count_poisoned++;
+    end
+    if (pool_credits <= 0) begin
+      fail($sformatf("pool write for line %h without a credit", pool_wr_addr));
+    end
+    pool_credits--;
+    index = oldest_live(pool_wr_addr);
+    if (index < 0) begin
+      fail($sformatf("pool write for line %h, which has no write in flight", pool_wr_addr));
+      return;
+    end
+    bind_tag(index, int'(pool_wr_tag), "pool write");
+    if (writes[index].pool_edge >= 0) begin
+      fail($sformatf("line %h reached the pool again before write %0d completed (write order or duplicate)",
+                     pool_wr_addr, index));
+      return;
+    end
+    if (writes[index].snoop_mask != writes[index].expect_mask ||
+        writes[index].rsp_mask != writes[index].expect_mask) begin
+      fail($sformatf("pool write of write %0d to line %h before its snoops ended: expected %b, sent %b, answered %b",
+                     index, pool_wr_addr, writes[index].expect_mask, writes[index].snoop_mask,
+                     writes[index].rsp_mask));
+    end
+    if (writes[index].blocked_by != 0) begin
+      fail($sformatf("pool write of write %0d to line %h while reads %h of the line stall it",
+                     index, pool_wr_addr, writes[index].blocked_by));
+    end
+    if (pool_wr_host !== writes[index].line.host) begin
+      fail($sformatf("pool write of line %h carries host %0d, expected %0d",
+                     pool_wr_addr, pool_wr_host, writes[index].line.host));
+    end
+    if (pool_wr_be !== writes[index].line.be) begin
+      fail($sformatf("pool write of line %h carries byte enables %h, expected %h",
+                     pool_wr_addr, pool_wr_be, writes[index].line.be));
+    end
+    if (!enabled_bytes_equal(pool_wr_data, writes[index].line.data, writes[index].line.be)) begin
+      fail($sformatf("pool write of line %h (write %0d) carries wrong data in enabled bytes",
+                     pool_wr_addr, index));
+    end
+    if (pool_wr_poison !== writes[index].poison) begin
+      fail($sformatf("pool write of line %h has poison %b, expected %b",
+                     pool_wr_addr, pool_wr_poison, writes[index].poison));
+    end
+    writes[index].pool_edge = cycle;
+    if (writes[index].out_edge < 0) begin
+      writes[index].out_edge = cycle;
+    end
+  endtask
+
+  task automatic take_birsp(input int host, input int tag);
+    int index;
+    count_birsps++;
+    index = tag_owner[tag];
+    if (index < 0 || !writes[index].snoop_mask[host] || writes[index].rsp_mask[host]) begin
+      fail($sformatf("BIRsp from host %0d with tag %0d has no BISnp waiting", host, tag));
+      return;
+    end
+    writes[index].rsp_mask[host] = 1'b1;
+  endtask
+
+  task automatic take_completion(input int tag);
+    int index;
+    count_completed++;
+    index = tag_owner[tag];
+    if (index < 0 || writes[index].pool_edge < 0) begin
+      fail($sformatf("completion with tag %0d has no pool write", tag));
+      return;
+    end
+    tag_owner[tag] = -1;
+    foreach (live_list[i]) begin
+      if (live_list[i] == index) begin
+        live_list.delete(i);
+        break;
+      end
+    end
+  endtask
+
+  task automatic take_accept();
+    write_t w;
+    w.line.addr = fab_wr_addr;
+    w.line.host = fab_wr_host;
+    w.line.be = fab_wr_be;
+    w.line.data = fab_wr_data;
+    w.expect_mask = lookup(fab_wr_addr) & ~(HOSTS'(1) << fab_wr_host);
+    w.snoop_mask = '0;
+    w.rsp_mask = '0;
+    w.tag = -1;
+    w.accept_edge = cycle;
+    w.out_edge = -1;
+    w.pool_edge = -1;
+    w.poison = inject_pending;
+    w.credit_short = 0;
+    w.blocked_by = '0;
+    inject_pending = 0;
+    count_accepted++;
+    if (!enable_allowed && disable_grace == 0) begin
+      fail($sformatf("line %h accepted while CTRL.EN is clear", fab_wr_addr));
+    end
+    w.latency_check = check_latency && (w.expect_mask != 0) &&
+                      (count_live_for(fab_wr_addr) == 0) &&
+                      (live_list.size() + 1 <= entries - 2);
+    for (int id = 0; id < READ_ENTRIES; id++) begin
+      if (reads[id].addr == fab_wr_addr) begin
+        if (reads[id].state == READ_UNHELD) begin
+          w.blocked_by[id] = 1'b1;
+        end
+        if (reads[id].state != READ_IDLE && reads[id].state != READ_RELEASED &&
+            reads[id].state != READ_HELD) begin
+          w.latency_check = 0;
+        end
+      end
+    end
+    writes.push_back(w);
+    live_list.push_back(writes.size() - 1);
+  endtask
+
+  // read path rules
+  task automatic take_read_start(input int id, input logic [ADDR_W-1:0] addr);
+    if (reads[id].state != READ_IDLE) begin
+      fail($sformatf("read %0d started again before its done", id));
+    end
+    reads[id].state = READ_STARTED;
+    reads[id].addr = addr;
+    reads[id].start_edge = cycle;
+    reads[id].stale_edges = 0;
+  endtask
+
+  task automatic take_read_done(input int id);
+    if (reads[id].state == READ_IDLE || reads[id].state == READ_STARTED) begin
+      fail($sformatf("done for read %0d, which is not in flight", id));
+    end
+    if (reads[id].state == READ_HELD) begin
+      fail($sformatf("done for read %0d while it is held", id));
+    end
+    foreach (live_list[i]) begin
+      writes[live_list[i]].blocked_by[id] = 1'b0;
+    end
+    reads[id].state = READ_IDLE;
+    reads[id].done_edge = cycle;
+  endtask
+
+  task automatic check_hold(input int id);
+    bit hold;
+    bit earlier_live;
+    bit earlier_allocated;
+    hold = rdp_hold[id];
+    if (reads[id].state == READ_IDLE) begin
+      if (hold && cycle >= reads[id].done_edge + 2) begin
+        fail($sformatf("rdp_hold[%0d] is high with no read in flight", id));
+      end
+      return;
+    end
+    if (cycle < reads[id].start_edge + 2) begin
+      return;
+    end
+
+    // writes count_accepted up to the start edge and not yet count_completed
+    earlier_live = 0;
+    earlier_allocated = 0;
+    foreach (live_list[i]) begin
+      if (writes[live_list[i]].line.addr == reads[id].addr &&
+          writes[live_list[i]].accept_edge <= reads[id].start_edge) begin
+        earlier_live = 1;
+        if (writes[live_list[i]].out_edge >= 0 &&
+            writes[live_list[i]].out_edge <= reads[id].start_edge + 1) begin
+          earlier_allocated = 1;
+        end
+      end
+    end
+
+    case (reads[id].state)
+      READ_STARTED: begin
+        if (hold) begin
+          reads[id].state = READ_HELD;
+          count_held_reads++;
+        end else begin
+          reads[id].state = READ_UNHELD;
+          foreach (live_list[i]) begin
+            if (writes[live_list[i]].line.addr == reads[id].addr) begin
+              if (writes[live_list[i]].out_edge >= 0) begin
+                fail($sformatf("read %0d of line %h is not held though write %0d to the line is in flight",
+                               id, reads[id].addr, live_list[i]));
+              end
+              writes[live_list[i]].blocked_by[id] = 1'b1;
+            end
+          end
+        end
+      end
+      READ_HELD: begin
+        if (!hold) begin
+          if (earlier_allocated) begin
+            fail($sformatf("rdp_hold[%0d] fell before an earlier write to line %h completed",
+                           id, reads[id].addr));
+          end
+          reads[id].state = READ_RELEASED;
+        end else if (!earlier_live) begin
+          reads[id].stale_edges++;
+          if (reads[id].stale_edges > 3) begin
+            fail($sformatf("rdp_hold[%0d] stays high after every earlier write to line %h completed",
+                           id, reads[id].addr));
+            reads[id].stale_edges = -1000;
+          end
+        end
+      end
+      READ_UNHELD, READ_RELEASED: begin
+        if (hold) begin
+          fail($sformatf("rdp_hold[%0d] rose after its read was released or found unheld", id));
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // latency bound from accept to BISnp
+  task automatic check_latencies();
+    foreach (live_list[i]) begin
+      automatic int index = live_list[i];
+      if (writes[index].latency_check && !writes[index].credit_short) begin
+        for (int h = 0; h < HOSTS; h++) begin
+          if (writes[index].expect_mask[h] && host_credits[h] <= 0) begin
+            writes[index].credit_short = 1;
+          end
+        end
+        if (cycle >= writes[index].accept_edge + 6 && !writes[index].credit_short) begin
+          if (writes[index].snoop_mask != writes[index].expect_mask) begin
+            fail($sformatf("write %0d to line %h accepted at edge %0d: BISnp to hosts %b not sent within 5 cycles",
+                           index, writes[index].line.addr, writes[index].accept_edge,
+                           writes[index].expect_mask & ~writes[index].snoop_mask));
+          end
+          writes[index].latency_check = 0;
+        end
+      end
+    end
+  endtask
+
+  // core clock
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (fab_wr_ready) begin
+        fail("fab_wr_ready is high while rst_n is low");
+      end
+      reset_edges++;
+      if (reset_edges >= 2) begin
+        judging = 1;
+      end
+      clear_core_state();
+    end else if (judging) begin
+      if ($isunknown({fab_wr_ready, host_bisnp_valid, pool_wr_valid, rdp_hold})) begin
+        fail("a control output is unknown after reset");
+      end
+      for (int h = 0; h < HOSTS; h++) begin
+        if (host_bisnp_valid[h]) begin
+          take_bisnp(h, host_bisnp_addr[h*ADDR_W +: ADDR_W], int'(host_bisnp_tag[h*TAG_W +: TAG_W]));
+        end
+      end
+      if (pool_wr_valid) begin
+        take_pool_write();
+      end
+      for (int h = 0; h < HOSTS; h++) begin
+        if (host_birsp_valid[h]) begin
+          take_birsp(h, int'(host_birsp_tag[h*TAG_W +: TAG_W]));
+        end
+      end
+      if (pool_cpl_valid) begin
+        take_completion(int'(pool_cpl_tag));
+      end
+      for (int h = 0; h < HOSTS; h++) begin
+        host_credits[h] += int'(host_bisnp_credit[h]);
+        if (host_credits[h] > HOST_DEPTH) begin
+          fail($sformatf("host %0d returned more credits than its queue depth", h));
+        end
+      end
+      pool_credits += int'(pool_wr_credit);
+      if (pool_credits > POOL_DEPTH) begin
+        fail("the pool returned more credits than its queue depth");
+      end
+      if (enable_cleared) begin
+        enable_cleared = 0;
+        disable_grace = 4;
+      end else if (disable_grace > 0) begin
+        disable_grace--;
+      end
+      if (fab_wr_valid && fab_wr_ready) begin
+        take_accept();
+      end
+      if (rdp_done_valid) begin
+        take_read_done(int'(rdp_done_id));
+      end
+      if (rdp_start_valid) begin
+        take_read_start(int'(rdp_start_id), rdp_start_addr);
+      end
+      for (int id = 0; id < READ_ENTRIES; id++) begin
+        check_hold(id);
+      end
+      check_latencies();
+      count_live = live_list.size();
+    end
+
+    // readers at an edge see the counts from before it
+    errors <= count_errors;
+    accepted <= count_accepted;
+    completed <= count_completed;
+    pool_writes <= count_pool_writes;
+    bisnps <= count_bisnps;
+    birsps <= count_birsps;
+    poisoned <= count_poisoned;
+    live <= count_live;
+    held_reads <= count_held_reads;
+    snoops_to_host <= count_snoops;
+  end
+
+  always @(negedge rst_n) begin
+    #1ps;
+    if (fab_wr_ready === 1'b1) begin
+      fail("fab_wr_ready is still high after rst_n fell");
+    end
+  end
+
+  // management clock: region table and control as software wrote them
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      ahb_pending = 0;
+    end else begin
+      if (ahb_pending && ahb_hreadyout) begin
+        if (ahb_write_q && !ahb_hresp && rst_n) begin
+          apply_write(ahb_addr_q, ahb_hwdata);
+        end
+        ahb_pending = 0;
+      end
+      if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
+        ahb_pending = 1;
+        ahb_addr_q = ahb_haddr;
+        ahb_write_q = ahb_hwrite;
+        if (ahb_hwrite && ahb_haddr == REG_CTRL) begin
+          enable_allowed = 1;
+        end
+      end
+    end
+  end
+
+  task automatic apply_write(input logic [11:0] addr, input logic [31:0] data);
+    int r;
+    if (addr == REG_CTRL) begin
+      if (!data[0]) begin
+        enable_allowed = 0;
+        enable_cleared = 1;
+      end
+      if (data[1]) begin
+        inject_pending = 1;
+      end
+    end else if (addr >= REG_REGION && addr < REG_REGION + 12'h100) begin
+      r = int'(addr - REG_REGION) / 32;
+      case ((addr - REG_REGION) % 32)
+        12'h00: region_base[r][31:0] = data;
+        12'h04: region_base[r][45:32] = data[13:0];
+        12'h08: region_limit[r][31:0] = data;
+        12'h0C: region_limit[r][45:32] = data[13:0];
+        12'h10: begin
+          region_mask[r] = data[7:0];
+          region_valid[r] = data[8];
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+endmodule
