@@ -5,10 +5,10 @@ The plan was reviewed by working concrete cases through it: ordinary traffic,
 limits, resets and mode changes, the area and pin counts against the floorplan,
 and the timing, clock and power budgets. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
-DR-14 to DR-18 came from a second review of the plan, and DR-19 to DR-23 from
-working cases through the specification while it was written. The tests are runs
-of the testbench, ``make model`` runs the Murphi models, and the records are those
-in ``runs/``.
+DR-14 to DR-18 came from a second review of the plan. DR-19 onward were found by
+the project itself, while the specification was written, by the models and by
+sign-off. A test is a run of the testbench, ``make model`` runs the Murphi models,
+and a record is one of the run records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +28,7 @@ in ``runs/``.
      - ``u_be`` is written in full at allocation. Data and parity keep the enable
        mask, and parity is checked only on enabled bytes, since bytes never
        written hold random data.
-     - ``test=partial_stall`` (one entry reused for a full then a partial write),
-       ``test=random`` on the netlist from random macro contents
+     - ``test=order`` (every entry reused for a full and then a partial write)
    * - DR-2
      - The tail of line A has its completion taken in the cycle in which a full
        write to A is matched. The write chains onto the tail, which is freed at
@@ -37,7 +36,7 @@ in ``runs/``.
        retires, and the next partial write to A blocks the ingress for good.
      - high
      - An entry whose completion is taken in the match cycle does not match.
-     - ``test=retire_race``, Murphi pipeline model
+     - ``test=retire``, ``make model`` (``retire_race``)
    * - DR-3
      - ECO revision. Tail T of line A, from host 2 with an empty mask, waits on
        P. P retires at edge *r*, and a partial write from host 2 merges into T
@@ -47,8 +46,7 @@ in ``runs/``.
      - The memory writer never picks the entry in write staging. Its pick
        register also puts the read two edges after the pick, so the merge write
        lands first even without the skip, which stays as a second guard.
-     - Murphi pipeline model with the merge on, ``test=partial_stall`` on the
-       ECO revision
+     - ``make model`` (``staging_read_race``, merge on)
    * - DR-4
      - Host 1, the only sharer, writes two full lines to X. Both masks are empty,
        and the second waits on the first. Snooped at allocation, the second can
@@ -57,14 +55,16 @@ in ``runs/``.
      - medium
      - An entry is snooped when it is free to snoop and its mask is empty, at
        allocation if it does not wait and at its release if it does.
-     - ``test=chains`` with pool credit withheld, Murphi pipeline model
+     - ``test=order`` (pool credit withheld), ``make model``
+       (``chained_empty_mask``)
    * - DR-5
      - A read start of X is sampled at edge 40 and reaches its read entry at
        edge 41. A write to X matched in cycle 40 finds no read entry, is
        allocated and reaches the pool while the read is in flight.
      - medium
-     - The match also compares the read start registered at the same edge.
-     - ``test=read_stall``
+     - The match also compares the read start registered at the same edge. The
+       write stalls for that cycle, and the read is held on it.
+     - ``test=read``, ``make model`` (``start_same_cycle``)
    * - DR-6
      - Sixteen lines written twice by host 0, every host sharing, then a stream
        of new lines. Oldest-first picking pushes accept to BISnp to about 19
@@ -80,8 +80,8 @@ in ``runs/``.
      - medium
      - Every entry of the base revision keeps the ISSUED state, readable over
        AHB, and the ECO merges into a tail that is WAITING or QUEUED.
-     - ``test=partial_stall`` on both revisions (Q stalls on the base, merges on
-       the ECO)
+     - ``make model`` (merge into a queued tail), ``test=regs`` (ISSUED in the
+       debug window)
    * - DR-8
      - The pool returns credits in the cycles after ``rst_n`` rises, while the
        reset synchronizer still holds the core. The pulses are lost, and with
@@ -106,8 +106,7 @@ in ``runs/``.
      - high
      - The address reads stand in a tracker band about 80 um wide. Only the
        indices go north and the addresses come back, and the macros move east.
-     - first synthesis record (cells by unit), first placement record
-       (congestion around the tracker)
+     - record ``signoff_fixes_48`` (congestion map)
    * - DR-11
      - A hand-built trunk leaves about 93 clock gates unbalanced, and a 135 um
        trunk on top of about 300 ps of tree passes 350 ps of insertion. Port
@@ -115,14 +114,13 @@ in ``runs/``.
      - high
      - The tree builder builds the whole tree from the pin, a hand trunk is used
        only if insertion is missed, and port registers stay on ungated leaves.
-     - clock tree run of the layout flow
+     - record ``route_repair_48`` (insertion and skew), sign-off's clocks check
    * - DR-12
      - About 10,700 scan flip-flops, the comparators and the address reads give
        about 7,500 um2. A core of 162 x 108 um would start at 56%.
      - medium
-     - The outline is derived from the first synthesis, about 169 x 112 um from
-       the estimate.
-     - first synthesis record, floorplan check in CI
+     - The outline is derived from the synthesis at the chosen entry count.
+     - record ``outline_48``, floorplan check in CI
    * - DR-13
      - The ECO needs a host check per entry, the tail index encoder and the
        decision changes, about 250 to 330 gates. Free sites only near the staging
@@ -130,16 +128,16 @@ in ``runs/``.
      - medium
      - About 10% free sites in the rows where the match decision meets the write
        staging, and the ECO budgeted against the 400 moved cells.
-     - first placement record (free sites and match loop timing)
+     - floorplan check in CI (ECO rows), record ``outline_48``
    * - DR-14
      - Hosts 0, 1 and 2 share line L, and host 0 writes L. Host 1 answers its
        BISnp in cycle 10 and host 2 in cycle 40. Host 1 reads L in cycle 12.
        The read is not compared with live writes, returns the old line, and host
        1 keeps it without another snoop.
      - high
-     - A read start is compared with the live write entries. A hit holds the read
-       on the line's tail through ``rdp_hold`` until that entry retires.
-     - ``test=reads``
+     - A read start is compared with the live write entries, and a hit holds the
+       read through ``rdp_hold``, as refined by DR-19 and DR-24.
+     - ``test=read``, ``make model`` (``read_after_write``)
    * - DR-15
      - Read 0 of L is in flight when a write to L stalls. Read 1 of L starts
        before read 0 is done, read 2 before read 1, and so on, as when hosts poll
@@ -147,7 +145,7 @@ in ``runs/``.
      - high
      - Held reads never stall writes. A start of the line of a write that has
        been stalled since the previous cycle is held on that write.
-     - ``test=reads`` (overlapping reads of one line)
+     - ``test=read`` (overlapping reads), ``make model`` (``read_overtake``)
    * - DR-16
      - ``hresetn`` falls in the setup window of the edge that loads a sharer-mask
        write into the bridge. The request flip-flop loads 1 while some data
@@ -157,8 +155,8 @@ in ``runs/``.
      - The bridge holds address, data and write flag in registers without reset
        and raises its request one ``hclk`` edge after they load. Simulation
        cannot show the partial load, so the structure is the cover.
-     - ``test=mgmt_reset`` (reset in mid-write, the region reads back old or new),
-       sign-off's clock-domain crossing check
+     - ``test=mgmt_reset`` (reset cutting a write at many points), sign-off's
+       clock-domain crossing check
    * - DR-17
      - Host 3 always has credits. Sixteen chained writes are released one a cycle
        while a new write a cycle also needs host 3. The released ones age and
@@ -178,53 +176,67 @@ in ``runs/``.
      - ``test=core_reset`` (a start at exactly that edge)
    * - DR-19
      - Host 1 writes full line L, shared by hosts 1 and 2, and the write waits in
-       the second FIFO slot behind a head stalled on another line. Host 1 then
-       reads L. No entry holds L, so the read is not held and returns the old
-       line. Host 1 is the source, so no BISnp ever invalidates its copy. The
-       same happens when the write to L is the head in its first cycle, or stands
-       behind a live entry of L, whose retirement releases the read first.
+       the second FIFO slot behind a stalled head. Host 1 then reads L. No entry
+       holds L, so the read is not held and returns the old line, and no BISnp
+       invalidates the source host's copy. A hold on the head or on an older
+       entry of L fails the same way.
      - high
-     - Open. Proposed: hold a start on the youngest write to its line accepted
-       before it (second FIFO slot, head, live tail, in that order) and move the
-       hold to the entry that write is allocated or merged to. This changes the
-       tracker and is checked on the pipeline model first.
-     - Murphi pipeline model, ``test=reads``
+     - A start is held on the youngest write of its line accepted before it: the
+       second FIFO slot, then the head, then the live tail. The hold moves with
+       that write to the head and to its entry.
+     - ``test=read``, ``test=random`` (each hold checked against the writes
+       accepted before the start)
    * - DR-20
-     - The release rule of DR-18 has no margin. ``rst_n`` rises just before the
-       first edge, inside the recovery window of the synchronizer's first flop,
-       which resolves to 0. The core leaves reset at the fourth edge, and a start
-       at the third edge, which the rule allows, is lost.
+     - The release rule of DR-18 has no margin. ``rst_n`` rises inside the
+       recovery window of the synchronizer's first flip-flop, which resolves to
+       0. The core leaves reset one edge later, and a start at the third edge is
+       lost.
      - medium
      - ``rst_n`` is released in step with ``clk`` and meets the synchronizer's
-       recovery time. Otherwise the read path waits for the fourth edge.
-     - ``test=core_reset``, the top's recovery check on ``rst_n``
+       recovery time. Otherwise the read path waits one edge more.
+     - ``test=core_reset``
    * - DR-21
      - ``rst_n`` is low for three ``clk`` cycles while an AHB write waits for the
        core. The ``hclk`` side never sees the reset, and the core's request
        synchronizer comes out of reset with the request still high, so the write
        is performed after the reset.
      - low
-     - Each reset is held for at least eight ``hclk`` cycles, so the ``hclk`` side
-       sees it and withdraws the request.
-     - ``test=core_reset`` (reset during an access, the access ends and the
-       register holds its reset value)
+     - The core side keeps its core-up flag low for 32 ``clk`` cycles after the
+       reset synchronizer releases. The ``hclk`` side sees the reset in that time
+       and withdraws the request. No reset needs a minimum width.
+     - ``test=core_reset`` (reset during an access)
    * - DR-22
      - The entry address registers and the write staging sit behind clock gates
-       enabled by the allocation. The gate's enable setup (about 45 ps at SS) on
-       a gate clock about 65 ps ahead of the leaves costs about 85 ps against a
-       flip-flop endpoint, more than the loop's LVT margin of about 20 ps.
+       enabled by the allocation. The gate's enable is due about 85 ps before a
+       flip-flop's data, more than the loop's LVT margin of about 20 ps.
      - medium
-     - The gates take their enables from the lowest free entry and a valid head,
-       known at the start of the cycle. The decision drives only valid, state and
-       link bits on free-running clocks. The address of a free entry can then
-       change, which the debug window allows.
-     - first synthesis record, first placement record (match loop timing)
+     - The gates open on a valid head (and, for an entry, on the lowest free
+       entry), known at the start of the cycle. A free entry's address is then
+       undefined in the debug window.
+     - records ``outline_48`` and ``route_repair_48`` (setup met at SS)
    * - DR-23
      - Over the macro array only M6 runs east-west below the power layers, 937
        tracks in 60 um. The 640 read bits and about 580 write bits together need
        130% of it.
      - medium
-     - Read data alone crosses the macros (68%), and the write buses reach the
-       staging at the channel mouths along the bands north and south of the
-       array.
-     - first placement record (congestion map of the macro channels)
+     - Read data alone crosses the macros, and the write buses reach the staging
+       along the bands north and south of the array.
+     - record ``signoff_fixes_48`` (congestion map of the macro channels)
+   * - DR-24
+     - A read of L is held on entry E. A full write to L is accepted after the
+       start and chains onto E. E retires and releases the read, and the new
+       write's BISnp reaches the reading host before the read's data, which the
+       host then caches over the invalidation (``held_read_chain``).
+     - high
+     - When the entry a read is held on retires with a successor, the hold moves
+       to the successor. ``rdp_hold`` falls after the line's last live write.
+     - ``make model`` (``held_read_chain``), ``test=random``
+   * - DR-25
+     - Synthesis built the scan bypass of the reset synchronizer as a multiplexer
+       with a redundant term that case analysis on ``scan_mode`` does not remove,
+       so ``rst_n`` stayed in the cone of every core flip-flop in ``func``. Found
+       by sign-off's crossings check on the first routed layout.
+     - medium
+     - The bypass is one AND-OR kit cell in the RTL, which the layout stages leave
+       as it is.
+     - sign-off's clock-domain crossing check

@@ -6,33 +6,39 @@ memory-pool port group. It is a flat hard block with its fabric ingress on the
 west edge, the pool port on the east edge, the eight host channels on the north
 edge, and the read path, AHB-Lite and scan on the south edge. The clock and reset
 pins stand at the southwest corner, where the switch's clock spine drops them.
-This document gives what the switch top must provide and what it receives. The
-ports and their protocols are in *Ports, protocols and registers*.
+The die outline is given in *Zinderel-SBE design specification*, section Cell
+count and outline, and the ports and their protocols in *Ports, protocols and
+registers*.
 
 Reset sequencing
 ----------------
 
 The fabric, the hosts, the pool and the read path of the port group are reset
 together with ``rst_n``. The read path is released from reset no earlier than
-``rst_n``, and it sends its first ``rdp_start_valid`` no earlier than the third
-rising edge of ``clk`` after ``rst_n`` rises. The core leaves reset exactly at that
-edge, so a start sampled at it is taken and one sampled earlier is lost.
+``rst_n``, and it sends its first ``rdp_start_valid`` no earlier than the edge at
+which the core leaves reset, given in *Ports, protocols and registers*, section
+Core reset alone. A start sampled at that edge is taken and one sampled earlier is
+lost.
 
 ``rst_n`` is released by the port group's reset controller in step with ``clk``,
 so that its rising edge meets the recovery time of the reset synchronizer. If it
 is released without that timing, the synchronizer can take one more edge, and the
-read path must then wait for the fourth edge.
+read path must then wait one edge more.
 
 ``hresetn`` follows the AHB rules. It can be asserted at any time and is released
-on an ``hclk`` edge. A transfer in the first cycle after it rises is served.
+on an ``hclk`` edge.
 
-Either reset is held asserted for at least eight ``hclk`` cycles (32 ns). Each
-reset can be applied alone. A core reset alone leaves the management domain
-serving AHB with ERROR responses, and a management reset alone leaves traffic
-running with the region table that the core holds.
+Each reset can be applied alone, and neither needs a minimum width. ``rst_n``
+must meet the minimum pulse width of the synchronizer's asynchronous clear, and
+``hresetn`` acts at every ``hclk`` edge at which it is sampled low. A core reset alone leaves the management domain
+serving AHB with ERROR responses until the register bridge sees the core up
+again, and a management reset alone leaves traffic running with the region table
+that the core holds. The outcomes of accesses around each reset are given in
+*Ports, protocols and registers*, section Resets.
 
 After a core reset, software writes the region table and then sets ``CTRL.EN``.
-The engine accepts no write until then.
+The engine accepts no write until then. An access made too soon after the reset
+ends with ERROR and is repeated.
 
 Credits
 -------
@@ -70,9 +76,11 @@ Read path
 
 The read path reports every read of the pool that it starts and finishes, with
 ids from 0 to 15. It uses an id again only after its done has been sampled. It
-samples ``rdp_hold[id]`` from the second edge after the start was sampled and does
-not return data for a read while its bit is high. A held read takes its data from
-the pool after the hold falls, and data read before that is discarded.
+takes the pool data of a read no earlier than the second edge after its start was
+sampled, and only while it samples ``rdp_hold[id]`` low. Data taken earlier is
+discarded. A held read can wait for as long as full writes keep chaining onto its
+line. The rules are given in *Ports, protocols and registers*, section
+Read start, done and hold.
 
 Clocks at the boundary
 ----------------------
@@ -84,8 +92,9 @@ and the switch top balances the four engines with that figure.
 
 ``hclk`` is asynchronous to ``clk``. The two meet only in the register bridge,
 through two-flop synchronizers, and the top must not time paths between them.
-Neither clock is divided from the other at the boundary. In scan shift both clocks
-run at 10 ns.
+Neither clock is divided from the other at the boundary. The bridge's handling of
+a core reset holds for ``hclk`` periods from 2 to 7.5 ``clk`` periods, and the
+nominal ratio is 4. In scan shift both clocks run at 10 ns.
 
 Port budgets count from the mean clock arrival at the block's registers, as
 listed in *Ports, protocols and registers*, section Ports. The top's own paths to

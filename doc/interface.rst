@@ -540,49 +540,76 @@ Read start, done and hold
 Starts and dones are always taken while the core is out of reset.
 ``rdp_start_valid`` reports a read of the pool with its id and line address. An
 id is free from the edge after its done is sampled, and a start uses only a free
-id. A start and a done of the same id are never sampled at the same edge.
+id. The read path never sends a start and a done of one id to the same edge. If
+it does, the start wins and the read entry stays valid.
 
-A start sampled at edge *r* writes read entry *id* at edge *r* + 1. It is held
-when one of the following holds in cycle *r*, in this order.
+A start sampled at edge *r* writes read entry *id* at edge *r* + 1. In cycle *r*
+the read is held on the youngest write of its line accepted at or before edge
+*r*, taken from the first of these that holds the line:
 
-1. A live write entry holds the line (valid, and its completion not sampled at
-   edge *r*). The read is held on the line's tail entry.
-2. The head of the ingress FIFO holds the line and was already the head in cycle
-   *r* - 1. The read is held on the head, and then on the entry to which the head
-   is allocated. When the head is allocated in cycle *r*, the read is held on that
-   entry.
+1. the second slot of the ingress FIFO,
+2. the head of the ingress FIFO,
+3. the line's tail among the live write entries (valid, with no completion sampled
+   at edge *r*).
 
-``rdp_hold[id]`` is a register output. For a held start sampled at edge *r* it
-rises at edge *r* + 1, so the read path sees it at edge *r* + 2, and it must not
-return data for that read before edge *r* + 2. A hold falls at edge *c* + 1 after
-the completion of the entry it is held on is sampled at edge *c*. A done sampled
-at edge *d* clears the read entry and its hold at edge *d* + 1. A held read must
-take its data from the pool after its hold falls. ``rdp_hold`` of a free id is 0.
+If none holds the line, the read is not held. A read held on the second slot is
+held on the head from the edge at which the head leaves. A read held on the head
+is held on the entry that the head is allocated to, from the edge of the
+allocation, or directly when the head is allocated in cycle *r*. When the entry
+that a read is held on retires and has a successor, the hold moves to the
+successor at the same edge.
 
-A valid read entry that is not held stalls a write of its line in the match
-stage, and so does a start sampled at the edge at which that write enters the
-match stage. Held reads never stall writes.
+``rdp_hold[id]`` is a register output and is valid from edge *r* + 2. It falls at
+edge *c* + 1 when the completion of the entry it is held on is sampled at edge *c*
+and that entry has no successor, that is, after the last live write of the line
+has retired. A done sampled at edge *d* clears the read entry and its hold at edge
+*d* + 1. ``rdp_hold`` of a free id is 0.
+
+The read path takes the pool data of read *id* at edge *r* + 2 or later, and only
+at an edge at which it samples ``rdp_hold[id]`` low. Data taken earlier is
+discarded.
+
+A valid read entry that is not held stalls a write of its line in the match stage
+until its done has been sampled. A start sampled at the edge at which a write of its line
+enters the match stage stalls that write in cycle *r* only, because the read is
+held from edge *r* + 1. Held reads never stall writes.
 
 AHB-Lite slave
 --------------
 
 The slave serves 32-bit word accesses at a 12-bit byte address. A transfer starts
 when ``ahb_hsel`` and ``ahb_hready`` are high and ``ahb_htrans`` is NONSEQ or SEQ
-at an ``hclk`` edge. IDLE and BUSY transfers end at once with OKAY.
-``ahb_haddr[1:0]`` is ignored. A transfer with ``ahb_hsize`` other than a word
-ends with ERROR and does not reach the core.
+at an ``hclk`` edge, and the two types are served alike. IDLE and BUSY transfers
+end at once with OKAY. The write data is taken from ``ahb_hwdata`` in the data
+phase, and the master holds it through the wait states.
 
 Every register lives in the core domain and is reached through the register
 bridge, so the data phase holds ``ahb_hreadyout`` low for a number of wait states
-that is not fixed. While both clocks run and the core is out of reset, an access
-ends within 16 ``hclk`` cycles. It ends with OKAY, ``ahb_hreadyout`` high and,
-for a read, the data on ``ahb_hrdata`` in that cycle, or with the two-cycle ERROR
-response (``ahb_hreadyout`` low and ``ahb_hresp`` high, then both high).
-``ahb_hrdata`` is defined only in the last cycle of an OKAY read.
+that is not fixed. An access takes about seven ``hclk`` cycles at the nominal
+clocks, and never more than 16 while both clocks run and the core is up. It ends
+with OKAY, ``ahb_hreadyout`` high and, for a read, the data on ``ahb_hrdata`` in
+that cycle, or with the two-cycle ERROR response (``ahb_hreadyout`` low and
+``ahb_hresp`` high, then both high). ``ahb_hrdata`` is defined only in the last
+cycle of an OKAY read. ``ahb_hreadyout`` and ``ahb_hresp`` are registers.
 
-An access ends with ERROR when its size is not a word, when its address is
-unmapped, and when the core is in reset. A write to a read-only register is
-ignored and ends with OKAY.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Response
+   * - ``ahb_hsize`` other than a word
+     - ERROR, without reaching the core
+   * - ``ahb_haddr[1:0]`` not 0
+     - ERROR
+   * - unmapped offset
+     - ERROR
+   * - core in reset or not yet up (see `Resets`_)
+     - ERROR
+   * - write to a read-only register
+     - OKAY, the write is ignored
+   * - region fields 5 to 7 (offsets 0x114 to 0x11C + 0x20 *r*)
+     - OKAY, read 0, writes ignored
 
 Register map
 ~~~~~~~~~~~~
@@ -654,8 +681,7 @@ writes.
      - RO
      - 32-bit event counter *n* (0 to 11)
 
-Every other offset is unmapped: 0x00C, 0x020 to 0x0FF, 0x114 to 0x11C in each
-region's window, and 0x230 to 0xFFF.
+Every other offset is unmapped: 0x00C, 0x020 to 0x0FF, and 0x230 to 0xFFF.
 
 Control
 ~~~~~~~
@@ -666,12 +692,16 @@ value that it writes to clear the counters or inject a parity error.
 * ``EN`` allows the ingress to accept lines. It does not stop lines already
   accepted. Once the write that clears ``EN`` has ended on AHB, no further line is
   accepted.
-* ``PAR_INJECT`` written 1 inverts the parity of every byte of the next line
-  allocated, and clears itself at the edge that allocates that line. It reads 1
-  until then, and writing 0 cancels it. Software writes 1 only while it reads 0.
-  The line reaches the pool with ``pool_wr_poison`` high if any byte is enabled.
-* ``CNT_CLEAR`` written 1 clears every counter at one core edge, and events of the
-  cycle before that edge are not counted. It reads 0.
+* ``PAR_INJECT`` takes the written bit. While it is 1, the next line allocated has
+  the parity of every byte inverted, and the bit clears itself at the edge that
+  allocates that line. Writing 0 cancels a pending injection. A ``CTRL`` write in
+  the cycle in which the injection is taken wins, and the bit keeps the written
+  value. The line reaches the pool with ``pool_wr_poison`` high if any byte is
+  enabled.
+* ``CNT_CLEAR`` written 1 clears every counter at the core edge after the edge at
+  which the write takes effect. The clear wins over the events of that cycle, so
+  an event that would have entered a count at the clearing edge or the edge after
+  is lost. It reads 0.
 
 Status and parameters
 ~~~~~~~~~~~~~~~~~~~~~
@@ -691,8 +721,10 @@ Debug window
 ``DBG_SEL`` selects a write entry, and ``DBG_ENTRY`` and ``DBG_ADDR`` read it in
 the core at the time of the access. States are coded as in *Zinderel-SBE design
 specification*, section Entry states. An index at or above ``WRITE_ENTRIES`` reads
-0. The address of an entry that is FREE is undefined, because a free entry's
-address register can load the head's address before the entry is allocated.
+0. A state follows the timing of *Zinderel-SBE design specification*, section
+Pipeline. The address of an entry that is FREE is undefined, because the address
+register of the lowest free entry loads the head's address whenever the head is
+valid, whether or not the head is allocated.
 
 Region table
 ~~~~~~~~~~~~
@@ -707,7 +739,10 @@ region while writes to it are in flight cannot tell which mask those writes take
 Counters
 ~~~~~~~~
 
-Counters count up at ``clk`` and wrap at 2^32.
+Counters count up at ``clk`` and wrap at 2^32. Every event is registered before
+it is added, so an event of cycle *k* is in the count from edge *k* + 2. The
+match-stage events (counters 6 to 10) are registered once more in the tracker and
+are in the count from edge *k* + 3 for a decision in cycle *k*.
 
 .. list-table::
    :header-rows: 1
@@ -757,9 +792,6 @@ Counters count up at ``clk`` and wrap at 2^32.
 Resets
 ------
 
-Each reset is held asserted for at least eight ``hclk`` cycles (32 ns), so that
-each domain sees the other's reset.
-
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -771,28 +803,43 @@ counters at 0 and both credit counters at 16. ``host_bisnp_valid``,
 inputs on the fabric, host, pool and read-path ports are not taken. The fabric,
 hosts, pool and read path are reset with the port group.
 
-The management domain runs on. An AHB access during the core reset ends with
-ERROR. An access that is waiting for the core when ``rst_n`` falls ends within
-five ``hclk`` cycles, with OKAY if the core had already answered and with ERROR
-otherwise. Either way the core holds its reset values afterwards, and the request
-is never performed after the core reset ends.
-
 The core leaves reset at the third ``clk`` edge after ``rst_n`` rises, and inputs
-sampled at that edge are taken. The read path sends its first start no earlier
-than that edge. ``fab_wr_ready`` stays low until software has written the region
-table and set ``CTRL.EN``, and it rises one cycle after ``EN`` is set. An AHB
-access whose address phase is sampled at the fifth ``hclk`` edge after ``rst_n``
-rises, or later, is performed. An earlier one can end with ERROR.
+sampled at that edge are taken. The read path is released as in *Integration
+notes*, section Reset sequencing. ``fab_wr_ready`` stays low until software has
+written the region table and set ``CTRL.EN``, and it rises one cycle after ``EN``
+is set.
+
+The management domain runs on, and the register bridge treats the core as down
+from the fall of ``rst_n`` until some time after the core leaves reset. The
+outcome of an AHB access that needs the core is as follows, for clock periods in
+the range given in *Integration notes*, section Clocks at the boundary.
+
+* An access while the core is down ends with ERROR at once and is not performed.
+  This includes an access in the first cycle after ``rst_n`` rises.
+* An access that is waiting for the core when ``rst_n`` falls ends with ERROR, and
+  its request is dropped before the core takes requests again. No request raised
+  before or during a core reset is performed after it.
+* A write cut by a core reset ends with ERROR and was not performed, or with OKAY
+  and was performed and then cleared by the reset. It never ends with ERROR and
+  takes effect.
+* An access whose address phase is sampled at least 35 ``clk`` cycles plus 3
+  ``hclk`` cycles after ``rst_n`` rises (about 47 ns at the nominal clocks) is
+  performed. An earlier one can end with ERROR.
 
 Management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no
-transfer is performed. The core keeps its registers, and traffic goes on with the
-region table that it holds. A register write in flight when ``hresetn`` falls is
-performed whole or not at all, never with a damaged address or data. A transfer
-whose address phase is sampled at the first ``hclk`` edge after ``hresetn`` rises
-is performed.
+``hresetn`` clears the AHB slave, the state and request of the bridge's ``hclk``
+side and its acknowledge synchronizer. The address, data and write flag held in
+the bridge have no reset. ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from
+the first ``hclk`` edge at which ``hresetn`` is sampled low, and no transfer is
+taken while it is low. The core keeps its registers, and traffic goes on with the
+region table that it holds.
+
+A request cut by ``hresetn`` is either never performed, or performed once with its
+own address and data within 4 ``clk`` cycles of the ``hclk`` edge that cut it,
+and always before the next request can rise. A transfer whose address phase is
+sampled at the first ``hclk`` edge after ``hresetn`` rises is taken.
 
 Requests that meet
 ------------------
@@ -819,22 +866,29 @@ or to the edge at which a port is sampled, as above.
      - The memory writer skips that entry for the cycle. A word is never read and
        written at one edge.
    * - Read start of L sampled at the edge at which a write to L enters the match
-       stage, no live entry of L (DR-5)
-     - The write stalls until that read is done. The read is not held.
-   * - Read start of L sampled at the edge at which a write to L enters the match
-       stage, a live entry of L present
-     - The read is held on L's tail. The write stalls in that cycle only and then
-       chains or stalls as its own rules say.
-   * - Read start of L while a write to L has been stalled at the head since the
-       previous cycle, no live entry of L
-     - The read is held on the head and then on the entry allocated to it. It does
-       not stall the write.
-   * - Read start of L sampled in the cycle in which the head write to L is
-       allocated, head already in the match stage before
-     - The read is held on the new entry.
+       stage (DR-5)
+     - The write stalls in that cycle only. The read is held on that write, or on
+       the second FIFO slot if it also holds L.
+   * - Read start of L while a write to L is in the second FIFO slot (DR-19)
+     - The read is held on that write, which is younger than the head and any
+       live entry of L, and follows it to the head and to its entry.
+   * - Read start of L while a write to L has been the head since the previous
+       cycle, no write to L in the second slot
+     - The read is held on the head, also when a live entry of L exists, and then
+       on the entry allocated to the head. It does not stall the write. When the
+       head is allocated in that cycle, the read is held on the new entry.
    * - Read start of L sampled at the edge at which the completion of L's only
-       live entry is sampled
+       live entry is sampled, no write to L in the FIFO
      - The read is not held.
+   * - Completion of the entry a read is held on, with a successor chained behind
+       it (DR-24)
+     - The hold moves to the successor at the next edge, and ``rdp_hold[id]``
+       stays high.
+   * - Write to L accepted after a read of L was held
+     - The held read does not stall it. A full write chains, and the hold follows
+       the chain to it. A partial write is allocated once no entry holds L, as the
+       hold falls. The order of the read's data and that write's BISnp at a host
+       is free.
    * - Several reads of L while a write to L is stalled
      - Reads valid and not held when the write entered the match stage stall it.
        Later reads are held and do not stall it, so the write waits only for the
@@ -845,7 +899,7 @@ or to the edge at which a port is sampled, as above.
    * - Done of a held read
      - The read entry and its hold clear. The read path returns no data for it.
    * - Start and done of one id at one edge
-     - Not allowed.
+     - Not allowed. If it happens, the start wins.
    * - Two BIRsps for one entry from different hosts at one edge
      - Both bits clear at the next edge. The entry becomes SNOOPED at that edge if
        no other bit remains. The order is free.
@@ -874,6 +928,8 @@ or to the edge at which a port is sampled, as above.
      - The write takes the old table. From software the order is free.
    * - ``CNT_CLEAR`` and counted events in one cycle
      - The clear wins, and those events are not counted.
+   * - ``CTRL`` write and the allocation that takes ``PAR_INJECT`` in one cycle
+     - The write wins, and ``PAR_INJECT`` keeps the written value.
    * - Pool completion with a tag that is not SENT
      - Ignored, but counted in ``LINES_RETIRED``.
    * - BISnps to one host for different lines, pool writes for different lines
@@ -883,11 +939,11 @@ or to the edge at which a port is sampled, as above.
    * - Read start sampled while the core is in reset
      - Not taken. The read path is released as in *Integration notes*, section
        Reset sequencing.
-   * - AHB access during a core reset
-     - ERROR.
+   * - AHB access during a core reset, or before the core is up again
+     - ERROR, not performed.
    * - ``rst_n`` falls while an AHB access waits for the core
-     - OKAY if the core had answered, otherwise ERROR, within five ``hclk``
-       cycles. The request is never performed after the core reset.
+     - ERROR, or OKAY for a write that was performed and then cleared. The request
+       is never performed after the core reset.
    * - ``hresetn`` asserted during an AHB write (DR-16)
-     - The register is written with the whole new value or keeps its old value.
-       The transfer ends without a response, as AHB allows during reset.
+     - The register is written once with the whole new value, or keeps its old
+       value. The transfer ends without a response, as AHB allows during reset.

@@ -1,7 +1,7 @@
 Model checking
 ==============
 
-The ordering rules of the engine are checked in two Murphi models under ``model/murphi``. The message model treats every unit as an agent that takes one message at a time. The pipeline model steps the tracker, the snoop units and the memory writer one clock edge at a time, with the same registers as the RTL. Both are compiled with Rumur and run by ``make -f model/murphi/model.mk model`` (the ``model`` target), outside CI. Every run uses 4 threads and must end within 300 s.
+The ordering rules of the engine are checked in two Murphi models under ``model/murphi``. The message model treats every unit as an agent that takes one message at a time. The pipeline model steps the tracker, the snoop units and the memory writer one clock edge at a time, with the same registers as the RTL. Both are compiled with Rumur and run by ``make model``, outside CI. Every run uses 4 threads and must end within 300 s.
 
 Message model
 -------------
@@ -25,7 +25,7 @@ The timing follows the unit contract. The match decision, the hold decision for 
 Switches
 --------
 
-Each fix is a constant at the top of the pipeline or message model (1 is on, as shipped).
+Each fix is a constant at the top of the pipeline or message model (1 is on). The message model always tries the head hold first. The pipeline model tries the tail hold first unless ``HOLD_HEAD_FIRST`` is 1, and the run ``pipeline_reads_head_first`` checks the order of the RTL. Both orders pass.
 
 ============================ ============================================================
 Constant                     Rule
@@ -37,23 +37,24 @@ Constant                     Rule
 ``START_MATCH``              the match also compares the read start registered at the same edge (DR-5)
 ``HOLD_LIVE``                a read start that hits a live write entry is held on the line's tail
 ``HOLD_HEAD``                a read start of the line of a stalled head is held on that write
-``HOLD_HEAD_FIRST``          the head hold is tried before the tail hold (0 as shipped, both orders pass)
-``HOLD_FOLLOWS_CHAIN``       a hold moves to the successor when its entry retires with one
-``READ_FROM_PICK``           the macros are read at the edge that loads the pick register (0 as shipped)
+``HOLD_HEAD_FIRST``          the head hold is tried before the tail hold, the order of the RTL (0 in the model file)
+``HOLD_FOLLOWS_CHAIN``       a hold moves to the successor when its entry retires with one, as in the RTL
+``READ_FROM_PICK``           the macros are read at the edge that loads the pick register (0 in the RTL)
 ============================ ============================================================
 
 Rules settled in the models
 ---------------------------
 
-The plan leaves the following open. The models use these rules, and the RTL must follow them.
+The plan leaves the following open. The models use these rules, and the RTL follows them.
 
 1. A held read stays held while its line has a chain. When the entry named by a read's hold index retires and has a successor, the hold index becomes that successor at the same edge, and the hold falls only when an entry without a successor retires. Without this, a write chained after the read started is snooped while the read is in flight and the reading host caches the older line (case ``held_read_chain``).
-2. The read path takes the pool data of a read no earlier than the edge after its start is registered, and for a held read only after ``rdp_hold`` has fallen. Data taken earlier is discarded.
+2. The read path takes the pool data of a read no earlier than the edge after its read entry is written, and for a held read only after ``rdp_hold`` has fallen. Data taken earlier is discarded.
 3. In the ECO revision, a read held on the stalled head is held on the merge target when the head merges.
 4. The successor link that the retire uses is the one registered before the cycle. A full write chained onto the tail in the cycle of its completion is therefore not released, which is why the DR-2 exclusion is needed.
 5. A read start in the cycle in which the line's only live entry takes its completion is not held, because that write is already in the pool.
 6. With the pick register in the read path, no entry in write staging can be read at the edge of its macro write, so the DR-3 skip is margin. It becomes necessary if the macros are read from the pick itself, and must stay in the RTL.
-7. A write stalled on a read waits only for reads that were valid, held or not, or whose start was registered at the same edge, when it entered the match stage.
+7. A write stalled on a read waits only for reads that were valid and not held, or whose start was registered at the same edge, when it entered the match stage. In the RTL the start registered at that edge costs one cycle only, because the read is then held.
+8. A read is held on the youngest write of its line accepted before its start, so the head hold comes before the tail hold. A hold on an older write can release the read before a younger partial write, which stalls instead of chaining, reaches the pool. The RTL adds the second slot of the ingress FIFO ahead of the head, which the models do not have.
 
 Results
 -------
@@ -129,4 +130,6 @@ What the models leave out
 - resets, the management port and the counters;
 - round robin in the snoop pickers, which take the lowest pending index after the new entry (the memory writer may take any snooped entry);
 - more than 3 writes in a run, and 2 reads in the pipeline model only with 2 writes;
-- in the message model, more than one line, and the wire delays of the pipeline (each message is taken whole).
+- in the message model, more than one line, and the wire delays of the pipeline (each message is taken whole);
+- the second slot of the ingress FIFO, since both models hold one line ahead of the match, so the hold on a write in that slot (DR-19) is checked only by the testbench;
+- the RTL's handling of a start that meets the head in its first match cycle. In both models that read is not held on the head and stalls the write until it is done. The RTL stalls the write for that one cycle and holds the read on it, and that rule is not model-checked.

@@ -7,8 +7,7 @@ fabric, orders them against each other and against reads in flight, invalidates
 the hosts that share each line with back-invalidate snoops (BISnp), and writes the
 finished line to the memory pool. The switch carries four engines, one per port
 group. This document specifies one engine, the block ``sbe``, which is laid out
-flat in ASAP7 at 1.0 GHz with about 51,000 standard cells and ten
-``fakeregfile_64x64`` macros.
+flat in ASAP7 at 1.0 GHz with ten ``fakeregfile_64x64`` macros.
 
 The block ships in two revisions. The base revision stalls a partial write behind
 a pending write to the same line. The ECO revision merges such a write into the
@@ -37,7 +36,7 @@ Targets
    * - Accept to BISnp
      - at most 5 cycles for a write that is not stalled and has a credit in hand
    * - Write entries
-     - ``WRITE_ENTRIES`` planned 64, accepted range 48 to 64
+     - ``WRITE_ENTRIES`` within 48 to 64, set to 48 at the first synthesis
    * - Core clock tree
      - insertion delay at most 350 ps from the pin, skew at most 80 ps
    * - Threshold voltage
@@ -73,9 +72,10 @@ to the pool without snoops.
 
 The match stage makes one of the following decisions, in this order of priority.
 
-1. A hit on a read entry that is valid and not held stalls the head. So does a
-   match with the read start registered at the same edge, when the head is in its
-   first cycle in the match stage (DR-5).
+1. A hit on a read entry that is valid and not held stalls the head. A match with
+   the read start registered at the same edge stalls the head for that one cycle,
+   when the head is in its first cycle in the match stage (DR-5). That read is
+   held on the head, so the stall does not repeat.
 2. A partial write that hits a live write entry stalls until no write entry holds
    its line.
 3. No free write entry stalls the head.
@@ -129,23 +129,25 @@ Reads
 
 The read path reports each read of the pool that it starts and each that it
 finishes, with a 4-bit id, on the south edge. Both notifications are always taken.
-A start allocates read entry ``id``. It is held when a write to its line is still
-pending in the engine, as follows.
+A start allocates read entry ``id``. The read is held on the youngest write of its
+line accepted no later than the edge at which the start is sampled, looked for in
+this order:
 
-* If a live write entry holds the line, the read is held on that line's tail
-  entry.
-* Otherwise, if the head holds the line and was already in the match stage in the
-  previous cycle, the read is held on the head. When the head is allocated as
-  entry ``e``, the read is held on ``e``.
-* Otherwise the read is not held.
+1. the line in the second slot of the ingress FIFO,
+2. the head of the ingress FIFO,
+3. the line's live tail entry.
 
-A held read drives ``rdp_hold[id]`` high until the edge after the completion of
-the entry it is held on has been taken. The read path must not return data for a
-held read, and takes its data from the pool only after the hold falls. Held reads
-never stall writes. A write therefore waits only for reads that were valid and not
-held when it reached the match stage, and later reads of its line are held at the
-read path instead. The finding DR-19 of the *Design review* describes a start that
-finds its line's write still in the ingress FIFO, which this rule does not hold.
+A read held on the second slot moves to the head at the edge at which the head
+leaves, and a read held on the head moves to the entry that the head is allocated
+to. When the entry that a read is held on retires with a successor, the hold moves
+to the successor at the same edge (DR-24). The hold falls only after the line's
+last live write has retired, so a read can wait for as long as full writes keep
+chaining onto its line.
+
+A held read drives ``rdp_hold[id]`` high, and the read path takes its data from the
+pool only after the hold falls. Held reads never stall writes. A write therefore
+waits only for reads that were valid and not held when it reached the match stage,
+and for the start registered in its first match cycle, which costs one cycle.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -157,8 +159,11 @@ Ordering rules
   leave in any order.
 * A write that hits a valid read entry that is not held does not reach the pool
   until that read is done.
-* A read held on an entry is released only after every earlier write to its line
-  has completed at the pool.
+* A held read is released only after every write to its line accepted before its
+  start, and every write chained behind those, has completed at the pool.
+* A write to a line accepted after a read of that line was held does not wait for
+  the read. The order of the read's data and that write's BISnp at a host is free
+  at the ports of this block.
 
 Pipeline
 ~~~~~~~~
@@ -197,14 +202,16 @@ and is not stalled.
      - The host's bit clears at edge *b* + 1, and the entry becomes snooped at
        that edge if it was the last bit.
    * - Snooped from edge *s*
-     - The memory writer picks in cycle *s* at the earliest. The pick register
-       loads and the pool credit is counted down at *s* + 1, the macros read at
-       *s* + 2, the read data is captured at *s* + 3 and the pool write is on the
-       port in cycle *s* + 4.
+     - The memory writer picks in cycle *s* at the earliest. Its pick register
+       loads and the pool credit is counted down at *s* + 1, and the register
+       tells the tracker which entry was sent. The entry becomes SENT and the
+       macros read at *s* + 2, the read data is captured at *s* + 3 and the pool
+       write is on the port in cycle *s* + 4.
    * - Completion sampled at edge *c*
      - The entry retires at *c* + 1 and its index is free in cycle *c* + 1. A
        successor is released at *c* + 1 and reaches the pickers' round-robin
-       sets at *c* + 2. Reads held on the entry are released at *c* + 1.
+       sets at *c* + 2. At *c* + 1 the reads held on the entry move to the
+       successor, or are released if there is none.
    * - Read start sampled at edge *r*
      - The read entry and ``rdp_hold[id]`` are written at *r* + 1.
 
@@ -250,8 +257,8 @@ Throughput
 ~~~~~~~~~~
 
 The sustained rate is ``WRITE_ENTRIES`` lines over the round trip from accept to
-retire, capped at one line a cycle. With 64 entries the round trip must stay
-below 64 cycles for one line per ns. The credit loops that this needs are given in
+retire, capped at one line a cycle. With 48 entries the round trip must stay
+below 48 cycles for one line per ns. The credit loops that this needs are given in
 *Integration notes*, section Credits.
 
 Clocks, resets and modes
@@ -286,6 +293,15 @@ can cancel a request but never alter it. The request and the acknowledge cross
 through two-flop synchronizers in a four-phase handshake. A reset of one domain
 alone clears only that domain, and the bridge comes out of either reset with no
 request in flight.
+
+The core side of the bridge keeps a core-up flag low from the assertion of
+``rst_n`` until 32 ``clk`` cycles after the reset synchronizer releases the core.
+The ``hclk`` side reads the flag through a synchronizer that ``hresetn`` does not
+clear. While the flag is low, the ``hclk`` side ends every access with ERROR and
+raises no request, and it withdraws a request that is waiting for the core. The
+32 cycles give the ``hclk`` side time to see a core reset of any length, so no
+reset needs a minimum width (DR-21). The outcomes at the ports are given in *Ports,
+protocols and registers*, section Resets.
 
 Two timing modes are signed off.
 
@@ -323,9 +339,9 @@ The engine is one RTL hierarchy under ``sbe``, one module per file.
      - eight regions of base, limit and sharer mask, looked up in the match stage
    * - Ordering tracker
      - ``sbe_tracker``
-     - write entries and 16 read entries, the 80-way match, chaining, read stall
-       and hold, free list, retire, the eight 64-to-1 address reads for the snoop
-       units
+     - write entries and 16 read entries, the line-address match, chaining, read
+       stall and hold, free list, retire, the eight 48-to-1 address reads for the
+       snoop units
    * - Line buffer
      - ``sbe_linebuf``, ``sbe_linebuf_ram``
      - ten macros behind one wrapper each, write staging, read capture, byte parity
@@ -345,9 +361,8 @@ The engine is one RTL hierarchy under ``sbe``, one module per file.
      - ``sbe_clock_gate``, ``sbe_sync``, ``sbe_reset_sync``
      - the ASAP7 ICG cell, two-flop synchronizer, reset synchronizer
 
-``WRITE_ENTRIES`` is fixed after the first synthesis to bring the cell count
-nearest to 52,000. Entry indices and tags are 6 bits at any setting, and the line
-buffer is 64 words deep.
+``WRITE_ENTRIES`` is 48, as derived in `Cell count and outline`_. Entry indices
+and tags are 6 bits at any setting, and the line buffer is 64 words deep.
 
 Line buffer
 -----------
@@ -390,43 +405,70 @@ after the pick.
 Sizes and margins
 -----------------
 
-The figures below are estimates from the ASAP7 libraries at SS and the unit
-contents. None comes from a run yet.
+The cell counts and the outline below come from synthesis and the floorplan. The
+channel, match loop, clock and power figures are estimates from the ASAP7
+libraries at SS and the unit contents, and the run records give the measured
+figures.
 
 Cell count and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
+The estimate before synthesis was about 51,000 cells at 64 write entries, about
+10,700 of them flip-flops. The first synthesis gave more, almost all of it in the
+tracker.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
-   * - Group
+   * - Synthesis
      - Cells
+     - Registers
+     - Tracker cells
+   * - first, ``WRITE_ENTRIES`` = 64
+     - 65,002
+     - not recorded
+     - 41,752
+   * - first, ``WRITE_ENTRIES`` = 48
+     - 55,283
+     - 10,154
+     - 32,605
+   * - RTL freeze candidate, ``WRITE_ENTRIES`` = 48
+     - 54,909
+     - 10,202
+     - not recorded
+
+The accepted range is 48 to 64 entries, for about 52,000 cells. Each entry
+costs about 600 cells, so 48 entries is the setting nearest to that figure, and it
+was chosen. Fewer entries lower the sustained rate only when the round trip from
+accept to retire passes 48 cycles.
+
+The outline is derived from the RTL freeze candidate. Its cells take 8,565 um2
+with their scan flip-flops, and the ten macros 2,341 um2. At 52% starting
+utilization and 3:2 that asks for a core of 177.4 x 118.2 um. The core is placed
+on the macro grid of 0.432 um in x and 2.16 um in y, with a margin of 2.16 um to
+the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Size (um)
      - Area (um2)
-   * - scan flip-flops (about 10,700, 0.36 um2 each)
-     - 10,700
-     - 3,900
-   * - 80 comparators of 46 bits
-     - 5,600
-     - 594
-   * - eight 64-to-1 address reads of 46 bits
-     - 15,800
-     - 1,620
-   * - clock gates, control, decision, parity, counters, buffers
-     - 19,000
-     - 1,400
-   * - total
-     - 51,000
-     - 7,500
+   * - core
+     - 177.984 x 118.80
+     - 21,144
+   * - die
+     - 182.30 x 123.12
+     - 22,445
 
-With 2,341 um2 of macros, 52% starting utilization (standard cells with scan
-flops plus macros, over the core area) needs about 18,900 um2, which at 3:2 is a
-core of about 169 x 112 um. The outline follows the first synthesis. The first
-synthesis record gives the cell count and the core outline that this method
-derives from it, and that outline is fixed at RTL freeze.
+The core starts at 51.6% utilization with a ratio of 1.498. The outline is fixed
+at RTL freeze.
 
-The tracker band, about 80 um wide, holds the write and read entries, the FIFO,
-the comparators and the address reads, about 5,000 um2 in 9,000 um2 (55%).
+The tracker band holds the write and read entries, the FIFO, the comparators and
+the address reads. At 48 entries the tracker takes about 4,500 um2 before scan
+insertion, in a band about 80 um wide west of the ECO rows.
 
 Pins
 ~~~~
@@ -446,24 +488,26 @@ south edges on M5, both with 0.048 um tracks. At a spacing of three tracks
      - Span at 0.144 um
      - Groups
    * - West
-     - 112
+     - 118.8
      - 627
-     - 90 um (80%)
+     - 90 um (76%)
      - ``fab_``
    * - East
-     - 112
+     - 118.8
      - 641
-     - 92 um (82%)
+     - 92 um (78%)
      - ``pool_``
    * - North
-     - 169
+     - 178.0
      - 488
-     - 70 um (42%)
-     - ``host_``, 61 pins per host within its own 21 um, host 0 at the west end
+     - 70 um (40%)
+     - ``host_``, 61 pins per host in its own eighth of the west 60% of the
+       edge (13 um), host 0 at the west end, near the tracker that supplies the
+       snoop addresses
    * - South
-     - 169
+     - 178.0
      - 196
-     - 28 um (17%)
+     - 28 um (16%)
      - ``rdp_`` (72), ``ahb_`` (86), ``scan_`` (34), and the four clock and reset
        pins at the west end
 
@@ -475,8 +519,9 @@ Macro channels and routing
 
 The macros stand in two rows of five columns. Each column is placed R0, with its
 pin edge facing the north-south channel to its west, and the westmost column faces
-the tracker band. Five columns of 8.36 um and four channels of about 8 um fill
-x = 86 to 158 um, and the two rows fill y = 26 to 86 um.
+the tracker band. The columns stand 15.984 um apart, which leaves channels of
+7.62 um. From the die origin the array spans x = 96.8 to 169.1 um, and the two
+rows, 10.9 um apart, span y = 28.1 to 95.0 um.
 
 .. list-table::
    :header-rows: 1
@@ -486,14 +531,14 @@ x = 86 to 158 um, and the two rows fill y = 26 to 86 um.
      - Tracks
      - Wires
      - Use
-   * - one channel, north-south on M3, M5 and M7 (8 um)
-     - 513
+   * - one channel, north-south on M3, M5 and M7 (7.6 um)
+     - 489
      - 143
-     - 28%
-   * - over the array, east-west on M6 (60 um)
-     - 937
+     - 29%
+   * - over the array, east-west on M6 (67 um)
+     - 1,044
      - 640
-     - 68%
+     - 61%
    * - north band, east-west on M4 and M6 (26 um)
      - 947
      - 530
@@ -544,7 +589,7 @@ SS with 20 ps slews.
      - 752
 
 The critical path runs from the FIFO head select through the address fan-out to
-80 comparators, the 46-bit reduction, the hit reduction, the decision and the
+64 comparators (48 write and 16 read entries), the 46-bit reduction, the hit reduction, the decision and the
 allocation fan-out into the entries.
 
 .. list-table::
@@ -555,7 +600,7 @@ allocation fan-out into the entries.
      - Gate levels
    * - head select
      - 1
-   * - fan-out of 46 bits to 80 comparators
+   * - fan-out of 46 bits to 64 comparators
      - 3
    * - compare
      - 1
@@ -563,7 +608,7 @@ allocation fan-out into the entries.
      - 4
    * - qualify with valid, retire and hold
      - 1
-   * - 64-way OR of write hits (read hits in parallel)
+   * - 48-way OR of write hits (read hits in parallel)
      - 5
    * - decision
      - 2
@@ -579,10 +624,12 @@ ends at flip-flops and takes SLVT where synthesis needs it. The clock gates of t
 entry address registers and of write staging must not take their enables from
 the decision, because a gate's enable is due about 85 ps before a flip-flop's data
 (45 ps of gate setup against 24 ps, on a gate clock about 65 ps earlier than the
-leaves). Their
-enables come from the lowest free entry and a valid head, which are known at the
-start of the cycle, and only the valid, state and link bits on free-running clocks
-take the decision (DR-22). The region lookup (two 46-bit magnitude compares per
+leaves). The gate of an entry's address register therefore opens whenever the
+head is valid and the entry is the lowest free one, and the write staging gates
+open whenever the head is valid. Both are known at the start of the cycle, and
+only the valid, state and link bits on free-running clocks take the decision
+(DR-22). A free entry's address register can then load a head that is not
+allocated to it. The region lookup (two 46-bit magnitude compares per
 region and an 8-way OR) runs beside the compare and is about six levels shorter.
 
 Port budgets
@@ -629,7 +676,7 @@ Clock tree
 ~~~~~~~~~~
 
 The longest clock route, from the southwest pin to the northeast corner, is about
-280 um. With repeated clock wire on M5 and M6 at about 0.5 ps/um, about four
+300 um. With repeated clock wire on M5 and M6 at about 0.5 ps/um, about four
 levels of fan-out to the registers and one clock gate, the insertion delay is
 about 290 ps at SS, 60 ps inside the limit of 350 ps. Skew is limited to 80 ps.
 
@@ -668,8 +715,8 @@ The floorplan follows the data flow from west to east.
        loop stays in one region. Only the snoop units' indices (8 x 6 bits) go
        north and their addresses (8 x 46 bits) come back.
    * - Macro array
-     - Two rows of five columns at about x = 86 to 158 um and y = 26 to 86 um.
-       Write staging and read capture in the channel mouths, under a partial
+     - Two rows of five columns east of the ECO rows, as given in `Macro channels
+       and routing`_. Write staging and read capture in the channel mouths, under a partial
        placement blockage that leaves room for the router.
    * - ECO rows
      - About 10% free sites in the rows where the match decision meets the write
@@ -697,10 +744,15 @@ delay from the pin and skew over every register and macro clock pin at each
 corner.
 
 Full scan uses 16 chains, stitched by location after the first global placement.
-Chains 0 to 14 are on ``clk`` with about 700 flip-flops each, and chain 15 is on
+Chains 0 to 14 are on ``clk`` with about 670 flip-flops each, and chain 15 is on
 ``hclk`` with about 140. A load takes about 7 us at 100 MHz. The reset
 synchronizer is bypassed by ``scan_mode``, and its two flip-flops, which have an
-asynchronous reset, are the only ones outside the chains. No chain ends on the
+asynchronous reset, are the only ones outside the chains. The bypass is one
+AND-OR kit cell (``scan_mode`` AND ``rst_n``, OR the second stage), which equals
+the multiplexer because ``rst_n`` low clears both stages. A multiplexer built by
+synthesis kept ``rst_n`` in a redundant term that case analysis on ``scan_mode``
+does not remove, so ``rst_n`` reached the cone of every core flip-flop in
+``func`` (DR-25). The layout stages leave that cell as it is. No chain ends on the
 first stage of a synchronizer.
 
 Rails are on M1 and M2, and the straps on M8 and M9 are joined to the rails by
@@ -736,7 +788,7 @@ leave out and what they found are in :doc:`Model checking <model_checking>`.
 A Python reference model follows this specification.
 
 The self-checking testbench is written from this specification by someone other
-than the RTL's author. Its runs finish within 40 seconds together.
+than the RTL's author. Its twelve runs finish within 40 seconds together.
 
 .. list-table::
    :header-rows: 1
@@ -748,29 +800,34 @@ than the RTL's author. Its runs finish within 40 seconds together.
      - distinct lines that every host shares, round trip below ``WRITE_ENTRIES``
        cycles, prints ``FIGURE lines_per_ns`` (goal 1.0) and gives the activity
        for power
-   * - ``test=chains``
-     - same-line full writes, pool order per line with pool credit withheld
-   * - ``test=partial_stall``
-     - partial write behind a pending write, entry reuse full then partial
-   * - ``test=read_stall``
-     - write behind a read, read start and same-line write in one cycle
+   * - ``test=chain``
+     - same-line full writes in chains, partial writes behind a full write and
+       behind a chain, mixed traffic on four lines
+   * - ``test=read``
+     - write behind a read in flight, read start and same-line write at one edge
+       (DR-5), held reads, overlapping reads of one line
    * - ``test=picker``
      - picker traffic of DR-6 and DR-17, accept to BISnp at most 5 cycles with a
        credit in hand, every entry retires
-   * - ``test=retire_race``
-     - completion and same-line write in one cycle
-   * - ``test=registers``
-     - register map, counters, parity inject, debug window, error responses
+   * - ``test=retire``
+     - completion of a tail and a same-line full write in neighbouring cycles
+   * - ``test=order``
+     - pool order per line with pool credit withheld, every entry reused for a
+       full and then a partial write
+   * - ``test=regs``
+     - register map, error responses, counters, parity inject, debug window,
+       status
    * - ``test=core_reset``
-     - core reset alone in mid-traffic, read start at the third edge, first write
-       after the engine accepts again
+     - core reset alone in mid-traffic, read start at the third edge, register
+       access after the reset, sustained rate after the engine accepts again
    * - ``test=mgmt_reset``
-     - management reset alone in mid-traffic, AHB write in the first cycle after
-       ``hresetn`` rises, read back
-   * - ``test=reads``
-     - read hold, overlapping reads of one line, hold release
+     - management reset alone during a read, an AHB write in the first cycle after
+       ``hresetn`` rises, reset cutting a write at many points
+   * - ``test=model_case``
+     - stimulus and expected pool writes from the Python reference model
    * - ``test=random``
-     - mixed traffic checked against the reference model
+     - mixed traffic over a few lines, overlapping regions and withheld credit,
+       checked by the scoreboard (``+seed=1`` and ``+seed=2``)
 
 Sign-off checks the testbench on RTL and netlists, coverage and mutants,
 equivalence, clock-domain crossings, timing in both modes at SS and FF, the port
