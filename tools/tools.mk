@@ -26,6 +26,7 @@ bench_build = verilator --binary --timing -j $(NUM_THREADS) --timescale 1ns/1ps 
 	--top-module $(BENCH_TOP) -Mdir $(1) -o $(BENCH_TOP) $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $(1)/build.log 2>&1 \
 	|| { tail -n 30 $(1)/build.log; exit 1; }
 four_state_run = poppy sim --top $(BENCH_TOP) --timescale 1ns/1ps $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) $(1)
+four_state_rtl = poppy sim --top $(1) --timescale 1ns/1ps $(2)
 
 empty :=
 space := $(empty) $(empty)
