@@ -41,7 +41,7 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl),$
 FORCE:
 
 .PHONY: bench bench-poppy model synth synth-units floorplan place cts route final views eqcheck early \
-	ci-flow ci ci-signoff floorplan-check signoff clean
+	ci-flow ci ci-signoff floorplan-check scan-check x-check signoff clean
 
 # testbench
 BENCH_DIR := $(BUILD_DIR)/bench
@@ -163,6 +163,23 @@ early: $(BUILD_DIR)/3_place.odb
 floorplan-check: $(BUILD_DIR)/3_place.odb
 	BUILD_DIR=$(BUILD_DIR) python3 scripts/check_floorplan.py
 
+# scan shift through every chain of the final netlist
+SCAN_CHECK_DIR ?= build/dft/scan_shift
+
+scan_check = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) python3 scripts/scan_shift.py --work $(SCAN_CHECK_DIR)
+
+scan-check:
+	$(scan_check)
+
+# control outputs after reset in the four-state simulator
+X_CHECK_DIR ?= build/dft/x_check
+X_CHECK_FILES ?= $(RTL_FILES)
+
+x_check = scripts/x_check.sh $(X_CHECK_DIR) $(call four_state_rtl,x_check_tb,$(X_CHECK_FILES) $(BENCH_MODELS) scripts/x_check.sv)
+
+x-check:
+	@$(x_check)
+
 # continuous integration
 CI_CHECKS ?= lock,design,bench
 
@@ -186,6 +203,8 @@ signoff: $(BUILD_DIR)/6_final.odb
 	for check in $(OWN_CHECKS); do \
 		BUILD_DIR=$(BUILD_DIR) python3 $$check || status=1; \
 	done; \
+	$(scan_check) || status=1; \
+	$(x_check) || status=1; \
 	exit $$status
 
 clean:
