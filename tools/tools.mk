@@ -18,6 +18,9 @@ layout_stage = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_
 layout_views = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) \
 	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(BUILD_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null \
 	|| { tail -n 30 $(BUILD_DIR)/logs/views_$(1).log; exit 1; }
+layout_check = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) DATABASE=$(2) \
+	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(BUILD_DIR)/logs/$(1).log $(3) > /dev/null \
+	|| { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 write_netlist = DATABASE=$(1) NETLIST=$(2) laypnr -exit -no_init -no_splash tools/eqcheck/netlist.tcl > /dev/null
 
 # simulation
