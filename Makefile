@@ -40,6 +40,8 @@ STAGES := floorplan place cts route final
 FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl),$(shell find flow -type f 2>/dev/null | sort))
 FORCE:
 
+
+.PHONY: clock-check slvt-check
 .PHONY: bench bench-poppy model synth synth-units floorplan place cts route final views eqcheck early \
 	ci-flow ci ci-signoff floorplan-check scan-check x-check signoff clean
 
@@ -198,11 +200,20 @@ ci:
 # the whole level from a clean build, then sign-off and the own checks
 OWN_CHECKS := $(sort $(wildcard scripts/check_*.py))
 
+# clock insertion and skew from the pin, and the SLVT share, on the final layout
+clock-check: $(BUILD_DIR)/6_final.odb
+	@$(call layout_check,clock_report,$<,scripts/clock_report.tcl) && cat $(BUILD_DIR)/reports/clock_report.rpt
+
+slvt-check: $(BUILD_DIR)/6_final.odb
+	BUILD_DIR=$(BUILD_DIR) python3 scripts/slvt_share.py
+
 signoff: $(BUILD_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS); status=$$?; \
 	for check in $(OWN_CHECKS); do \
 		BUILD_DIR=$(BUILD_DIR) python3 $$check || status=1; \
 	done; \
+	{ $(call layout_check,clock_report,$(BUILD_DIR)/6_final.odb,scripts/clock_report.tcl) && cat $(BUILD_DIR)/reports/clock_report.rpt; } || status=1; \
+	BUILD_DIR=$(BUILD_DIR) python3 scripts/slvt_share.py || status=1; \
 	$(scan_check) || status=1; \
 	$(x_check) || status=1; \
 	exit $$status
