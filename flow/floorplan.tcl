@@ -6,6 +6,12 @@ link_design sbe
 read_constraints $sdc_func
 set_wire_values
 
+# The reset synchronizer's scan bypass is one kit cell in the RTL, and repair must not rebuild its cone, because a
+# rebuilt multiplexer can bring back the redundant term that puts rst_n in the cone of every core flop in func mode.
+set bypass [[ord::get_db_block] findInst u_core_reset.u_bypass]
+if {$bypass eq "NULL"} { error "u_core_reset.u_bypass is missing from the netlist" }
+$bypass setDoNotTouch 1
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]

@@ -21,9 +21,11 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # macro grid
 # The macro supply pins are M4 bars along x. M5 straps cross them, and M8 straps join the M5 straps to M9.
 # M8 stays over the macros, because an M8 strap over the rows would block the stacks of the rails beneath it.
+# The M5 to M8 stacks take the height of the M8 strap on M6, whose vertical width is limited to 0.64 um, so the M8
+# straps are 0.6 um wide.
 define_pdn_grid -name macros -macro -cells $macro_master -halo [lrepeat 4 $macro_halo] -voltage_domains Core
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.984 -pitch 2.4 -offset 0.6
-add_pdn_stripe -grid macros -layer M8 -width 0.7 -spacing 0.5 -pitch 2.4 -offset 0.6
+add_pdn_stripe -grid macros -layer M8 -width 0.6 -spacing 0.6 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114

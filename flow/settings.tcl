@@ -93,11 +93,11 @@ set scan_chains_clk 15
 set scan_chains_hclk 1
 
 # clock tree
-# The stages time both corners in one session, where the inputs' driving cell keeps its slow timing at the fast
-# corner. Sign-off times each corner alone and found input paths about 10 ps shorter at FF (rdp_start_addr[7] to
-# start_addr_q[7] at -1.9 ps after a margin of 10), so the margin is 20.
+# The stages time both corners in one session, where the port budgets refer to a register whose fast clock latency
+# lies about 7 ps above the fast mean. Sign-off times each corner alone against its own mean, so input paths are
+# that much shorter there. The hold margin covers this and about 5 ps lost from the global route to extraction.
 set cts_max_skew 60
-set hold_margin 20
+set hold_margin 15
 
 # routing
 set route_adjustment 0.25
