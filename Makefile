@@ -183,7 +183,7 @@ x-check:
 	@$(x_check)
 
 # continuous integration
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci -j $(NUM_THREADS)

@@ -38,7 +38,7 @@
       "tb/sbe_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/model_case.hex", "tests/cases/model_case_expect.hex"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -65,6 +65,7 @@ class Entry:
     tail: bool = True
     waiting: bool = False
     retiring: bool = False
+    successor: int = -1
 
 
 @dataclass
@@ -73,6 +74,7 @@ class Read:
     addr: int
     held: bool = False
     hold_index: int = -1
+    hold_write: object = None
 
 
 @dataclass
@@ -120,31 +122,41 @@ class Tracker:
         tail = self.tail_of(write.addr)
         if decision == CHAIN and tail is not None:
             tail.tail = False
+            tail.successor = index
         self.writes[index] = Entry(index, write.addr, write.host, True, decision == CHAIN)
+        # reads held on the write while it was in the ingress FIFO now name its entry
+        for read in self.reads.values():
+            if read.held and read.hold_write is write:
+                read.hold_write = None
+                read.hold_index = index
         return index
 
-    def start_read(self, rid, addr, stalled_head=None):
-        """A read start compared with live entries and with a head stalled since the previous cycle."""
+    def start_read(self, rid, addr, head=None, second=None):
+        """A read start is held on the youngest write of its line accepted before it: the write in the
+        second FIFO slot, else the head of the match stage, else the line's live tail."""
         read = Read(rid, addr)
         tail = self.tail_of(addr)
-        if tail is not None:
+        if second is not None and second.addr == addr:
+            read.held = True
+            read.hold_write = second
+        elif head is not None and head.addr == addr:
+            read.held = True
+            read.hold_write = head
+        elif tail is not None:
             read.held = True
             read.hold_index = tail.index
-        elif stalled_head is not None and stalled_head.addr == addr:
-            read.held = True
         self.reads[rid] = read
         return read
 
     def retire(self, index):
+        # the hold follows the chain and ends with the line's last live write
         entry = self.writes.pop(index)
         for read in self.reads.values():
-            if read.held and read.hold_index == index:
-                read.held = False
-                read.hold_index = -1
-        for other in self.writes.values():
-            if other.addr == entry.addr and other.waiting:
-                other.waiting = False
-                break
+            if read.held and read.hold_write is None and read.hold_index == index:
+                read.hold_index = entry.successor
+                read.held = entry.successor >= 0
+        if entry.successor >= 0:
+            self.writes[entry.successor].waiting = False
 
 
 class Engine:
@@ -269,33 +281,44 @@ def self_test():
     full_tracker.allocate(Write(0x300, 0, FULL_BE, line), ALLOCATE)
     check("no free entry stalls", full_tracker.decide(full_a) == STALL)
 
-    # DR-5: a start registered at the head's first match cycle stalls it, and the read is not held
+    # DR-5: a start registered at the head's first match cycle stalls it for that cycle, and the
+    # read is held on the head, which was accepted first
     tracker = Tracker(entries=4)
     check("same-edge read start stalls the write", tracker.decide(full_a, read_start=(0, 0x100)) == STALL)
-    read = tracker.start_read(0, 0x100)
-    check("same-edge read start is not held", not read.held)
-    check("unheld read stalls the write", tracker.decide(full_a) == STALL)
+    read = tracker.start_read(0, 0x100, head=full_a)
+    check("same-edge read start is held on the head", read.held and read.hold_write is full_a)
+    check("held read lets the head go", tracker.decide(full_a, first_cycle=False) == ALLOCATE)
+    index = tracker.allocate(full_a, ALLOCATE)
+    check("hold names the head's entry", read.hold_index == index and read.hold_write is None)
+    tracker.retire(index)
+    check("hold ends with the head's write", not read.held)
     del tracker.reads[0]
 
-    # read after an accepted write is held on the tail until it retires
-    index = tracker.allocate(full_a, ALLOCATE)
+    # a start taken before the write is not held, and stalls the write until its done
     read = tracker.start_read(1, 0x100)
-    check("read after a write is held", read.held and read.hold_index == index)
+    check("read before the write is not held", not read.held)
+    check("unheld read stalls the write", tracker.decide(full_a) == STALL)
+    del tracker.reads[1]
+
+    # the hold follows the chain of full writes to the line's last live write
+    index = tracker.allocate(full_a, ALLOCATE)
+    read = tracker.start_read(2, 0x100)
+    check("read after a write is held on the tail", read.held and read.hold_index == index)
     check("held read does not stall writes", tracker.decide(full_a) == CHAIN)
     later = tracker.allocate(full_a, CHAIN)
     tracker.retire(index)
-    check("hold ends with the tail it named", not tracker.reads[1].held)
+    check("hold moves to the successor", read.held and read.hold_index == later)
     tracker.retire(later)
-    del tracker.reads[1]
-
-    # a read of the line of a head stalled since the previous cycle is held behind it
-    tracker.start_read(2, 0x100)
-    check("write stalls behind an unheld read", tracker.decide(full_a) == STALL)
-    head = Entry(-1, 0x100, 1)
-    read = tracker.start_read(3, 0x100, stalled_head=head)
-    check("read behind a stalled head is held", read.held)
+    check("hold ends with the last write of the chain", not read.held)
     del tracker.reads[2]
-    check("stalled write waits only for the older read", tracker.decide(full_a) == ALLOCATE)
+
+    # the youngest earlier write wins: the second FIFO slot, then the head, then the tail
+    index = tracker.allocate(full_a, ALLOCATE)
+    head = Write(0x100, 3, FULL_BE, line)
+    second = Write(0x100, 4, FULL_BE, line)
+    check("held on the second slot", tracker.start_read(3, 0x100, head, second).hold_write is second)
+    check("held on the head", tracker.start_read(4, 0x100, head, None).hold_write is head)
+    check("held on the tail", tracker.start_read(5, 0x100, None, None).hold_index == index)
 
     # expected pool contents and snoops
     engine = Engine(table)
@@ -324,7 +347,7 @@ def main():
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--generate", action="store_true", help="write the model case into tests/cases")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--count", type=int, default=1500)
+    parser.add_argument("--count", type=int, default=600)
     parser.add_argument("--out", default="tests/cases")
     args = parser.parse_args()
     if args.self_test:

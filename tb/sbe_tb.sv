@@ -212,6 +212,10 @@ module sbe_tb;
   int sb_poisoned;
   int sb_live;
   int sb_held_reads;
+  int sb_read_stalls;
+  int sb_line_stalls;
+  int sb_chained;
+  int sb_full_stalls;
   int sb_snoops_to_host [HOSTS];
 
   sbe_tb_scoreboard u_scoreboard (
@@ -267,6 +271,10 @@ module sbe_tb;
     .poisoned          (sb_poisoned),
     .live              (sb_live),
     .held_reads        (sb_held_reads),
+    .read_stalls       (sb_read_stalls),
+    .line_stalls       (sb_line_stalls),
+    .chained           (sb_chained),
+    .full_stalls       (sb_full_stalls),
     .snoops_to_host    (sb_snoops_to_host)
   );
 
@@ -352,12 +360,14 @@ module sbe_tb;
   int          first_snoop_edge [logic [ADDR_W-1:0]];
   int          pool_edge [logic [ADDR_W-1:0]];
   int          completion_edge [logic [ADDR_W-1:0]];
+  int          line_completions [logic [ADDR_W-1:0]][$];
   int          snoop_tag [logic [ADDR_W-1:0]];
   logic [ADDR_W-1:0] tag_line [64];
   bit          tag_full [64];
   int          reused_after_full = 0;
   int          hold_rise_edge [READ_ENTRIES];
   int          hold_fall_edge [READ_ENTRIES];
+  int          done_edge [READ_ENTRIES];
   logic [READ_ENTRIES-1:0] hold_seen = '0;
   int          ready_low_edges = 0;
   int          first_ready_edge = -1;
@@ -404,6 +414,7 @@ module sbe_tb;
       end
       if (pool_cpl_valid) begin
         completion_edge[tag_line[pool_cpl_tag]] = cycle;
+        line_completions[tag_line[pool_cpl_tag]].push_back(cycle);
       end
       for (int id = 0; id < READ_ENTRIES; id++) begin
         if (rdp_hold[id] && !hold_seen[id]) begin
@@ -414,6 +425,9 @@ module sbe_tb;
         end
       end
       hold_seen = rdp_hold;
+      if (rdp_done_valid) begin
+        done_edge[rdp_done_id] = cycle;
+      end
     end
   end
 
@@ -427,6 +441,7 @@ module sbe_tb;
     first_snoop_edge.delete();
     pool_edge.delete();
     completion_edge.delete();
+    line_completions.delete();
     snoop_tag.delete();
   endtask
 
@@ -465,22 +480,43 @@ module sbe_tb;
     wait_edges(8);
   endtask
 
-  // AHB-Lite master, one transfer at a time
-  task automatic ahb_transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
-                              input logic [2:0] size, output logic [31:0] rdata, output logic error);
+  // AHB-Lite master
+  // Master outputs change a quarter period after the rising edge of hclk and never at it, because
+  // a simulator may otherwise let the slave sample the next phase. hready is read at the same point,
+  // where high means that the phase ends at the next edge.
+  realtime     ahb_address_time;
+
+  task automatic ahb_tick();
     @(posedge hclk);
-    ahb_hsel <= 1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr <= addr;
-    ahb_hwrite <= write;
-    ahb_hsize <= size;
-    do @(posedge hclk); while (!ahb_hready);
-    ahb_hsel <= 0;
-    ahb_htrans <= 2'b00;
-    ahb_hwdata <= write ? wdata : 32'h0;
-    do @(posedge hclk); while (!ahb_hreadyout);
+    #(hclk_period_ns * 0.25ns);
+  endtask
+
+  task automatic ahb_address(input logic write, input logic [11:0] addr, input logic [2:0] size);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    while (!ahb_hready) ahb_tick();
+    ahb_address_time = $realtime + hclk_period_ns * 0.75ns;
+    ahb_tick();
+  endtask
+
+  task automatic ahb_response(output logic [31:0] rdata, output logic error);
+    while (!ahb_hready) ahb_tick();
     rdata = ahb_hrdata;
     error = ahb_hresp;
+    ahb_tick();
+  endtask
+
+  task automatic ahb_transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output logic error);
+    ahb_tick();
+    ahb_address(write, addr, size);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? wdata : 32'h0;
+    ahb_response(rdata, error);
   endtask
 
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
@@ -584,8 +620,8 @@ module sbe_tb;
     rst_n = 0;
     hresetn = 0;
     wait_edges(8);
-    @(posedge hclk);
-    hresetn <= 1;
+    ahb_tick();
+    hresetn = 1;
     @(negedge clk);
     #0.2ns;
     rst_n = 1;
@@ -718,13 +754,27 @@ module sbe_tb;
     cpl_jitter = 0;
   endtask
 
-  // reads: stall, same-cycle start, held reads and overlapping reads
+  // the first edge that samples a hold low is the second after the completion that ends it
+  task automatic expect_hold_end(input int id, input logic [ADDR_W-1:0] addr, input int position,
+                                 input string what);
+    if (!line_completions.exists(addr) || line_completions[addr].size() <= position) begin
+      fail($sformatf("%s: write %0d of line %h never completed", what, position, addr));
+    end else if (hold_fall_edge[id] != line_completions[addr][position] + 2) begin
+      fail($sformatf("%s: rdp_hold[%0d] first sampled low at edge %0d, expected %0d (completion of write %0d of line %h at edge %0d)",
+                     what, id, hold_fall_edge[id], line_completions[addr][position] + 2, position, addr,
+                     line_completions[addr][position]));
+    end
+  endtask
+
+  // reads: stall, same-cycle start, held reads, the hold along a chain and overlapping reads
   task automatic test_read();
     logic [ADDR_W-1:0] a;
+    logic [ADDR_W-1:0] b;
     int id;
     int start;
-    int done_edge;
     int first_id;
+    int head_id;
+    int second_id;
     int hold_fall;
     logic [31:0] value;
     share_all();
@@ -744,12 +794,17 @@ module sbe_tb;
     read_done_enable = 1;
     wait_edges(30);
     drain();
+    if (first_snoop_edge[a] != done_edge[id] + 5) begin
+      fail($sformatf("a write stalled by a read sent its BISnp at edge %0d, expected %0d after the done at edge %0d",
+                     first_snoop_edge[a], done_edge[id] + 5, done_edge[id]));
+    end
     read_counter(CNT_READ_STALL_CYCLES, value);
     if (value < 30) begin
       fail($sformatf("READ_STALL_CYCLES is %0d after a stall of about 40 cycles", value));
     end
 
-    // read start and write taken at one edge: the write stalls, the read is not held
+    // read start and write taken at one edge: the write came first, so the read is held on it
+    // and the write stalls for its first match cycle only
     a = 46'h4100;
     read_done_delay = 20;
     wait_edges(2);
@@ -759,15 +814,17 @@ module sbe_tb;
       fail("bench: the write and the read start did not meet at one edge");
     end
     wait_until_edge(start + 2);
-    if (rdp_hold[id]) begin
-      fail("a read started at the edge its write was taken is held");
+    if (!rdp_hold[id]) begin
+      fail("a read started at the edge its write was taken is not held");
     end
     drain();
-    if (first_snoop_edge[a] <= start + 22) begin
-      fail("a write taken at the edge of a same-line read start was not stalled by the read");
+    if (first_snoop_edge[a] != start + 5) begin
+      fail($sformatf("a write taken at the edge of a same-line read start sent its BISnp at edge %0d, expected %0d (one cycle of stall)",
+                     first_snoop_edge[a], start + 5));
     end
+    expect_hold_end(id, a, 0, "read started with its write");
 
-    // read start one edge after the write: the write is allocated and the read is held
+    // read start one edge after the write: the read is held on the write
     a = 46'h4200;
     read_done_delay = 4;
     wait_edges(2);
@@ -782,12 +839,13 @@ module sbe_tb;
       fail("a read started one edge after a same-line write is not held at the second edge");
     end
     drain();
-    if (hold_fall_edge[id] <= completion_edge[a]) begin
-      fail($sformatf("rdp_hold fell at edge %0d, before the completion at edge %0d",
-                     hold_fall_edge[id], completion_edge[a]));
+    if (first_snoop_edge[a] != accept_edge[a] + 4) begin
+      fail($sformatf("a write taken one edge before a read start sent its BISnp at edge %0d, expected %0d",
+                     first_snoop_edge[a], accept_edge[a] + 4));
     end
+    expect_hold_end(id, a, 0, "read started after its write");
 
-    // read start one edge before the write: the write stalls
+    // read start one edge before the write: the read is not held and the write waits for its done
     a = 46'h4300;
     read_done_delay = 15;
     wait_edges(2);
@@ -797,9 +855,13 @@ module sbe_tb;
     if (accept_edge[a] != start + 1) begin
       fail("bench: the write did not follow the read start by one edge");
     end
+    if (rdp_hold[id]) begin
+      fail("a read started one edge before a same-line write is held");
+    end
     drain();
-    if (first_snoop_edge[a] <= start + 15) begin
-      fail("a write taken one edge after a same-line read start was not stalled");
+    if (first_snoop_edge[a] != done_edge[id] + 5) begin
+      fail($sformatf("a write taken one edge after a same-line read start sent its BISnp at edge %0d, expected %0d after the done",
+                     first_snoop_edge[a], done_edge[id] + 5));
     end
 
     // a read that starts after a write is held until the write completes
@@ -817,12 +879,50 @@ module sbe_tb;
       fail("a read started after an accepted write is not held");
     end
     drain();
-    if (hold_fall_edge[id] <= completion_edge[a]) begin
-      fail($sformatf("rdp_hold fell at edge %0d, before the write completed at edge %0d",
-                     hold_fall_edge[id], completion_edge[a]));
-    end
+    expect_hold_end(id, a, 0, "read held on a live write");
     set_hosts(3, 0);
     share_all();
+
+    // the hold follows the chain of full writes, and ends before a partial write of the line
+    a = 46'h4600;
+    read_done_delay = 4;
+    send(make_line(a, 2, '1));
+    while (!seen(accept_edge, a)) @(posedge clk);
+    wait_edges(3);
+    read_start(a, id, start);
+    send(make_line(a, 3, '1));
+    send(make_line(a, 4, '1));
+    send(make_line(a, 5, 64'h0000_FFFF_0000_00FF));
+    send(make_line(a, 6, '1));
+    wait_until_edge(start + 2);
+    if (!rdp_hold[id]) begin
+      fail("a read started after a live write is not held");
+    end
+    drain();
+    expect_hold_end(id, a, 2, "hold along a chain of three");
+
+    // a read held on the line behind a stalled head, and one held on the stalled head
+    a = 46'h4700;
+    b = 46'h4701;
+    read_done_enable = 0;
+    read_start(a, first_id, start);
+    wait_edges(2);
+    send(make_line(a, 1, '1));
+    send(make_line(b, 2, '1));
+    while (!seen(accept_edge, b)) @(posedge clk);
+    wait_edges(3);
+    read_start(b, second_id, start);
+    read_start(a, head_id, start);
+    wait_edges(10);
+    if (!rdp_hold[second_id] || !rdp_hold[head_id] || rdp_hold[first_id]) begin
+      fail($sformatf("holds %b %b %b for reads of the second slot, the stalled head and the read before them",
+                     rdp_hold[second_id], rdp_hold[head_id], rdp_hold[first_id]));
+    end
+    @(negedge clk);
+    read_done_enable = 1;
+    drain();
+    expect_hold_end(second_id, b, 0, "read held on the second slot");
+    expect_hold_end(head_id, a, 0, "read held on the stalled head");
 
     // overlapping reads of one line while a write waits
     a = 46'h4500;
@@ -846,7 +946,6 @@ module sbe_tb;
       wait_edges(4);
       read_start(a, other_id, other_start);
     end
-    done_edge = cycle;
     drain();
     if (!completion_edge.exists(a) || !completion_edge.exists(a + 1)) begin
       fail("overlapping reads kept a write from completing");
@@ -1036,21 +1135,16 @@ module sbe_tb;
   // write then read of one register in back-to-back transfers
   task automatic ahb_write_then_read(input logic [11:0] addr, input logic [31:0] wdata,
                                      output logic [31:0] rdata);
-    @(posedge hclk);
-    ahb_hsel <= 1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr <= addr;
-    ahb_hwrite <= 1;
-    ahb_hsize <= 3'd2;
-    do @(posedge hclk); while (!ahb_hready);
-    ahb_hwrite <= 0;
-    ahb_hwdata <= wdata;
-    do @(posedge hclk); while (!ahb_hready);
-    ahb_hsel <= 0;
-    ahb_htrans <= 2'b00;
-    do @(posedge hclk); while (!ahb_hreadyout);
-    rdata = ahb_hrdata;
-    if (ahb_hresp) begin
+    logic error;
+    ahb_tick();
+    ahb_address(1, addr, 3'd2);
+    ahb_hwdata = wdata;
+    ahb_address(0, addr, 3'd2);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h0;
+    ahb_response(rdata, error);
+    if (error) begin
       fail("back-to-back read ended with ERROR");
     end
   endtask
@@ -1104,6 +1198,10 @@ module sbe_tb;
     int          base_birsps;
     int          base_pool;
     int          base_held;
+    int          base_read_stalls;
+    int          base_line_stalls;
+    int          base_chained;
+    int          base_full_stalls;
     int          id;
     int          start;
     int          tag_first;
@@ -1166,6 +1264,10 @@ module sbe_tb;
     base_birsps = sb_birsps;
     base_pool = sb_pool_writes;
     base_held = sb_held_reads;
+    base_read_stalls = sb_read_stalls;
+    base_line_stalls = sb_line_stalls;
+    base_chained = sb_chained;
+    base_full_stalls = sb_full_stalls;
     for (int i = 0; i < 40; i++) send(make_line(46'hA000 + 46'(i / 2), i % HOSTS, (i % 5 == 0) ? 64'hFF : '1));
     wait_fabric_empty();
     read_done_enable = 0;
@@ -1190,9 +1292,13 @@ module sbe_tb;
     read_counter(CNT_PARITY_ERRORS, value);
     if (value != 0) fail($sformatf("PARITY_ERRORS %0d with no parity inject", value));
     read_counter(CNT_READ_STALL_CYCLES, value);
-    if (value < 20) fail($sformatf("READ_STALL_CYCLES %0d after a stall of about 30 cycles", value));
+    if (value != 32'(sb_read_stalls - base_read_stalls) || value < 20) fail($sformatf("READ_STALL_CYCLES %0d, expected %0d", value, sb_read_stalls - base_read_stalls));
+    read_counter(CNT_LINE_STALL_CYCLES, value);
+    if (value != 32'(sb_line_stalls - base_line_stalls) || value == 0) fail($sformatf("LINE_STALL_CYCLES %0d, expected %0d", value, sb_line_stalls - base_line_stalls));
     read_counter(CNT_CHAINED_WRITES, value);
-    if (value == 0) fail("CHAINED_WRITES is 0 after back-to-back writes to one line");
+    if (value != 32'(sb_chained - base_chained) || value == 0) fail($sformatf("CHAINED_WRITES %0d, expected %0d", value, sb_chained - base_chained));
+    read_counter(CNT_FULL_STALL_CYCLES, value);
+    if (value != 32'(sb_full_stalls - base_full_stalls)) fail($sformatf("FULL_STALL_CYCLES %0d, expected %0d", value, sb_full_stalls - base_full_stalls));
     read_counter(CNT_READS_HELD, value);
     if (value != 32'(sb_held_reads - base_held)) fail($sformatf("READS_HELD %0d, expected %0d", value, sb_held_reads - base_held));
 
@@ -1280,6 +1386,8 @@ module sbe_tb;
     logic        error;
     logic [ADDR_W-1:0] a;
     int          rise_edge;
+    realtime     rise_time;
+    realtime     ready_time;
     int          id;
     int          start;
     int          n1;
@@ -1308,6 +1416,10 @@ module sbe_tb;
         if (!error) begin
           fail("an AHB read of CTRL during a core reset did not end with ERROR");
         end
+        if ($realtime - ahb_address_time > hclk_period_ns * 5.5ns) begin
+          fail($sformatf("an AHB read during a core reset took %.1f hclk cycles to end with ERROR",
+                         ($realtime - ahb_address_time) / (hclk_period_ns * 1ns)));
+        end
       end
       begin
         wait_edges(3);
@@ -1321,30 +1433,59 @@ module sbe_tb;
     join
     clear_monitors();
     first_ready_edge = -1;
-    @(posedge clk);
-    #0.4ns;
-    rst_n = 1;
 
-    // a read start at the third edge after rst_n rises is taken
-    a = 46'h0003_0000;
-    @(posedge clk);
-    rise_edge = cycle;
-    @(posedge clk);
-    read_done_enable = 0;
-    read_start(a, id, start);
-    if (start != rise_edge + 2) begin
-      fail("bench: the read start missed the third edge after rst_n rose");
+    // rst_n rises while a write to DBG_SEL is in its address phase, so that the phase is sampled
+    // in the first hclk cycle after the rise
+    ahb_tick();
+    fork
+      begin
+        ahb_address(1, REG_DBG_SEL, 3'd2);
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+        ahb_hwdata = 32'h15;
+        ahb_response(data, error);
+        if (!error) begin
+          fail("an AHB write sampled in the first hclk cycle after rst_n rose did not end with ERROR");
+        end
+      end
+      begin
+        #0.1ns;
+        rst_n = 1;
+        rise_time = $realtime;
+
+        // a read start at the third edge after rst_n rises is taken
+        a = 46'h0003_0000;
+        @(posedge clk);
+        rise_edge = cycle;
+        @(posedge clk);
+        read_done_enable = 0;
+        read_start(a, id, start);
+        if (start != rise_edge + 2) begin
+          fail("bench: the read start missed the third edge after rst_n rose");
+        end
+      end
+    join
+    if (ahb_address_time - rise_time > hclk_period_ns * 1ns) begin
+      fail("bench: the first AHB access was not sampled in the first hclk cycle after rst_n rose");
     end
 
-    // a register access soon after the core leaves reset is answered
-    #12ns;
-    ahb_transfer(1, REG_DBG_SEL, 32'h15, 3'd2, data, error);
+    // an address phase sampled 35 clk and 3 hclk cycles after the rise is performed; the
+    // write above ended with ERROR, so DBG_SEL still holds its reset value
+    ready_time = rise_time + (35 * clk_period_ns + 3 * hclk_period_ns) * 1ns;
+    while ($realtime + hclk_period_ns * 1.75ns < ready_time) ahb_tick();
+    ahb_transfer(0, REG_DBG_SEL, 32'h0, 3'd2, data, error);
+    if (ahb_address_time < ready_time || ahb_address_time > ready_time + hclk_period_ns * 1ns) begin
+      fail($sformatf("bench: the first access after reset was sampled %.2f ns after rst_n rose",
+                     (ahb_address_time - rise_time) / 1ns));
+    end
     if (error) begin
-      fail("an AHB write 12 ns after the core left reset ended with ERROR");
-      wait_edges(100);
-    end else begin
-      reg_expect(REG_DBG_SEL, 32'h3F, 32'h15);
+      fail($sformatf("an AHB read sampled %.2f ns after rst_n rose ended with ERROR",
+                     (ahb_address_time - rise_time) / 1ns));
+    end else if (data[5:0] != 6'h0) begin
+      fail($sformatf("DBG_SEL reads %h after a write that ended with ERROR", data));
     end
+    reg_write(REG_DBG_SEL, 32'h2A);
+    reg_expect(REG_DBG_SEL, 32'h3F, 32'h2A);
 
     // the fabric waits with a same-line write, then a stream
     send(make_line(a, 5, '1));
@@ -1381,19 +1522,14 @@ module sbe_tb;
   task automatic release_hresetn_with_write(input logic [11:0] addr, input logic [31:0] value);
     logic [31:0] rdata;
     logic        error;
-    @(posedge hclk);
-    hresetn <= 1;
-    ahb_hsel <= 1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr <= addr;
-    ahb_hwrite <= 1;
-    ahb_hsize <= 3'd2;
-    do @(posedge hclk); while (!ahb_hready);
-    ahb_hsel <= 0;
-    ahb_htrans <= 2'b00;
-    ahb_hwdata <= value;
-    do @(posedge hclk); while (!ahb_hreadyout);
-    if (ahb_hresp) begin
+    ahb_tick();
+    hresetn = 1;
+    ahb_address(1, addr, 3'd2);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = value;
+    ahb_response(rdata, error);
+    if (error) begin
       fail("the write in the first cycle after hresetn rose ended with ERROR");
     end
   endtask
@@ -1419,7 +1555,7 @@ module sbe_tb;
     logic [31:0] data;
     logic [31:0] old_value;
     logic [31:0] new_value;
-    real         offsets [14] = '{0.5, 2.0, 3.9, 4.0, 4.1, 6.0, 7.9, 8.0, 8.1, 10.0, 12.0, 14.0, 17.0, 21.0};
+    real         offsets [14] = '{0.5, 2.0, 3.9, 4.1, 4.6, 6.0, 7.9, 8.1, 8.6, 10.0, 12.0, 14.0, 17.0, 21.0};
     share_all();
     set_hosts(2, 0);
     cpl_delay = 4;
@@ -1469,8 +1605,8 @@ module sbe_tb;
       hresetn = 0;
       bus_idle();
       check_reset_response(2);
-      @(posedge hclk);
-      hresetn <= 1;
+      ahb_tick();
+      hresetn = 1;
       reg_read(12'(region_offset(6, 4)), data);
       if (data != old_value && data != new_value) begin
         fail($sformatf("a write cut by hresetn %.1f ns after it began left %h, neither %h nor %h",

@@ -60,6 +60,10 @@ module sbe_tb_scoreboard
   output int                      poisoned,
   output int                      live,
   output int                      held_reads,
+  output int                      read_stalls,
+  output int                      line_stalls,
+  output int                      chained,
+  output int                      full_stalls,
   output int                      snoops_to_host [HOSTS]
 );
 
@@ -72,6 +76,10 @@ module sbe_tb_scoreboard
   int count_poisoned;
   int count_live;
   int count_held_reads;
+  int count_read_stalls;
+  int count_line_stalls;
+  int count_chained;
+  int count_full_stalls;
   int count_snoops [HOSTS];
 
   typedef struct {
@@ -86,28 +94,35 @@ module sbe_tb_scoreboard
     bit               poison;
     bit               latency_check;
     bit               credit_short;
-    logic [READ_ENTRIES-1:0] blocked_by;
+    int               alloc_cycle;
+    int               successor;
   } write_t;
 
-  // read states
-  localparam int READ_IDLE = 0;
-  localparam int READ_STARTED = 1;
-  localparam int READ_HELD = 2;
-  localparam int READ_UNHELD = 3;
-  localparam int READ_RELEASED = 4;
-
+  // a read as the port shows it (active) and as the tracker holds it (entry, held)
   typedef struct {
-    int                state;
+    bit                active;
+    bit                entry;
+    bit                held;
+    int                hold_on;
     logic [ADDR_W-1:0] addr;
     int                start_edge;
-    int                done_edge;
-    int                stale_edges;
   } read_t;
 
   write_t  writes[$];
   int      live_list[$];
   int      tag_owner[64];
   read_t   reads[READ_ENTRIES];
+
+  // match stage model: ingress FIFO, entry owners and the events registered at the last edge
+  int                ingress[$];
+  int                entry_owner[64];
+  bit                head_stalled;
+  bit                edge_start;
+  int                edge_start_id;
+  logic [ADDR_W-1:0] edge_start_addr;
+  bit                edge_done;
+  int                edge_done_id;
+  int                edge_retire;
   int      host_credits[HOSTS];
   int      pool_credits;
   bit      judging;
@@ -152,6 +167,19 @@ module sbe_tb_scoreboard
     return -1;
   endfunction
 
+  // youngest allocated write of a line that is not retiring in this cycle
+  function automatic int live_tail(input logic [ADDR_W-1:0] addr);
+    int tail;
+    tail = -1;
+    for (int e = 0; e < 64; e++) begin
+      if (entry_owner[e] >= 0 && entry_owner[e] != edge_retire && writes[entry_owner[e]].line.addr == addr &&
+          (tail < 0 || entry_owner[e] > tail)) begin
+        tail = entry_owner[e];
+      end
+    end
+    return tail;
+  endfunction
+
   function automatic int count_live_for(input logic [ADDR_W-1:0] addr);
     int n;
     n = 0;
@@ -167,10 +195,17 @@ module sbe_tb_scoreboard
     writes.delete();
     live_list.delete();
     foreach (tag_owner[t]) tag_owner[t] = -1;
+    foreach (entry_owner[e]) entry_owner[e] = -1;
+    ingress.delete();
+    head_stalled = 0;
+    edge_start = 0;
+    edge_done = 0;
+    edge_retire = -1;
     foreach (reads[i]) begin
-      reads[i].state = READ_IDLE;
-      reads[i].done_edge = -100;
-      reads[i].stale_edges = 0;
+      reads[i].active = 0;
+      reads[i].entry = 0;
+      reads[i].held = 0;
+      reads[i].hold_on = -1;
     end
     foreach (host_credits[h]) host_credits[h] = HOST_DEPTH;
     pool_credits = POOL_DEPTH;
@@ -195,6 +230,10 @@ module sbe_tb_scoreboard
     count_poisoned = 0;
     count_live = 0;
     count_held_reads = 0;
+    count_read_stalls = 0;
+    count_line_stalls = 0;
+    count_chained = 0;
+    count_full_stalls = 0;
     foreach (count_snoops[h]) count_snoops[h] = 0;
     errors = count_errors;
     accepted = count_accepted;
@@ -205,6 +244,10 @@ module sbe_tb_scoreboard
     poisoned = count_poisoned;
     live = count_live;
     held_reads = count_held_reads;
+    read_stalls = count_read_stalls;
+    line_stalls = count_line_stalls;
+    chained = count_chained;
+    full_stalls = count_full_stalls;
     snoops_to_host = count_snoops;
     judging = 0;
     reset_edges = 0;
@@ -214,19 +257,13 @@ module sbe_tb_scoreboard
   end
 
   // tag binding
+  // the tag is the entry index, which the match stage model predicts at allocation
   task automatic bind_tag(input int index, input int tag, input string what);
     if (writes[index].tag < 0) begin
-      if (tag >= entries) begin
-        fail($sformatf("%s tag %0d is not an entry index", what, tag));
-      end
-      if (tag_owner[tag] >= 0) begin
-        fail($sformatf("%s tag %0d for line %h is still held by the write to line %h",
-                       what, tag, writes[index].line.addr, writes[tag_owner[tag]].line.addr));
-      end
-      writes[index].tag = tag;
-      tag_owner[tag] = index;
+      fail($sformatf("%s tag %0d for line %h before the write was allocated", what, tag,
+                     writes[index].line.addr));
     end else if (writes[index].tag != tag) begin
-      fail($sformatf("%s tag %0d for line %h, expected %0d", what, tag,
+      fail($sformatf("%s tag %0d for line %h, expected entry %0d", what, tag,
                      writes[index].line.addr, writes[index].tag));
     end
   endtask
@@ -252,9 +289,9 @@ module sbe_tb_scoreboard
     if (writes[index].snoop_mask[host]) begin
       fail($sformatf("second BISnp to host %0d for write %0d to line %h", host, index, addr));
     end
-    if (writes[index].blocked_by != 0) begin
-      fail($sformatf("BISnp for write %0d to line %h while reads %h of the line stall it",
-                     index, addr, writes[index].blocked_by));
+    if (writes[index].alloc_cycle < 0 || cycle < writes[index].alloc_cycle + 4) begin
+      fail($sformatf("BISnp to host %0d for write %0d to line %h less than 4 edges after its allocation",
+                     host, index, addr));
     end
     writes[index].snoop_mask[host] = 1'b1;
     if (writes[index].out_edge < 0) begin
@@ -289,9 +326,8 @@ module sbe_tb_scoreboard
                      index, pool_wr_addr, writes[index].expect_mask, writes[index].snoop_mask,
                      writes[index].rsp_mask));
     end
-    if (writes[index].blocked_by != 0) begin
-      fail($sformatf("pool write of write %0d to line %h while reads %h of the line stall it",
-                     index, pool_wr_addr, writes[index].blocked_by));
+    if (writes[index].alloc_cycle < 0) begin
+      fail($sformatf("pool write of write %0d to line %h before its allocation", index, pool_wr_addr));
     end
     if (pool_wr_host !== writes[index].line.host) begin
       fail($sformatf("pool write of line %h carries host %0d, expected %0d",
@@ -335,6 +371,7 @@ module sbe_tb_scoreboard
       return;
     end
     tag_owner[tag] = -1;
+    edge_retire = index;
     foreach (live_list[i]) begin
       if (live_list[i] == index) begin
         live_list.delete(i);
@@ -358,7 +395,8 @@ module sbe_tb_scoreboard
     w.pool_edge = -1;
     w.poison = inject_pending;
     w.credit_short = 0;
-    w.blocked_by = '0;
+    w.alloc_cycle = -1;
+    w.successor = -1;
     inject_pending = 0;
     count_accepted++;
     if (!enable_allowed && disable_grace == 0) begin
@@ -367,116 +405,148 @@ module sbe_tb_scoreboard
     w.latency_check = check_latency && (w.expect_mask != 0) &&
                       (count_live_for(fab_wr_addr) == 0) &&
                       (live_list.size() + 1 <= entries - 2);
-    for (int id = 0; id < READ_ENTRIES; id++) begin
-      if (reads[id].addr == fab_wr_addr) begin
-        if (reads[id].state == READ_UNHELD) begin
-          w.blocked_by[id] = 1'b1;
-        end
-        if (reads[id].state != READ_IDLE && reads[id].state != READ_RELEASED &&
-            reads[id].state != READ_HELD) begin
-          w.latency_check = 0;
-        end
-      end
-    end
     writes.push_back(w);
     live_list.push_back(writes.size() - 1);
+    ingress.push_back(writes.size() - 1);
+    if (ingress.size() > 2) begin
+      fail($sformatf("line %h accepted with both ingress slots in use", fab_wr_addr));
+    end
   endtask
 
   // read path rules
   task automatic take_read_start(input int id, input logic [ADDR_W-1:0] addr);
-    if (reads[id].state != READ_IDLE) begin
+    if (reads[id].active) begin
       fail($sformatf("read %0d started again before its done", id));
     end
-    reads[id].state = READ_STARTED;
+    reads[id].active = 1;
     reads[id].addr = addr;
     reads[id].start_edge = cycle;
-    reads[id].stale_edges = 0;
+    edge_start = 1;
+    edge_start_id = id;
+    edge_start_addr = addr;
   endtask
 
   task automatic take_read_done(input int id);
-    if (reads[id].state == READ_IDLE || reads[id].state == READ_STARTED) begin
+    if (!reads[id].active) begin
       fail($sformatf("done for read %0d, which is not in flight", id));
-    end
-    if (reads[id].state == READ_HELD) begin
+    end else if (reads[id].held || cycle < reads[id].start_edge + 2) begin
       fail($sformatf("done for read %0d while it is held", id));
     end
-    foreach (live_list[i]) begin
-      writes[live_list[i]].blocked_by[id] = 1'b0;
-    end
-    reads[id].state = READ_IDLE;
-    reads[id].done_edge = cycle;
+    reads[id].active = 0;
+    edge_done = 1;
+    edge_done_id = id;
   endtask
 
-  task automatic check_hold(input int id);
-    bit hold;
-    bit earlier_live;
-    bit earlier_allocated;
-    hold = rdp_hold[id];
-    if (reads[id].state == READ_IDLE) begin
-      if (hold && cycle >= reads[id].done_edge + 2) begin
-        fail($sformatf("rdp_hold[%0d] is high with no read in flight", id));
-      end
-      return;
-    end
-    if (cycle < reads[id].start_edge + 2) begin
-      return;
-    end
-
-    // writes count_accepted up to the start edge and not yet count_completed
-    earlier_live = 0;
-    earlier_allocated = 0;
-    foreach (live_list[i]) begin
-      if (writes[live_list[i]].line.addr == reads[id].addr &&
-          writes[live_list[i]].accept_edge <= reads[id].start_edge) begin
-        earlier_live = 1;
-        if (writes[live_list[i]].out_edge >= 0 &&
-            writes[live_list[i]].out_edge <= reads[id].start_edge + 1) begin
-          earlier_allocated = 1;
-        end
-      end
-    end
-
-    case (reads[id].state)
-      READ_STARTED: begin
-        if (hold) begin
-          reads[id].state = READ_HELD;
-          count_held_reads++;
+  // rdp_hold sampled at this edge against the model's hold for the cycle before it
+  task automatic check_holds();
+    for (int id = 0; id < READ_ENTRIES; id++) begin
+      if (rdp_hold[id] !== reads[id].held) begin
+        if (reads[id].held && reads[id].hold_on >= 0) begin
+          fail($sformatf("rdp_hold[%0d] is %b for read of line %h started at edge %0d, expected high until write %0d (line %h, accepted at edge %0d) retires",
+                         id, rdp_hold[id], reads[id].addr, reads[id].start_edge, reads[id].hold_on,
+                         writes[reads[id].hold_on].line.addr, writes[reads[id].hold_on].accept_edge));
         end else begin
-          reads[id].state = READ_UNHELD;
-          foreach (live_list[i]) begin
-            if (writes[live_list[i]].line.addr == reads[id].addr) begin
-              if (writes[live_list[i]].out_edge >= 0) begin
-                fail($sformatf("read %0d of line %h is not held though write %0d to the line is in flight",
-                               id, reads[id].addr, live_list[i]));
-              end
-              writes[live_list[i]].blocked_by[id] = 1'b1;
-            end
-          end
+          fail($sformatf("rdp_hold[%0d] is %b for read of line %h started at edge %0d, expected low",
+                         id, rdp_hold[id], reads[id].addr, reads[id].start_edge));
+        end
+        reads[id].held = rdp_hold[id];
+      end
+    end
+  endtask
+
+  // The match decision of the cycle that ends at this edge, from the state of that cycle: the
+  // ingress FIFO, the allocated entries less the one retiring, the read entries and the start
+  // registered at the edge that began the cycle.
+  task automatic decide();
+    int head;
+    int target;
+    int tail;
+    int free_entry;
+    bit read_stall;
+    bit line_stall;
+    bit allocate;
+    logic [ADDR_W-1:0] line;
+
+    // hold target of a start: the youngest write of its line accepted before it
+    target = -1;
+    if (edge_start) begin
+      if (ingress.size() > 1 && writes[ingress[1]].line.addr == edge_start_addr) begin
+        target = ingress[1];
+      end else if (ingress.size() > 0 && writes[ingress[0]].line.addr == edge_start_addr) begin
+        target = ingress[0];
+      end else begin
+        target = live_tail(edge_start_addr);
+      end
+    end
+
+    // head decision
+    allocate = 0;
+    head = (ingress.size() > 0) ? ingress[0] : -1;
+    if (head >= 0) begin
+      line = writes[head].line.addr;
+      read_stall = edge_start && edge_start_addr == line && !head_stalled;
+      for (int id = 0; id < READ_ENTRIES; id++) begin
+        if (reads[id].entry && !reads[id].held && reads[id].addr == line) begin
+          read_stall = 1;
         end
       end
-      READ_HELD: begin
-        if (!hold) begin
-          if (earlier_allocated) begin
-            fail($sformatf("rdp_hold[%0d] fell before an earlier write to line %h completed",
-                           id, reads[id].addr));
-          end
-          reads[id].state = READ_RELEASED;
-        end else if (!earlier_live) begin
-          reads[id].stale_edges++;
-          if (reads[id].stale_edges > 3) begin
-            fail($sformatf("rdp_hold[%0d] stays high after every earlier write to line %h completed",
-                           id, reads[id].addr));
-            reads[id].stale_edges = -1000;
-          end
+      tail = live_tail(line);
+      line_stall = !read_stall && writes[head].line.be != '1 && tail >= 0;
+      free_entry = -1;
+      for (int e = entries - 1; e >= 0; e--) begin
+        if (entry_owner[e] < 0) free_entry = e;
+      end
+      if (read_stall) begin
+        count_read_stalls++;
+      end else if (line_stall) begin
+        count_line_stalls++;
+      end else if (free_entry < 0) begin
+        count_full_stalls++;
+      end else begin
+        allocate = 1;
+      end
+      if (allocate) begin
+        void'(ingress.pop_front());
+        writes[head].alloc_cycle = cycle - 1;
+        writes[head].tag = free_entry;
+        entry_owner[free_entry] = head;
+        tag_owner[free_entry] = head;
+        if (tail >= 0) begin
+          writes[tail].successor = head;
+          count_chained++;
+        end
+        if (writes[head].accept_edge != cycle - 1) begin
+          writes[head].latency_check = 0;
         end
       end
-      READ_UNHELD, READ_RELEASED: begin
-        if (hold) begin
-          fail($sformatf("rdp_hold[%0d] rose after its read was released or found unheld", id));
+    end
+    head_stalled = (head >= 0) && !allocate;
+
+    // the hold follows the chain of the retiring entry, and ends with its last write
+    if (edge_retire >= 0) begin
+      for (int id = 0; id < READ_ENTRIES; id++) begin
+        if (reads[id].held && reads[id].hold_on == edge_retire) begin
+          reads[id].hold_on = writes[edge_retire].successor;
+          reads[id].held = writes[edge_retire].successor >= 0;
         end
       end
-      default: ;
-    endcase
+      entry_owner[writes[edge_retire].tag] = -1;
+    end
+
+    // read entries written at this edge; a start and a done of one id: the start wins
+    if (edge_done) begin
+      reads[edge_done_id].entry = 0;
+      reads[edge_done_id].held = 0;
+      reads[edge_done_id].hold_on = -1;
+    end
+    if (edge_start) begin
+      reads[edge_start_id].entry = 1;
+      reads[edge_start_id].held = target >= 0;
+      reads[edge_start_id].hold_on = target;
+      if (target >= 0) begin
+        count_held_reads++;
+      end
+    end
   endtask
 
   // latency bound from accept to BISnp
@@ -529,6 +599,11 @@ module sbe_tb_scoreboard
           take_birsp(h, int'(host_birsp_tag[h*TAG_W +: TAG_W]));
         end
       end
+      check_holds();
+      decide();
+      edge_retire = -1;
+      edge_start = 0;
+      edge_done = 0;
       if (pool_cpl_valid) begin
         take_completion(int'(pool_cpl_tag));
       end
@@ -557,9 +632,6 @@ module sbe_tb_scoreboard
       if (rdp_start_valid) begin
         take_read_start(int'(rdp_start_id), rdp_start_addr);
       end
-      for (int id = 0; id < READ_ENTRIES; id++) begin
-        check_hold(id);
-      end
       check_latencies();
       count_live = live_list.size();
     end
@@ -574,6 +646,10 @@ module sbe_tb_scoreboard
     poisoned <= count_poisoned;
     live <= count_live;
     held_reads <= count_held_reads;
+    read_stalls <= count_read_stalls;
+    line_stalls <= count_line_stalls;
+    chained <= count_chained;
+    full_stalls <= count_full_stalls;
     snoops_to_host <= count_snoops;
   end
 

@@ -10,6 +10,7 @@ const
   ECO: 0;
   HOLD_LIVE: 1;
   HOLD_HEAD: 1;
+  HOLD_SECOND: 1;
   HOLD_FOLLOWS_CHAIN: 1;
 
 type
@@ -61,6 +62,7 @@ type
     host: Host;
     held: boolean;
     on_head: boolean;
+    on_second: boolean;
     hold_index: Entry;
     before: LineData;
     data: LineData;
@@ -73,6 +75,7 @@ type
 
 var
   head: FabricWrite;
+  second: FabricWrite;
   writes: Seq;
   read_starts: 0..MAX_READS;
   entries: array [Entry] of WriteEntry;
@@ -83,8 +86,10 @@ var
   reads: array [ReadId] of Read;
   caches: array [Host] of Cache;
   floor: array [Host] of LineData;
+  writer: array [Seq] of Host;
   pool: LineData;
   reference: LineData;
+  accepted: LineData;
   last_order: Seq;
 
 function live(): boolean;
@@ -155,6 +160,9 @@ begin
     if reads[r].state != IDLE & reads[r].held & reads[r].on_head then
       reads[r].on_head := false;
       reads[r].hold_index := i;
+    elsif reads[r].state != IDLE & reads[r].held & reads[r].on_second then
+      reads[r].on_second := false;
+      reads[r].on_head := true;
     endif;
   endfor;
 end;
@@ -163,6 +171,8 @@ startstate "reset"
 begin
   undefine head;
   head.valid := false;
+  undefine second;
+  second.valid := false;
   writes := 0;
   read_starts := 0;
   for i: Entry do
@@ -190,22 +200,36 @@ begin
   for k: ByteIndex do
     pool[k] := 0;
     reference[k] := 0;
+    accepted[k] := 0;
   endfor;
   last_order := 0;
+  undefine writer;
 end;
 
 -- hosts
 ruleset h: Host; code: EnableCode do
   rule "host sends fabric write"
-    !head.valid & writes < MAX_WRITES
+    !second.valid & writes < MAX_WRITES
   ==>
+  var write: FabricWrite;
   begin
     writes := writes + 1;
-    head.valid := true;
-    head.host := h;
-    head.seq := writes;
-    head.be[0] := code != 2;
-    head.be[1] := code != 1;
+    write.valid := true;
+    write.host := h;
+    write.seq := writes;
+    write.be[0] := code != 2;
+    write.be[1] := code != 1;
+    writer[writes] := h;
+    for k: ByteIndex do
+      if write.be[k] then
+        accepted[k] := writes;
+      endif;
+    endfor;
+    if head.valid then
+      second := write;
+    else
+      head := write;
+    endif;
     -- the source host is never snooped and drops its own copy
     undefine caches[h];
     caches[h].valid := false;
@@ -276,8 +300,9 @@ begin
     endif;
     hold_moves_to(f);
   endif;
-  undefine head;
-  head.valid := false;
+  head := second;
+  undefine second;
+  second.valid := false;
 end;
 
 ruleset h: Host; i: Entry do
@@ -360,7 +385,7 @@ ruleset i: Entry do
     endif;
     for r: ReadId do
       if reads[r].state != IDLE & reads[r].held & !reads[r].on_head
-         & reads[r].hold_index = i then
+         & !reads[r].on_second & reads[r].hold_index = i then
         if HOLD_FOLLOWS_CHAIN = 1 & follow then
           reads[r].hold_index := s;
         else
@@ -385,6 +410,7 @@ ruleset r: ReadId; h: Host do
     reads[r].host := h;
     reads[r].held := false;
     reads[r].on_head := false;
+    reads[r].on_second := false;
   end;
 endruleset;
 
@@ -395,9 +421,12 @@ ruleset r: ReadId do
   var t: EntryChoice;
   begin
     reads[r].state := REGISTERED;
-    reads[r].before := reference;
+    reads[r].before := accepted;
     t := tail();
-    if HOLD_HEAD = 1 & head.valid & !head_moves() then
+    if HOLD_SECOND = 1 & second.valid then
+      reads[r].held := true;
+      reads[r].on_second := true;
+    elsif HOLD_HEAD = 1 & head.valid then
       reads[r].held := true;
       reads[r].on_head := true;
     elsif HOLD_LIVE = 1 & t != WRITE_ENTRIES then
@@ -412,6 +441,10 @@ ruleset r: ReadId do
   begin
     reads[r].state := SAMPLED;
     reads[r].data := pool;
+    for k: ByteIndex do
+      assert pool[k] >= reads[r].before[k]
+             | writer[reads[r].before[k]] != reads[r].host "host reads data older than its own write";
+    endfor;
   end;
 
   rule "host takes read data"

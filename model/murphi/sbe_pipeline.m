@@ -17,7 +17,9 @@ const
   START_MATCH: 1;
   HOLD_LIVE: 1;
   HOLD_HEAD: 1;
-  HOLD_HEAD_FIRST: 0;
+  HOLD_SECOND: 1;
+  HOLD_FIRST_CYCLE: 1;
+  HOLD_YOUNGEST: 1;
   HOLD_FOLLOWS_CHAIN: 1;
 
   -- 1 reads the macros at the edge that loads the pick register
@@ -35,6 +37,7 @@ type
 
   EntryState: enum { FREE, WAITING, QUEUED, ISSUED, SNOOPED, SENT };
   Decision: enum { IDLE, STALL_READ, STALL_LINE, STALL_FULL, MERGE, ALLOCATE, CHAIN };
+  HoldPlace: enum { NONE, ON_SECOND, ON_HEAD, ON_TAIL };
 
   HostMask: array [Host] of boolean;
   LineData: array [ByteIndex] of Seq;
@@ -63,6 +66,7 @@ type
     line: Line;
     held: boolean;
     on_head: boolean;
+    on_second: boolean;
     hold_index: Entry;
     sampled: boolean;
     before: LineData;
@@ -129,6 +133,7 @@ type
 
 var
   head: Head;
+  second: Head;
   writes: Seq;
   read_starts: 0..MAX_READS;
   entries: array [Entry] of WriteEntry;
@@ -151,6 +156,7 @@ var
   reads: array [ReadId] of ReadEntry;
   pool: array [Line] of LineData;
   reference: array [Line] of LineData;
+  accepted: array [Line] of LineData;
   last_order: array [Line] of Seq;
 
 -- region table: line 0 is shared by every host, line 1 by host 1 alone
@@ -313,7 +319,38 @@ begin
   reads[r].valid := false;
   reads[r].held := false;
   reads[r].on_head := false;
+  reads[r].on_second := false;
   reads[r].sampled := false;
+end;
+
+-- the youngest write of the line accepted before the start, or the oldest with HOLD_YOUNGEST off
+function hold_place(on_second: boolean; on_head: boolean; on_tail: boolean): HoldPlace;
+begin
+  if HOLD_YOUNGEST = 1 then
+    if on_second then return ON_SECOND; endif;
+    if on_head then return ON_HEAD; endif;
+    if on_tail then return ON_TAIL; endif;
+  else
+    if on_tail then return ON_TAIL; endif;
+    if on_head then return ON_HEAD; endif;
+    if on_second then return ON_SECOND; endif;
+  endif;
+  return NONE;
+end;
+
+procedure load_head(start: ReadPort; done: ReadPort);
+begin
+  head.first := true;
+  for r: ReadId do
+    head.reads[r] := reads[r].valid & reads[r].line = head.line
+                     & !(done.valid & done.id = r);
+  endfor;
+  if start.valid & start.line = head.line then
+    head.reads[start.id] := true;
+  endif;
+  if start_in.valid & start_in.line = head.line then
+    head.reads[start_in.id] := true;
+  endif;
 end;
 
 procedure cycle(writer_choice: EntryChoice);
@@ -332,7 +369,10 @@ var
   released: boolean;
   start_live: boolean;
   start_head: boolean;
+  start_second: boolean;
+  start_place: HoldPlace;
   start_tail: EntryChoice;
+  push: boolean;
   new_stage: Staging;
   sample: PoolWrite;
   retire_index: Entry;
@@ -366,6 +406,8 @@ begin
   -- read hold rule for the registered start
   start_live := false;
   start_head := false;
+  start_second := false;
+  start_place := NONE;
   if start.valid then
     start_tail := WRITE_ENTRIES;
     for i: Entry do
@@ -375,8 +417,10 @@ begin
       endif;
     endfor;
     start_live := HOLD_LIVE = 1 & start_tail != WRITE_ENTRIES;
-    start_head := HOLD_HEAD = 1 & head.valid & !head.first
-                  & head.line = start.line;
+    start_head := HOLD_HEAD = 1 & head.valid & head.line = start.line
+                  & (HOLD_FIRST_CYCLE = 1 | !head.first);
+    start_second := HOLD_SECOND = 1 & second.valid & second.line = start.line;
+    start_place := hold_place(start_second, start_head, start_live);
   endif;
 
   -- stalled on a read that was not there when the write arrived
@@ -595,7 +639,10 @@ begin
       else
         reads[r].hold_index := new_entry;
       endif;
-    elsif reads[r].held & !reads[r].on_head & cpl.valid
+    elsif reads[r].held & reads[r].on_second & leaves then
+      reads[r].on_second := false;
+      reads[r].on_head := true;
+    elsif reads[r].held & !reads[r].on_head & !reads[r].on_second & cpl.valid
           & reads[r].hold_index = retire_index then
       if HOLD_FOLLOWS_CHAIN = 1 & retire_successor then
         reads[r].hold_index := successor;
@@ -612,8 +659,13 @@ begin
     reads[start.id].valid := true;
     reads[start.id].line := start.line;
     reads[start.id].sampled := false;
-    reads[start.id].before := reference[start.line];
-    if start_head & (HOLD_HEAD_FIRST = 1 | !start_live) then
+    reads[start.id].before := accepted[start.line];
+    reads[start.id].on_second := false;
+    if start_place = ON_SECOND then
+      reads[start.id].held := true;
+      reads[start.id].on_head := leaves;
+      reads[start.id].on_second := !leaves;
+    elsif start_place = ON_HEAD then
       reads[start.id].held := true;
       if leaves then
         reads[start.id].on_head := false;
@@ -625,7 +677,7 @@ begin
       else
         reads[start.id].on_head := true;
       endif;
-    elsif start_live then
+    elsif start_place = ON_TAIL then
       reads[start.id].held := true;
       reads[start.id].on_head := false;
       reads[start.id].hold_index := start_tail;
@@ -641,34 +693,44 @@ begin
   -- staging register
   stage := new_stage;
 
-  -- ingress head
+  -- ingress fifo
+  -- the ready is registered, so a write is taken only into a slot that was free before the edge
+  push := fabric_in.valid & !(head.valid & second.valid);
+  if push then
+    for k: ByteIndex do
+      if fabric_in.be[k] then
+        accepted[fabric_in.line][k] := fabric_in.seq;
+      endif;
+    endfor;
+  endif;
   if leaves then
     undefine head;
     head.valid := false;
-  else
-    head.first := false;
-  endif;
-  if !head.valid & fabric_in.valid then
-    head := fabric_in;
-    head.first := true;
-    for r: ReadId do
-      head.reads[r] := reads[r].valid & reads[r].line = head.line
-                       & !(done.valid & done.id = r);
-    endfor;
-    if start.valid & start.line = head.line then
-      head.reads[start.id] := true;
+    if second.valid then
+      head := second;
+      load_head(start, done);
+      undefine second;
+      second.valid := false;
     endif;
-    if start_in.valid & start_in.line = head.line then
-      head.reads[start_in.id] := true;
-    endif;
-    undefine fabric_in;
-    fabric_in.valid := false;
   elsif head.valid then
+    head.first := false;
     for r: ReadId do
       if done.valid & done.id = r then
         head.reads[r] := false;
       endif;
     endfor;
+  endif;
+  if push then
+    if head.valid then
+      second := fabric_in;
+      undefine second.first;
+      undefine second.reads;
+    else
+      head := fabric_in;
+      load_head(start, done);
+    endif;
+    undefine fabric_in;
+    fabric_in.valid := false;
   endif;
 
   -- port registers for the next cycle
@@ -692,6 +754,8 @@ startstate "reset"
 begin
   undefine head;
   head.valid := false;
+  undefine second;
+  second.valid := false;
   writes := 0;
   read_starts := 0;
   for i: Entry do
@@ -745,6 +809,7 @@ begin
     for k: ByteIndex do
       pool[l][k] := 0;
       reference[l][k] := 0;
+      accepted[l][k] := 0;
     endfor;
     last_order[l] := 0;
   endfor;
