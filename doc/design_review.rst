@@ -5,9 +5,9 @@ The plan was reviewed by working concrete cases through it: ordinary traffic,
 limits, resets and mode changes, the area and pin counts against the floorplan,
 and the timing, clock and power budgets. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
-DR-14 to DR-18 came from a second review of the plan. DR-19 onward were found by
+DR-14 to DR-18 came from a second review of the plan. DR-19 to DR-27 were found by
 the project itself, while the specification was written, by the models and by
-sign-off. A test is a run of the testbench, ``make model`` runs the Murphi models,
+sign-off and the layout runs. A test is a run of the testbench, ``make model`` runs the Murphi models,
 and a record is one of the run records in ``runs/``.
 
 .. list-table::
@@ -240,3 +240,22 @@ and a record is one of the run records in ``runs/``.
      - The bypass is one AND-OR kit cell in the RTL, which the layout stages leave
        as it is.
      - sign-off's clock-domain crossing check
+   * - DR-26
+     - The first placement of the frozen candidate missed setup at SS by
+       62.26 ps, with 310 of its 315 failing endpoints in the tracker and every
+       one of them starting at the ingress read pointer. Its select between the
+       two FIFO slots and the buffering of the select took about 150 ps ahead of
+       the address fan-out.
+     - medium
+     - The head's address and host are registers of their own, loaded when the
+       head changes, and the second slot's address is that of the last line
+       pushed. The slots keep only data and byte enables.
+     - record ``freeze_48`` (placed WNS at SS), every testbench run, the
+       equivalence check of the placed netlist
+   * - DR-27
+     - The M5 to M8 via stacks of the macro power grid took M6 pads 0.678 um
+       tall, over the 0.64 um limit on M6 vertical width, at 810 crossings over
+       the macros. Found by sign-off's DRC check on the first routed layout.
+     - low
+     - The M8 straps of the macro grid are 0.6 um wide.
+     - record ``m6_width_48``, sign-off's DRC check

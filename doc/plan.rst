@@ -588,9 +588,13 @@ SS with 20 ps slews.
    * - left for logic and wire
      - 752
 
-The critical path runs from the FIFO head select through the address fan-out to
-64 comparators (48 write and 16 read entries), the 46-bit reduction, the hit reduction, the decision and the
-allocation fan-out into the entries.
+The critical path runs from the head address register through the address
+fan-out to 64 comparators (48 write and 16 read entries), the 46-bit reduction,
+the hit reduction, the decision and the allocation fan-out into the entries. The
+head's address and host are held in registers of their own, loaded whenever the
+head changes, with the address of the last line pushed as the second slot's
+(DR-26). A select between the two slots by the read pointer cost about 150 ps
+with its buffering, and left the first placement 62 ps short.
 
 .. list-table::
    :header-rows: 1
@@ -598,8 +602,6 @@ allocation fan-out into the entries.
 
    * - Step
      - Gate levels
-   * - head select
-     - 1
    * - fan-out of 46 bits to 64 comparators
      - 3
    * - compare
@@ -615,11 +617,11 @@ allocation fan-out into the entries.
    * - allocation fan-out and entry update
      - 4
    * - total
-     - 21
+     - 20
 
 At about 30 ps a level for LVT at SS, and about 100 ps of wire across the band,
-the loop needs about 730 ps and leaves about 20 ps. SLVT on the cone, about 15%
-faster, leaves about 120 ps. The loop therefore closes only if it is kept flat,
+the loop needs about 700 ps and leaves about 50 ps. SLVT on the cone, about 15%
+faster, leaves about 140 ps. The loop therefore closes only if it is kept flat,
 ends at flip-flops and takes SLVT where synthesis needs it. The clock gates of the
 entry address registers and of write staging must not take their enables from
 the decision, because a gate's enable is due about 85 ps before a flip-flop's data

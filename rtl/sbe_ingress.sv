@@ -33,7 +33,6 @@ module sbe_ingress
   logic [SLOTS-1:0] slot_valid;
   logic             write_slot;
   logic             read_slot;
-  logic             read_slot_copy;
   logic             push;
   logic             pop;
   logic [1:0]       count;
@@ -56,7 +55,6 @@ module sbe_ingress
       slot_valid <= '0;
       write_slot <= 1'b0;
       read_slot <= 1'b0;
-      read_slot_copy <= 1'b0;
     end else begin
       ready_q <= accept_enable & (count_next < 2'd2);
       if (push) begin
@@ -64,7 +62,6 @@ module sbe_ingress
       end
       if (pop) begin
         read_slot <= ~read_slot;
-        read_slot_copy <= ~read_slot_copy;
       end
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (push && write_slot == 1'(slot)) begin
@@ -77,15 +74,11 @@ module sbe_ingress
   end
 
   // slot storage
-  logic [ADDR_W-1:0] slot_addr [SLOTS];
-  logic [HOST_W-1:0] slot_host [SLOTS];
   logic [LINE_W-1:0] slot_data [SLOTS];
   logic [BE_W-1:0]   slot_be [SLOTS];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic              slot_clk;
-    logic [ADDR_W-1:0] addr_q;
-    logic [HOST_W-1:0] host_q;
     logic [LINE_W-1:0] data_q;
     logic [BE_W-1:0]   be_q;
 
@@ -97,29 +90,51 @@ module sbe_ingress
     );
 
     always_ff @(posedge slot_clk) begin
-      addr_q <= fab_wr_addr;
-      host_q <= fab_wr_host;
       data_q <= fab_wr_data;
       be_q <= fab_wr_be;
     end
 
-    assign slot_addr[slot] = addr_q;
-    assign slot_host[slot] = host_q;
     assign slot_data[slot] = data_q;
     assign slot_be[slot] = be_q;
   end
 
   // head is the oldest slot
-  // a copy of the read pointer selects only the address and host, so that the 625-bit select tree stays off the
-  // start of the match path
-  assign head_valid = slot_valid[read_slot_copy];
-  assign head_addr = slot_addr[read_slot_copy];
-  assign head_host = slot_host[read_slot_copy];
+  // The head's address and host sit in registers of their own, loaded as the head changes, because a select by the
+  // read pointer at the start of the match path cost about 150 ps before the comparators of all entries.
+  logic              head_valid_q;
+  logic [ADDR_W-1:0] head_addr_q;
+  logic [HOST_W-1:0] head_host_q;
+  logic [ADDR_W-1:0] last_addr_q;
+  logic [HOST_W-1:0] last_host_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= (count_next != 2'd0);
+    end
+  end
+
+  // with both slots full the younger one was the last pushed
+  always_ff @(posedge clk) begin
+    if (pop || !head_valid_q) begin
+      head_addr_q <= (count == 2'd2) ? last_addr_q : fab_wr_addr;
+      head_host_q <= (count == 2'd2) ? last_host_q : fab_wr_host;
+    end
+    if (push) begin
+      last_addr_q <= fab_wr_addr;
+      last_host_q <= fab_wr_host;
+    end
+  end
+
+  assign head_valid = head_valid_q;
+  assign head_addr = head_addr_q;
+  assign head_host = head_host_q;
   assign head_data = slot_data[read_slot];
   assign head_be = slot_be[read_slot];
 
   // the line behind the head, for the read hold
   assign second_valid = &slot_valid;
-  assign second_addr = slot_addr[~read_slot_copy];
+  assign second_addr = last_addr_q;
 
 endmodule
