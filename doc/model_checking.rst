@@ -115,7 +115,7 @@ Each run below switches one fix off and must end in the recorded error. Its trac
      - skip of the staged entry (DR-3)
    * - ``chained_empty_mask``
      - ``RELEASE_SNOOPED=0``, 3 writes, 1 read
-     - successor reaches the pool before its predecessor
+     - successor not waiting when its predecessor retires
      - snooped at release (DR-4)
    * - ``start_same_cycle``
      - ``HOLD_FIRST_CYCLE=0``
@@ -148,7 +148,7 @@ Each run below switches one fix off and must end in the recorded error. Its trac
 
 In ``staging_read_race`` the shortest failure is a write from host 1 to line 1, whose mask is empty, so the entry is snooped at allocation and picked in the next cycle, one edge before its word is written. The merge of DR-3 fails the same way one cycle later.
 
-With the two-slot FIFO, ``chained_empty_mask`` now fails at the pool port: the chained entry with an empty mask is sent before its predecessor's completion, so its pool write arrives out of accept order. The earlier form of the error, a successor that is not waiting when its predecessor retires, is the same fault seen later.
+In ``chained_empty_mask`` the shortest failure is a successor that is not waiting when its predecessor retires. The same fault, seen later, sends the chained entry with an empty mask before its predecessor's completion, so its pool write arrives out of accept order.
 
 In ``read_own_write`` host 0 sends a partial write and host 2 sends a partial write to the other byte, which waits in the second slot. Host 2 then reads the line. The read is held on the head, follows it into entry 0 and is released when entry 0 retires, while host 2's write is still stalled behind it. The read path returns the line without host 2's byte. The engine never snoops the source host, so nothing would later remove that copy. The pipeline case ``second_slot`` shows the same fault with the two writes on different lines. There the write in the second slot reaches the head after the read is registered, stalls for the unheld read and lets it return the older data.
 

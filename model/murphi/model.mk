@@ -47,7 +47,7 @@ $(eval $(call model_run,pipeline_eco_no_skip,sbe_pipeline.m,ECO=1 STAGING_SKIP=0
 # first error found can be another form of the same fault
 $(eval $(call model_run,case_retire_race,sbe_pipeline.m,RETIRE_EXCLUDE=0,off,waiting entry has a live predecessor))
 $(eval $(call model_run,case_staging_read_race,sbe_pipeline.m,ECO=1 STAGING_SKIP=0 READ_FROM_PICK=1,off,reads a word before its write))
-$(eval $(call model_run,case_chained_empty_mask,sbe_pipeline.m,RELEASE_SNOOPED=0,off,pool write out of accept order,1))
+$(eval $(call model_run,case_chained_empty_mask,sbe_pipeline.m,RELEASE_SNOOPED=0,off,successor not waiting,1))
 $(eval $(call model_run,case_start_same_cycle,sbe_pipeline.m,$(READS_CONFIG) HOLD_FIRST_CYCLE=0,off,read misses an earlier write))
 $(eval $(call model_run,case_read_after_write,sbe_pipeline.m,$(READS_CONFIG) HOLD_LIVE=0,off,read misses an earlier write))
 $(eval $(call model_run,case_read_overtake,sbe_pipeline.m,$(READS_CONFIG) HOLD_HEAD=0,off,read misses an earlier write))
