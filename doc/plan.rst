@@ -437,17 +437,22 @@ tracker.
      - 54,909
      - 10,202
      - not recorded
+   * - RTL freeze, ``WRITE_ENTRIES`` = 48
+     - 54,361
+     - 10,202
+     - 32,343
 
 The accepted range is 48 to 64 entries, for about 52,000 cells. Each entry
 costs about 600 cells, so 48 entries is the setting nearest to that figure, and it
 was chosen. Fewer entries lower the sustained rate only when the round trip from
 accept to retire passes 48 cycles.
 
-The outline is derived from the RTL freeze candidate. Its cells take 8,565 um2
-with their scan flip-flops, and the ten macros 2,341 um2. At 52% starting
-utilization and 3:2 that asks for a core of 177.4 x 118.2 um. The core is placed
-on the macro grid of 0.432 um in x and 2.16 um in y, with a margin of 2.16 um to
-the die edge.
+The outline was derived from the RTL freeze candidate and holds for the frozen
+RTL. Its cells take 8,537 um2 with their scan flip-flops, and the ten macros
+2,341 um2. At 52% starting utilization and 3:2 that asks for a core of 177.1 x
+118.1 um. The core is placed on the macro grid of 0.432 um in x and 2.16 um in
+y, with a margin of 2.16 um to the die edge. The tracker count comes from a
+synthesis that keeps the units apart, whose total is 55,190 cells.
 
 .. list-table::
    :header-rows: 1
@@ -463,8 +468,16 @@ the die edge.
      - 182.30 x 123.12
      - 22,445
 
-The core starts at 51.6% utilization with a ratio of 1.498. The outline is fixed
+The core starts at 51.4% utilization with a ratio of 1.498. The outline is fixed
 at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a089eb5, with ``WRITE_ENTRIES`` = 48, a die of
+182.304 x 123.12 um (22,445 um2) and a core of 177.984 x 118.80 um
+(21,144 um2). A later RTL change needs a reason from a report, a review finding
+or a failing test, and is entered in the design review.
 
 The tracker band holds the write and read entries, the FIFO, the comparators and
 the address reads. At 48 entries the tracker takes about 4,500 um2 before scan

@@ -8,13 +8,6 @@ narrowed from 0.7 to 0.6 um. The cell is marked do-not-touch in the floorplan
 stage, so repair cannot rebuild its cone. The hold margin stayed at 20 ps. The
 flow ran from the floorplan to the GDS in 6 minutes 15 seconds on 8 threads.
 
-.. image:: img/m6_width_48.png
-   :width: 500
-
-The picture shows the M5 to M8 stacks at the south edge of ``u_data2``, before
-(left) and after (right), with the M5 straps in blue, the M8 straps in green and
-the M6 pads of the stacks in red where they are taller than 0.64 um.
-
 Diagnosis
 ---------
 
