@@ -117,7 +117,9 @@ Pool write
 An entry is snooped when it is free to snoop and its outstanding mask is empty.
 The memory writer picks one snooped entry a cycle in round-robin order, only with
 a pool credit in hand and never the entry whose index is in the write staging
-register. It reads the entry's word from all ten macros, checks the even parity
+register. It picks in every cycle in which such an entry waits and a credit is in
+hand, and each pick follows the timing of the table below. It reads the
+entry's word from all ten macros, checks the even parity
 of every enabled byte and drives the pool write from registers at the east edge.
 The pool write carries the line address, the source host, the entry index as its
 tag, the data and the byte enables. A parity mismatch on any enabled byte sets

@@ -217,6 +217,9 @@ module sbe_tb;
   int sb_chained;
   int sb_full_stalls;
   int sb_snoops_to_host [HOSTS];
+  logic [31:0] sb_entry_expect [64];
+  logic [31:0] sb_entry_expect_mask [64];
+  logic [31:0] sb_entry_addr_expect [64];
 
   sbe_tb_scoreboard u_scoreboard (
     .clk               (clk),
@@ -275,7 +278,10 @@ module sbe_tb;
     .line_stalls       (sb_line_stalls),
     .chained           (sb_chained),
     .full_stalls       (sb_full_stalls),
-    .snoops_to_host    (sb_snoops_to_host)
+    .snoops_to_host    (sb_snoops_to_host),
+    .entry_expect      (sb_entry_expect),
+    .entry_expect_mask (sb_entry_expect_mask),
+    .entry_addr_expect (sb_entry_addr_expect)
   );
 
   task automatic fail(input string text);
@@ -478,6 +484,17 @@ module sbe_tb;
       fail($sformatf("reads %h never finished", read_busy));
     end
     wait_edges(8);
+  endtask
+
+  // waits until no more than a number of accepted lines are in flight
+  task automatic wait_live(input int lines, input int limit, input string what);
+    int start;
+    start = cycle;
+    wait_fabric_empty();
+    while (sb_live > lines && cycle < start + limit) @(posedge clk);
+    if (sb_live > lines) begin
+      fail($sformatf("%s: %0d lines in flight after %0d cycles, expected %0d", what, sb_live, limit, lines));
+    end
   endtask
 
   // AHB-Lite master
@@ -752,6 +769,54 @@ module sbe_tb;
     end
     drain();
     cpl_jitter = 0;
+
+    // Every entry as a successor. The successors are taken in the reverse order of their lines, so
+    // they are released from the highest entry down and each picker wraps round to the next one. A
+    // read of every id is held on a line of the chain and follows it to the successor.
+    set_region(0, 46'h3400, 46'h34FF, 8'hFF, 1);
+    set_hosts(3, 0);
+    read_done_delay = 4;
+    for (int half = 0; half < 2; half++) begin
+      automatic logic [ADDR_W-1:0] base = 46'h3400 + 46'(32 * half);
+      automatic int lines = entries / 2;
+      cpl_hold = 1;
+
+      // in the second half, lines outside every region keep the low entries until the first writes of
+      // the chains are in, and those wait for host 7
+      if (half == 1) begin
+        for (int i = 0; i < lines; i++) send(make_line(46'h3500 + 46'(i), i % HOSTS, '1));
+        wait_fabric_empty();
+        host_enable[7] = 0;
+      end
+      for (int i = 0; i < lines; i++) send(make_line(base + 46'(i), i % 7, '1));
+      wait_fabric_empty();
+      wait_edges(4);
+      for (int r = 0; r < READ_ENTRIES; r++) begin
+        automatic int id;
+        automatic int start;
+        read_next_id = r;
+        read_start(base + 46'((half == 0) ? READ_ENTRIES - 1 - r : r), id, start);
+        if (id != r) fail($sformatf("bench: chain sweep read took id %0d, not %0d", id, r));
+      end
+      if (half == 1) begin
+        wait_edges(20);
+        cpl_hold = 0;
+        wait_live(lines, 2000, "chain sweep");
+      end
+      for (int i = lines - 1; i >= 0; i--) send(make_line(base + 46'(i), (i + 3) % 7, '1));
+      wait_fabric_empty();
+      wait_edges(10);
+      if (sb_live != 2 * lines) begin
+        fail($sformatf("chain sweep: %0d lines in flight, expected %0d", sb_live, 2 * lines));
+      end
+      cpl_hold = 0;
+      host_enable[7] = 1;
+      drain();
+    end
+    read_counter(CNT_CHAINED_WRITES, value);
+    if (value != 32'(sb_chained)) begin
+      fail($sformatf("CHAINED_WRITES is %0d after the chain sweep, expected %0d", value, sb_chained));
+    end
   endtask
 
   // the first edge that samples a hold low is the second after the completion that ends it
@@ -957,6 +1022,31 @@ module sbe_tb;
       fail("a read started while the write was stalled was released before the write completed");
     end
     read_done_delay = 4;
+
+    // a read of every id held on the second slot while the head stalls on an earlier read
+    for (int r = 0; r < READ_ENTRIES; r++) begin
+      automatic logic [ADDR_W-1:0] c = 46'h4900 + 46'(2 * r);
+      read_done_enable = 0;
+      read_next_id = (r + 1) % READ_ENTRIES;
+      read_start(c, first_id, start);
+      wait_edges(2);
+      send(make_line(c, 1, '1));
+      send(make_line(c + 1, 2, '1));
+      while (!seen(accept_edge, c + 1)) @(posedge clk);
+      read_next_id = r;
+      read_start(c + 1, id, start);
+      wait_edges(6);
+      if (id != r || first_id == r) begin
+        fail($sformatf("bench: second slot sweep took ids %0d and %0d for read %0d", first_id, id, r));
+      end else if (!rdp_hold[r] || first_snoop_edge.exists(c)) begin
+        fail($sformatf("read %0d of the second slot: hold %b, head snooped %b", r, rdp_hold[r],
+                       first_snoop_edge.exists(c)));
+      end
+      @(negedge clk);
+      read_done_enable = 1;
+      drain();
+      expect_hold_end(r, c + 1, 0, $sformatf("read %0d held on the second slot", r));
+    end
   endtask
 
   // picker traffic: released successors beside a stream of new lines
@@ -1002,6 +1092,19 @@ module sbe_tb;
     end
     $display("picker: aged for %0d cycles, fabric held off for %0d edges", value, ready_low_edges);
     reg_expect(REG_STATUS, 32'h0100_0001, 32'h0000_0001);
+
+    // each host in turn answers last while every entry fills, so that its bit is the last to clear and
+    // its snoop unit holds the later entries pending
+    share_all();
+    cpl_delay = 2;
+    for (int slow = 0; slow < HOSTS; slow++) begin
+      set_hosts(2, 0);
+      host_delay[slow] = 60;
+      for (int i = 0; i < entries + 8; i++) begin
+        send(make_line(46'h5800 + 46'(64 * slow + i), (slow + 1 + i % 7) % HOSTS, '1));
+      end
+      drain();
+    end
     stream_host_count = HOSTS;
     cpl_delay = 4;
   endtask
@@ -1053,12 +1156,60 @@ module sbe_tb;
         fail($sformatf("bench: the retire race never met offset %0d", offset));
       end
     end
+
+    // The race at offset 0 with the tail in every entry. Lines that wait for host 5 take the entries
+    // below it. The tail comes from host 2, the only sharer, so it is snooped at allocation and its
+    // pool write shows the cycle in which its index is in write staging.
+    set_region(1, 46'h6100, 46'h613F, 8'b0010_0000, 1);
+    host_enable[5] = 0;
+    for (int k = 0; k < entries; k++) begin
+      automatic logic [ADDR_W-1:0] a = 46'h6200 + 46'(k);
+      automatic int take_edge;
+      automatic int cpl_seen = -1;
+      cpl_hold = 1;
+      send(make_line(a, 2, '1));
+      while (!seen(pool_edge, a)) @(posedge clk);
+      if (pool_edge[a] != accept_edge[a] + 7) begin
+        fail($sformatf("line %h taken at edge %0d with no snoop reached the pool at edge %0d, expected %0d",
+                       a, accept_edge[a], pool_edge[a], accept_edge[a] + 7));
+      end
+      wait_edges(4);
+      @(posedge clk);
+      take_edge = cycle + 6;
+      while (cycle < take_edge + 8) begin
+        @(posedge clk);
+        if (pool_cpl_valid && tag_line[pool_cpl_tag] == a && cpl_seen < 0) begin
+          cpl_seen = cycle;
+        end
+        if (cycle == take_edge - 1) begin
+          send(make_line(a, 1, '1));
+        end
+        @(negedge clk);
+        cpl_grant = (cycle == take_edge - 1);
+      end
+      cpl_grant = 0;
+      cpl_hold = 0;
+      if (cpl_seen != take_edge || !accept_edge.exists(a) || accept_edge[a] != take_edge) begin
+        fail($sformatf("bench: retire race in entry %0d missed its edges", k));
+      end
+      wait_live(k, 500, $sformatf("retire race in entry %0d", k));
+      if (k < entries - 1) begin
+        send(make_line(46'h6100 + 46'(k), 0, '1));
+        wait_fabric_empty();
+        wait_edges(2);
+      end
+    end
+    host_enable[5] = 1;
+    drain();
     cpl_delay = 4;
   endtask
 
   // pool order with credit withheld, and entry reuse full then partial
   task automatic test_order();
     logic [31:0] status;
+    logic [31:0] full_stalls_before;
+    logic [31:0] full_stalls;
+    int          sb_full_stalls_before;
     logic [ADDR_W-1:0] x;
     set_region(0, '0, '1, 8'b0000_0010, 1);
     reg_write(REG_CTRL, CTRL_EN);
@@ -1094,6 +1245,8 @@ module sbe_tb;
     // fill every entry with full lines, then reuse every one with a partial line
     share_all();
     set_hosts(1, 0);
+    read_counter(CNT_FULL_STALL_CYCLES, full_stalls_before);
+    sb_full_stalls_before = sb_full_stalls;
     cpl_hold = 1;
     for (int i = 0; i < entries + 2; i++) send(make_line(46'h8000 + 46'(i), i % HOSTS, '1));
     while (sb_live < entries) @(posedge clk);
@@ -1105,6 +1258,12 @@ module sbe_tb;
     end
     cpl_hold = 0;
     drain();
+    read_counter(CNT_FULL_STALL_CYCLES, full_stalls);
+    if (full_stalls - full_stalls_before != 32'(sb_full_stalls - sb_full_stalls_before) ||
+        full_stalls == full_stalls_before) begin
+      fail($sformatf("FULL_STALL_CYCLES rose by %0d while every entry was in use, expected %0d",
+                     full_stalls - full_stalls_before, sb_full_stalls - sb_full_stalls_before));
+    end
     reused_after_full = 0;
     cpl_hold = 1;
     for (int i = 0; i < entries; i++) begin
@@ -1188,6 +1347,83 @@ module sbe_tb;
     end
   endtask
 
+  // every entry of the debug window against what the ports have shown, with the engine still
+  task automatic check_debug_window(input string what, input bit with_address);
+    logic [31:0] value;
+    logic [31:0] low;
+    for (int i = 0; i < entries; i++) begin
+      reg_write(REG_DBG_SEL, 32'(i));
+      reg_read(REG_DBG_ENTRY, value);
+      if ((value & sb_entry_expect_mask[i]) !== (sb_entry_expect[i] & sb_entry_expect_mask[i])) begin
+        fail($sformatf("%s: DBG_ENTRY of entry %0d reads %h, expected %h under mask %h", what, i, value,
+                       sb_entry_expect[i], sb_entry_expect_mask[i]));
+      end
+      if (with_address && sb_entry_expect[i][0]) begin
+        reg_read(REG_DBG_ADDR_LO, low);
+        if (low !== sb_entry_addr_expect[i]) begin
+          fail($sformatf("%s: DBG_ADDR_LO of entry %0d reads %h, expected %h", what, i, low,
+                         sb_entry_addr_expect[i]));
+        end
+      end
+    end
+  endtask
+
+  // The debug window over every entry with the engine still. In the first passes each entry waits for
+  // one host whose BISnp has left, a different host in every pass. In the others, lines for a host
+  // without credit wait queued between lines whose BISnps leave to every other host. The first lines
+  // for that host use up its credits in the entries that the other pass of the pair leaves queued.
+  task automatic debug_window_sweep();
+    for (int r = 0; r < REGIONS; r++) begin
+      set_region(r, 46'hF000 + 46'(64 * r), 46'hF03F + 46'(64 * r), HOSTS'(1) << r, 1);
+    end
+    for (int pass = 0; pass < HOSTS; pass++) begin
+      for (int h = 0; h < HOSTS; h++) host_enable[h] = 0;
+      for (int i = 0; i < entries; i++) begin
+        automatic int host = (i + pass) % HOSTS;
+        send(make_line(46'hF000 + 46'(64 * host + i), (host + 1) % HOSTS, '1));
+      end
+      wait_fabric_empty();
+      wait_edges(30);
+      check_debug_window($sformatf("issued entries, pass %0d", pass), 0);
+      for (int h = 0; h < HOSTS; h++) host_enable[h] = 1;
+      drain();
+    end
+
+    for (int r = 2; r < REGIONS; r++) reg_write(12'(region_offset(r, 4)), 32'h0);
+    for (int pass = 0; pass < 4; pass++) begin
+      automatic int waiting = (pass < 2) ? 7 : 3;
+      automatic int fillers = (pass % 2 == 0) ? entries - HOST_DEPTH : HOST_DEPTH;
+      set_region(0, 46'hF400, 46'hF4FF, HOSTS'(1) << waiting, 1);
+      set_region(1, 46'hF500, 46'hF5FF, ~(HOSTS'(1) << waiting), 1);
+      cpl_hold = 1;
+      for (int i = 0; i < fillers; i++) send(make_line(46'hF600 + 46'(i), 0, '1));
+      wait_fabric_empty();
+      wait_edges(4);
+      for (int h = 0; h < HOSTS; h++) host_enable[h] = 0;
+      for (int i = 0; i < HOST_DEPTH; i++) send(make_line(46'hF400 + 46'(i), (waiting + 1) % HOSTS, '1));
+      wait_fabric_empty();
+      wait_edges(20);
+      cpl_hold = 0;
+      wait_live(HOST_DEPTH, 2000, "debug window sweep");
+      for (int i = 0; i < entries - HOST_DEPTH; i++) begin
+        automatic int source = (waiting + 1 + i % 7) % HOSTS;
+        if ((i % 2 == 0) == (pass % 2 == 0)) begin
+          send(make_line(46'hF410 + 46'(i), source, '1));
+        end else begin
+          send(make_line(46'hF500 + 46'(i), source, '1));
+        end
+      end
+      wait_fabric_empty();
+      wait_edges(30);
+      if (sb_live != entries) begin
+        fail($sformatf("debug window sweep: %0d lines in flight, expected %0d", sb_live, entries));
+      end
+      check_debug_window($sformatf("queued entries, pass %0d", pass), 1);
+      for (int h = 0; h < HOSTS; h++) host_enable[h] = 1;
+      drain();
+    end
+  endtask
+
   // registers, counters, parity inject and the entry debug window
   task automatic test_regs();
     logic [31:0] value;
@@ -1224,6 +1460,27 @@ module sbe_tb;
 
     // read and write fields
     reg_write(REG_DBG_SEL, 32'hFFFF_FFEA);
+    reg_expect(REG_DBG_SEL, 32'h3F, 32'h2A);
+
+    // IDLE and BUSY transfers with the slave selected end at once with OKAY and write nothing
+    for (int kind = 0; kind < 2; kind++) begin
+      ahb_tick();
+      ahb_hsel = 1;
+      ahb_htrans = 2'(kind);
+      ahb_haddr = (kind == 0) ? REG_DBG_SEL : 12'h300;
+      ahb_hwrite = 1;
+      ahb_hsize = 3'd2;
+      ahb_tick();
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = 32'h15;
+      repeat (3) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          fail($sformatf("an %s transfer did not end at once with OKAY", (kind == 0) ? "IDLE" : "BUSY"));
+        end
+        ahb_tick();
+      end
+    end
     reg_expect(REG_DBG_SEL, 32'h3F, 32'h2A);
     for (int r = 0; r < REGIONS; r++) begin
       reg_write(12'(region_offset(r, 0)), 32'h1357_9BDF ^ 32'(r * 32'h0101_0101));
@@ -1378,6 +1635,8 @@ module sbe_tb;
     read_done_enable = 1;
     drain();
     reg_expect(REG_STATUS, 32'h001F_0000, 32'h0000_0000);
+
+    debug_window_sweep();
   endtask
 
   // core reset alone in mid-traffic
@@ -1393,6 +1652,58 @@ module sbe_tb;
     int          n1;
     int          e1;
     real         rate;
+    int          write_errors;
+
+    // rst_n falls at one of many points while a write and a read right behind it are in the register
+    // bridge; the read ends with ERROR and neither is performed after the reset
+    write_errors = 0;
+    for (int step = 0; step < 36; step++) begin
+      automatic logic write_error;
+      automatic logic read_error;
+      automatic realtime read_time;
+      automatic realtime fall_time;
+      fork
+        begin
+          ahb_tick();
+          ahb_address(1, REG_DBG_SEL, 3'd2);
+          ahb_hwdata = 32'h15;
+          ahb_hsel = 1;
+          ahb_htrans = 2'b10;
+          ahb_haddr = REG_DBG_SEL;
+          ahb_hwrite = 0;
+          while (!ahb_hready) ahb_tick();
+          write_error = ahb_hresp;
+          read_time = $realtime + hclk_period_ns * 0.75ns;
+          ahb_tick();
+          ahb_hsel = 0;
+          ahb_htrans = 2'b00;
+          ahb_hwdata = 32'h0;
+          ahb_response(data, read_error);
+        end
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          #(step * 1ns + 0.37ns);
+          rst_n = 0;
+          fall_time = $realtime;
+        end
+      join
+      write_errors += int'(write_error);
+      if (!read_error && fall_time < read_time + hclk_period_ns * 1ns) begin
+        fail($sformatf("a read waiting behind a write when rst_n fell %.2f ns after the write began did not end with ERROR",
+                       step + 0.37));
+      end
+      wait_edges(6);
+      #0.37ns;
+      rst_n = 1;
+      wait_edges(40);
+      repeat (4) ahb_tick();
+      reg_expect(REG_DBG_SEL, 32'h3F, 32'h0);
+    end
+    if (write_errors == 0) begin
+      fail("no write cut by a core reset ended with ERROR");
+    end
+
     share_all();
     set_hosts(2, 0);
     cpl_delay = 4;

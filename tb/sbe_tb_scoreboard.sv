@@ -64,7 +64,10 @@ module sbe_tb_scoreboard
   output int                      line_stalls,
   output int                      chained,
   output int                      full_stalls,
-  output int                      snoops_to_host [HOSTS]
+  output int                      snoops_to_host [HOSTS],
+  output logic [31:0]             entry_expect [64],
+  output logic [31:0]             entry_expect_mask [64],
+  output logic [31:0]             entry_addr_expect [64]
 );
 
   int count_errors;
@@ -96,6 +99,9 @@ module sbe_tb_scoreboard
     bit               credit_short;
     int               alloc_cycle;
     int               successor;
+    int               predecessor;
+    bit               retired;
+    int               snooped_edge;
   } write_t;
 
   // a read as the port shows it (active) and as the tracker holds it (entry, held)
@@ -125,6 +131,12 @@ module sbe_tb_scoreboard
   int                edge_retire;
   int      host_credits[HOSTS];
   int      pool_credits;
+
+  // memory writer: lines snooped and not yet at the pool, and pool credits counted at each edge
+  int      snooped_list[$];
+  int      credit_history[$];
+  int      credits_since_reset;
+  int      pool_writes_since_reset;
   bit      judging;
   int      reset_edges;
 
@@ -209,6 +221,10 @@ module sbe_tb_scoreboard
     end
     foreach (host_credits[h]) host_credits[h] = HOST_DEPTH;
     pool_credits = POOL_DEPTH;
+    snooped_list.delete();
+    credit_history.delete();
+    credits_since_reset = 0;
+    pool_writes_since_reset = 0;
     for (int r = 0; r < REGIONS; r++) begin
       region_valid[r] = 0;
       region_base[r] = '0;
@@ -249,6 +265,11 @@ module sbe_tb_scoreboard
     chained = count_chained;
     full_stalls = count_full_stalls;
     snoops_to_host = count_snoops;
+    foreach (expect_value[e]) begin
+      expect_value[e] = '0;
+      expect_mask[e] = '0;
+      expect_addr[e] = '0;
+    end
     judging = 0;
     reset_edges = 0;
     ahb_pending = 0;
@@ -328,6 +349,9 @@ module sbe_tb_scoreboard
     end
     if (writes[index].alloc_cycle < 0) begin
       fail($sformatf("pool write of write %0d to line %h before its allocation", index, pool_wr_addr));
+    end else if (cycle < writes[index].alloc_cycle + 7) begin
+      fail($sformatf("pool write of write %0d to line %h %0d edges after its allocation, too early for an entry that was in write staging",
+                     index, pool_wr_addr, cycle - writes[index].alloc_cycle));
     end
     if (pool_wr_host !== writes[index].line.host) begin
       fail($sformatf("pool write of line %h carries host %0d, expected %0d",
@@ -349,6 +373,40 @@ module sbe_tb_scoreboard
     if (writes[index].out_edge < 0) begin
       writes[index].out_edge = cycle;
     end
+    foreach (snooped_list[i]) begin
+      if (snooped_list[i] == index) begin
+        snooped_list.delete(i);
+        break;
+      end
+    end
+  endtask
+
+  task automatic mark_snooped(input int index, input int edge_number);
+    writes[index].snooped_edge = edge_number;
+    snooped_list.push_back(index);
+  endtask
+
+  // The memory writer picks one snooped entry in every cycle in which it holds a pool credit, skipping
+  // only the entry in write staging, so a pool write is due five edges after every such cycle.
+  task automatic check_pool_pick();
+    int pick_cycle;
+    int credits;
+    bit eligible;
+    if (credit_history.size() < 6) begin
+      return;
+    end
+    pick_cycle = cycle - 5;
+    credits = POOL_DEPTH + credit_history[credit_history.size() - 6] - pool_writes_since_reset;
+    eligible = 0;
+    foreach (snooped_list[i]) begin
+      automatic int index = snooped_list[i];
+      if (writes[index].snooped_edge <= pick_cycle && writes[index].alloc_cycle + 1 != pick_cycle) begin
+        eligible = 1;
+      end
+    end
+    if (eligible && credits > 0 && !pool_wr_valid) begin
+      fail("no pool write, though a snooped line and a pool credit were there five edges before");
+    end
   endtask
 
   task automatic take_birsp(input int host, input int tag);
@@ -360,6 +418,9 @@ module sbe_tb_scoreboard
       return;
     end
     writes[index].rsp_mask[host] = 1'b1;
+    if (writes[index].rsp_mask == writes[index].expect_mask && writes[index].snooped_edge < 0) begin
+      mark_snooped(index, cycle + 1);
+    end
   endtask
 
   task automatic take_completion(input int tag);
@@ -371,6 +432,7 @@ module sbe_tb_scoreboard
       return;
     end
     tag_owner[tag] = -1;
+    writes[index].retired = 1;
     edge_retire = index;
     foreach (live_list[i]) begin
       if (live_list[i] == index) begin
@@ -397,6 +459,9 @@ module sbe_tb_scoreboard
     w.credit_short = 0;
     w.alloc_cycle = -1;
     w.successor = -1;
+    w.predecessor = -1;
+    w.retired = 0;
+    w.snooped_edge = -1;
     inject_pending = 0;
     count_accepted++;
     if (!enable_allowed && disable_grace == 0) begin
@@ -511,8 +576,12 @@ module sbe_tb_scoreboard
         writes[head].tag = free_entry;
         entry_owner[free_entry] = head;
         tag_owner[free_entry] = head;
+        if (tail < 0 && writes[head].expect_mask == '0) begin
+          mark_snooped(head, cycle);
+        end
         if (tail >= 0) begin
           writes[tail].successor = head;
+          writes[head].predecessor = tail;
           count_chained++;
         end
         if (writes[head].accept_edge != cycle - 1) begin
@@ -524,6 +593,9 @@ module sbe_tb_scoreboard
 
     // the hold follows the chain of the retiring entry, and ends with its last write
     if (edge_retire >= 0) begin
+      if (writes[edge_retire].successor >= 0 && writes[writes[edge_retire].successor].expect_mask == '0) begin
+        mark_snooped(writes[edge_retire].successor, cycle);
+      end
       for (int id = 0; id < READ_ENTRIES; id++) begin
         if (reads[id].held && reads[id].hold_on == edge_retire) begin
           reads[id].hold_on = writes[edge_retire].successor;
@@ -571,6 +643,49 @@ module sbe_tb_scoreboard
     end
   endtask
 
+  // debug window contents that the ports imply, for an engine that has been still for a while
+  logic [31:0] expect_value [64];
+  logic [31:0] expect_mask [64];
+  logic [31:0] expect_addr [64];
+
+  task automatic expect_entries();
+    for (int e = 0; e < 64; e++) begin
+      automatic int w = entry_owner[e];
+      automatic logic [2:0] state;
+      automatic logic [HOSTS-1:0] outstanding;
+      expect_value[e] = '0;
+      expect_mask[e] = 32'hFF00_800F;
+      expect_addr[e] = '0;
+      if (w >= 0) begin
+        outstanding = writes[w].expect_mask & ~writes[w].rsp_mask;
+        if (writes[w].predecessor >= 0 && !writes[writes[w].predecessor].retired) begin
+          state = STATE_WAITING;
+        end else if (writes[w].pool_edge >= 0) begin
+          state = STATE_SENT;
+        end else if (outstanding == '0) begin
+          state = STATE_SNOOPED;
+        end else if (writes[w].snoop_mask != '0) begin
+          state = STATE_ISSUED;
+        end else begin
+          state = STATE_QUEUED;
+        end
+        expect_value[e][0] = 1'b1;
+        expect_value[e][3:1] = state;
+        expect_value[e][4] = writes[w].successor < 0;
+        expect_value[e][7:5] = writes[w].line.host;
+        expect_value[e][23:16] = outstanding;
+        expect_mask[e] = 32'hFFFF_FFFF;
+        if (writes[w].successor >= 0) begin
+          expect_value[e][13:8] = TAG_W'(writes[writes[w].successor].tag);
+          expect_value[e][14] = 1'b1;
+        end else begin
+          expect_mask[e][13:8] = '0;
+        end
+        expect_addr[e] = writes[w].line.addr[31:0];
+      end
+    end
+  endtask
+
   // core clock
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -591,8 +706,10 @@ module sbe_tb_scoreboard
           take_bisnp(h, host_bisnp_addr[h*ADDR_W +: ADDR_W], int'(host_bisnp_tag[h*TAG_W +: TAG_W]));
         end
       end
+      check_pool_pick();
       if (pool_wr_valid) begin
         take_pool_write();
+        pool_writes_since_reset++;
       end
       for (int h = 0; h < HOSTS; h++) begin
         if (host_birsp_valid[h]) begin
@@ -614,6 +731,11 @@ module sbe_tb_scoreboard
         end
       end
       pool_credits += int'(pool_wr_credit);
+      credits_since_reset += int'(pool_wr_credit);
+      credit_history.push_back(credits_since_reset);
+      if (credit_history.size() > 8) begin
+        void'(credit_history.pop_front());
+      end
       if (pool_credits > POOL_DEPTH) begin
         fail("the pool returned more credits than its queue depth");
       end
@@ -634,6 +756,7 @@ module sbe_tb_scoreboard
       end
       check_latencies();
       count_live = live_list.size();
+      expect_entries();
     end
 
     // readers at an edge see the counts from before it
@@ -651,6 +774,9 @@ module sbe_tb_scoreboard
     chained <= count_chained;
     full_stalls <= count_full_stalls;
     snoops_to_host <= count_snoops;
+    entry_expect <= expect_value;
+    entry_expect_mask <= expect_mask;
+    entry_addr_expect <= expect_addr;
   end
 
   always @(negedge rst_n) begin
