@@ -41,7 +41,7 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl),$
 FORCE:
 
 
-.PHONY: clock-check slvt-check
+.PHONY: clock-check slvt-check script-tests
 .PHONY: bench bench-poppy model synth synth-units floorplan place cts route final views eqcheck early \
 	ci-flow ci ci-signoff floorplan-check scan-check x-check signoff clean
 
@@ -207,6 +207,14 @@ clock-check: $(BUILD_DIR)/6_final.odb
 slvt-check: $(BUILD_DIR)/6_final.odb
 	BUILD_DIR=$(BUILD_DIR) python3 scripts/slvt_share.py
 
+# each own check is seen to fail on a broken input
+SCRIPT_TESTS := $(sort $(wildcard tests/test_*.py))
+
+script-tests: $(BUILD_DIR)/6_final.odb
+	@status=0; for test in $(SCRIPT_TESTS); do \
+		echo "== $$test"; BUILD_DIR=$(BUILD_DIR) python3 $$test || status=1; \
+	done; exit $$status
+
 signoff: $(BUILD_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS); status=$$?; \
 	for check in $(OWN_CHECKS); do \
@@ -216,6 +224,7 @@ signoff: $(BUILD_DIR)/6_final.odb
 	BUILD_DIR=$(BUILD_DIR) python3 scripts/slvt_share.py || status=1; \
 	$(scan_check) || status=1; \
 	$(x_check) || status=1; \
+	$(MAKE) --no-print-directory script-tests || status=1; \
 	exit $$status
 
 clean:
