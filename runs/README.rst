@@ -64,6 +64,36 @@ standard cell and macro area of the final stage.
      - 0
      - 12,689 um2
      - design repair after hold repair in the routing stage, layout checks of sign-off pass
+   * - ``m6_width_48``
+     - RTL 9f704be, 48 entries
+     - GDS
+     - +46.20 ps
+     - 0
+     - +14.73 ps
+     - 0
+     - 0
+     - 12,631 um2
+     - M8 straps of the macro grid 0.6 um wide, no M6 shape over 0.64 um tall
+   * - ``hold_margin_48``
+     - RTL 9f704be, 48 entries
+     - GDS
+     - +55.11 ps
+     - 0
+     - +8.44 ps
+     - 0
+     - 0
+     - 12,407 um2
+     - hold margin 15 ps, 6,952 hold buffers, sign-off hold at FF +2.4 ps
+   * - ``freeze_48``
+     - RTL a089eb5, 48 entries
+     - GDS
+     - +55.40 ps
+     - 0
+     - +10.67 ps
+     - 0
+     - 0
+     - 12,501 um2
+     - head address registers, placed WNS +67.18 ps, the frozen RTL, SIGNOFF PASS
 
 Records
 -------
@@ -75,7 +105,18 @@ Records
 - ``signoff_fixes_48.rst``: the same netlist with those faults mended, and the
   slew fault of hold buffers that it showed.
 - ``route_repair_48.rst``: the routing stage with a design repair after its hold
-  repair, the layout of the hand-off views.
+  repair.
+- ``m6_width_48.rst``: the M6 width markers of the first whole sign-off run,
+  traced to the stacked vias of the macro power grid, and the narrower M8 straps
+  that remove them.
+- ``hold_margin_48.rst``: the true cause of the shorter input paths in sign-off,
+  and the lower hold margin that it allows.
+- ``freeze_48.rst``: the frozen RTL, with the head address registers that close
+  placement, its cells by unit, the congestion map of the macro channels and the
+  layout of the hand-off views.
+- ``signoff_first.rst``, ``signoff_second.rst`` and ``signoff_third.rst``: the
+  whole sign-off runs on ``route_repair_48``, ``hold_margin_48`` and
+  ``freeze_48``.
 
 The congestion map of the macro channels after placement of
 ``signoff_fixes_48`` is ``img/congestion_48.png``, with red for the most used
