@@ -37,9 +37,16 @@ comma := ,
 
 # equivalence: the RTL as reference, against a netlist without its scan outputs
 EQCHECK_VERSION := $(shell eqcheck --version)
-eqcheck_reference = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
+equivalence_reference = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
 	--findings $(1)/ref.found -o $(1)/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
-eqcheck_netlist = python3 tools/eqcheck/without_scan_out.py $(1) $(2)
-eqcheck_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma),$(strip $(SLOW_LIBERTY)))|' -e 's|@THREADS@|$(NUM_THREADS)|' \
+equivalence_netlist = python3 tools/eqcheck/without_scan_out.py $(1) $(2)
+equivalence_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma),$(strip $(SLOW_LIBERTY)))|' -e 's|@THREADS@|$(NUM_THREADS)|' \
 	tools/eqcheck/job.yaml > $(1)
-eqcheck_run = cd $(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -n 1 run.log; exit $$status
+equivalence_run = cd $(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -n 1 run.log; exit $$status
+
+# tools that CI needs on PATH
+CI_TOOLS := gatesyn laypnr eqcheck signoff verilator
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(CI_TOOLS); do command -v $$tool > /dev/null || { echo "missing on PATH: $$tool"; exit 1; }; done
