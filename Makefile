@@ -42,7 +42,7 @@ FORCE:
 
 
 .PHONY: clock-check slvt-check script-tests
-.PHONY: bench bench-poppy model synth synth-units floorplan place cts route final views eqcheck early \
+.PHONY: bench bench-four-state model synth synth-units floorplan place cts route final views equivalence early \
 	ci-flow ci ci-signoff floorplan-check scan-check x-check signoff clean
 
 # testbench
@@ -71,19 +71,19 @@ bench: $(BENCH_BINARY)
 	[ $$failed -eq 0 ]
 
 # the same runs in the four-state simulator
-bench-poppy:
-	@mkdir -p $(BENCH_DIR)/poppy
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/poppy/runs.txt
+bench-four-state:
+	@mkdir -p $(BENCH_DIR)/four_state
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/four_state/runs.txt
 	@passed=0; failed=0; \
 	while read -r words; do \
 		name=$$(echo "$$words" | tr -d '+' | tr ' ' ','); \
-		log=$(BENCH_DIR)/poppy/$$name.log; \
+		log=$(BENCH_DIR)/four_state/$$name.log; \
 		if $(call four_state_run,$$words +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1 < /dev/null && grep -q '^BENCH PASS' $$log; then \
 			passed=$$((passed + 1)); echo "pass  $$name"; \
 		else \
 			failed=$$((failed + 1)); echo "FAIL  $$name  ($$log)"; \
 		fi; \
-	done < $(BENCH_DIR)/poppy/runs.txt; \
+	done < $(BENCH_DIR)/four_state/runs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -145,18 +145,18 @@ views: $(BUILD_DIR)/6_final.odb
 	cp $(CONSTRAINTS) $(VIEWS_DIR)/
 
 # equivalence of the last netlist of the CI flow with the RTL
-EQCHECK_DIR := $(BUILD_DIR)/eqcheck
-EQCHECK_DATABASE ?= $(BUILD_DIR)/3_place.odb
+EQUIVALENCE_DIR := $(BUILD_DIR)/equivalence
+EQUIVALENCE_DATABASE ?= $(BUILD_DIR)/3_place.odb
 
-eqcheck: $(EQCHECK_DATABASE)
-	@echo "eqcheck: $< against the RTL"
-	@rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
-	@$(call write_netlist,$<,$(EQCHECK_DIR)/placed.v)
-	@$(call eqcheck_netlist,$(EQCHECK_DIR)/placed.v,$(EQCHECK_DIR)/in/netlist.v)
-	@$(call eqcheck_reference,$(EQCHECK_DIR)/in)
-	@cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-	@$(call eqcheck_job,$(EQCHECK_DIR)/job.yaml)
-	@$(call eqcheck_run,$$(realpath $(EQCHECK_DIR)))
+equivalence: $(EQUIVALENCE_DATABASE)
+	@echo "equivalence: $< against the RTL"
+	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	@$(call write_netlist,$<,$(EQUIVALENCE_DIR)/placed.v)
+	@$(call equivalence_netlist,$(EQUIVALENCE_DIR)/placed.v,$(EQUIVALENCE_DIR)/in/netlist.v)
+	@$(call equivalence_reference,$(EQUIVALENCE_DIR)/in)
+	@cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	@$(call equivalence_job,$(EQUIVALENCE_DIR)/job.yaml)
+	@$(call equivalence_run,$$(realpath $(EQUIVALENCE_DIR)))
 
 # sign-off's early check of the constraints and taps on the placed design
 early: $(BUILD_DIR)/3_place.odb
@@ -193,7 +193,7 @@ ci-flow: $(BUILD_DIR)/3_place.odb
 ci:
 	$(MAKE) ci-signoff
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) floorplan-check
 
