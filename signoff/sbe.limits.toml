@@ -74,3 +74,9 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_lines_per_ns"
 min = 1.0
+
+# outline fixed at RTL freeze: die 182.304 x 123.12 um, core 177.984 x 118.80 um
+[[goal]]
+figure = "die_area_um2"
+min = 22440
+max = 22450
