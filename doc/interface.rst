@@ -775,7 +775,7 @@ are in the count from edge *k* + 3 for a decision in cycle *k*.
    * - 7
      - ``LINE_STALL_CYCLES``
      - cycles in which a partial head stalls behind a write to its line and not
-       on a read
+       on a read (in the ECO revision, only a head that cannot merge)
    * - 8
      - ``CHAINED_WRITES``
      - full writes allocated as a successor
@@ -887,8 +887,9 @@ or to the edge at which a port is sampled, as above.
    * - Write to L accepted after a read of L was held
      - The held read does not stall it. A full write chains, and the hold follows
        the chain to it. A partial write is allocated once no entry holds L, as the
-       hold falls. The order of the read's data and that write's BISnp at a host
-       is free.
+       hold falls, or in the ECO revision merges into L's tail when the merge rule
+       holds, and the read then returns its bytes. The order of the read's data
+       and that write's BISnp at a host is free.
    * - Several reads of L while a write to L is stalled
      - Reads valid and not held when the write entered the match stage stall it.
        Later reads are held and do not stall it, so the write waits only for the
@@ -914,16 +915,67 @@ or to the edge at which a port is sampled, as above.
      - ``fab_wr_ready`` falls in the next cycle. Lines in the FIFO go on, and
        ``fab_wr_ready`` returns one cycle after the picker makes a round-robin
        pick.
-   * - Partial write to L from host *h* behind a live entry of L, base revision
+   * - Partial write to L behind a live entry of L, base revision
      - Stalls until no write entry holds L.
-   * - Partial write to L from host *h* behind L's tail from host *h* in WAITING
-       or QUEUED, ECO revision (DR-7)
-     - Merged into the tail. No entry is allocated, the tail's outstanding mask
-       is kept, and the pool write carries the OR of both byte enables.
-   * - Merge into an entry that becomes SNOOPED in the same cycle, ECO revision
-       (DR-3)
-     - The memory writer skips the entry while its word is in write staging, so
-       the pool write carries the merged bytes.
+   * - Partial write to L from host *h*, L's tail from host *h* and WAITING or
+       QUEUED, ECO revision (DR-7)
+     - Merged into the tail in that cycle. No entry is allocated, the tail keeps
+       its state, link and outstanding mask, and its pool write carries the
+       bytes of both writes, the later write's where both are enabled, with the
+       OR of both byte enables. The merge goes ahead with no free entry.
+   * - Partial write to L from host *g*, L's tail from host *h* other than *g*,
+       ECO revision
+     - Stalls as in the base revision, also when an older entry of L is from
+       host *g*.
+   * - Partial write to L whose tail is ISSUED, SNOOPED or SENT, ECO revision
+     - Stalls as in the base revision.
+   * - Partial write to L matched in the cycle in which L's tail, QUEUED, has its
+       first BISnp on a port (it becomes ISSUED at the next edge), ECO revision
+     - Merged. The merged bytes are written at the edge at which a BIRsp for that
+       BISnp can first clear its bit.
+   * - Partial write to L matched in the cycle in which L's WAITING tail is
+       released, ECO revision
+     - Merged. If the tail becomes SNOOPED at the next edge, the memory writer
+       skips it while the merge is in write staging, and the pool write carries
+       the merged bytes (DR-3).
+   * - Partial write to L whose tail is in write staging (allocated in the
+       previous cycle), ECO revision
+     - Merged. The macros write the tail's line and then the merged bytes on
+       consecutive edges, and ``u_be`` takes the tail's enables in full and then
+       ORs the new ones.
+   * - Partial write to L whose tail is a chained WAITING entry, ECO revision
+     - Merged into the tail, never into its predecessor. The merged bytes reach
+       the pool with the tail, after the predecessor's completion.
+   * - Several partial writes to L from host *h* in a row, L's tail from host
+       *h* and WAITING or QUEUED, ECO revision
+     - Each merges into the same tail, one a cycle, in accept order. Base
+       revision: each stalls in turn and is allocated after the line empties.
+   * - Partial write with no byte enable, ECO revision
+     - Merges when the rule holds and writes no byte. It has no pool write of its
+       own. Base revision: it stalls behind a live entry of its line, and once
+       allocated it reaches the pool with ``pool_wr_be`` zero.
+   * - Full write to L behind L's tail from any host, ECO revision
+     - Chains as in the base revision and becomes the tail. Later partial writes
+       from its host merge into it.
+   * - Read start of L registered at the edge at which a partial write to L that
+       can merge enters the match stage, ECO revision (DR-5)
+     - The write stalls in that cycle only, and the read is held on it. In the
+       next cycle the write merges and the read is held on the tail.
+   * - Read held on a head that merges, or a read start held on the head in the
+       cycle in which it merges, ECO revision
+     - The hold moves to the merge target at the next edge. ``rdp_hold`` falls
+       only after the target, with the merged bytes, and any successor have
+       retired.
+   * - Read start of L while L's tail is WAITING or QUEUED, and a partial write
+       from the tail's host merges into it later, ECO revision
+     - The read is held on the tail and returns the merged bytes too.
+   * - ``CTRL.PAR_INJECT`` set while a partial write merges, ECO revision
+     - The merge neither takes nor applies the injection. Its bytes get true
+       parity, and the next allocated line takes the injection.
+   * - Region write and a partial write that merges in the same cycle, ECO
+       revision
+     - The merged write takes the tail's outstanding mask, whatever the table
+       holds.
    * - Region write and a write matched in the same cycle
      - The write takes the old table. From software the order is free.
    * - ``CNT_CLEAR`` and counted events in one cycle

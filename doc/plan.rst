@@ -778,23 +778,128 @@ sparse stacks. The M9 straps are the block's supply pins.
 Functional ECO
 --------------
 
-The ECO revision merges a partial write into the tail entry of its line when the
-source host matches and no BISnp of that entry has left yet (the tail is WAITING
-or QUEUED). A read hit still stalls first. The merge writes only the new bytes
-into the data and parity macros and ORs the byte enables by writing ones into
-``u_be`` under the new byte enables. No entry is allocated, and the tail keeps its
-outstanding mask. The merge write lands two edges after the decision, before any
-BIRsp for that entry can be taken, and the memory writer skips the word in write
-staging, which covers a merge into an entry that becomes snooped in the same
-cycle (DR-3). A read held on the head that merges is held on the merge target.
-``PARAMS`` reads revision 0x02.
+The ECO revision merges a partial write into the tail entry of its line instead
+of stalling it. The merge takes the place of decision 2 of the match stage and
+leaves the other decisions as they are. The base revision's RTL and layout stay
+frozen, and the ECO revision is built from them (see `ECO build`_).
 
-The base revision already stores the source host and the state of every entry,
-so the ECO adds about 250 to 330 gates and two flip-flops on the match path
-beside the macro write ports (DR-13). Macros, pins, clock tree and power grid are
-frozen, at most 400 existing cells move, and new flip-flops join existing clock
-leaves and scan chains. The ECO is a script on the routed database, proved
-equivalent to the changed RTL and signed off again with the same limits.
+Merge rule
+~~~~~~~~~~
+
+In the match stage of cycle *k*, a partial head merges into entry T when all of
+the following hold:
+
+* no read stalls the head (decision 1 keeps its priority),
+* T is the live tail of the head's line,
+* T's source host equals the head's host,
+* T's state register holds WAITING or QUEUED at edge *k*.
+
+A partial head that hits a live write entry of its line and fails any of the last
+three conditions stalls as in the base revision. A merge needs no free entry, so
+decision 3 never stalls it. Full writes never merge and chain as before. A write
+with no byte enable is a partial write and merges like any other, writing no
+byte.
+
+The merge allocates no entry. T keeps its address, host, state, tail bit,
+successor link and outstanding mask, the snoop units get no notice, and the head
+leaves the ingress FIFO at edge *k* + 1 as after an allocation. The next line is
+matched in cycle *k* + 1 against the same entries, so a run of partial writes from
+one host to one line merges into one tail, one write a cycle, for as long as that
+tail is WAITING or QUEUED. Only the tail's host is compared, because its
+outstanding mask already excludes that host and stays valid for the merged bytes.
+
+The state is taken from the register, so a QUEUED tail whose first BISnp is on a
+port in cycle *k*, and which becomes ISSUED at edge *k* + 1, still merges. That
+BISnp's BIRsp is sampled at edge *k* + 1 at the earliest and clears its bit at
+*k* + 2, the edge at which the merged bytes are written. A tail that is WAITING at
+edge *k* and released at *k* + 1 also merges.
+
+Merge pipeline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge or cycle
+     - Action
+   * - Cycle *k*
+     - Match stage: the merge decision and the merge target T, in parallel with
+       the write hit. The head pops. A read held on the head, or a start held on
+       the head in this cycle, takes T as its hold index.
+   * - Edge *k* + 1
+     - Write staging loads the line, its byte enables, T as the index and a merge
+       flag. ``stage_valid`` is set as for an allocation. No entry field changes.
+   * - Cycle *k* + 1
+     - The memory writer does not pick T, because T is in write staging.
+   * - Edge *k* + 2
+     - The macros write word T. ``u_data0`` to ``u_data7`` and ``u_parity`` take
+       the new bytes and their parity under the new byte enables. ``u_be`` writes
+       ones under the new byte enables, which ORs them into the stored enables.
+
+``u_be`` is written in full at an allocation and under the new byte enables at a
+merge, so its write mask is the merge flag's only use beside the parity inject. A
+merge neither takes nor applies ``CTRL.PAR_INJECT``. Its bytes are written with
+true parity, and a pending injection waits for the next allocation.
+
+The earliest read of T's word after a merge is at edge *k* + 4. The earliest case
+is a WAITING tail with an empty outstanding mask whose predecessor retires at edge
+*k* + 1. T becomes SNOOPED at *k* + 1, the memory writer skips it in cycle *k* + 1
+while it is in write staging, picks it in cycle *k* + 2 and reads the macros at
+*k* + 4 (DR-3). The skip is a second guard, since a pick in cycle *k* + 1 would
+read at *k* + 3, which is still after the merge write.
+
+Two writes to one word can be staged on consecutive edges: an allocation of T
+then a merge into T, or two merges. The macros write them in accept order, and
+the later write's bytes win where both are enabled.
+
+Changed logic
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Change
+   * - ``sbe_tracker``
+     - For each entry, a merge candidate bit from registers (tail, WAITING or
+       QUEUED, host equal to the head's host), ANDed with the entry's address hit.
+       Their OR is the merge decision, and a 48-to-6 encoder gives T. The head
+       pops on an allocation or a merge, and the read holds on the head take T
+       on a merge. ``LINE_STALL_CYCLES`` counts only the stalls that remain.
+   * - ``sbe_linebuf``
+     - The staging index takes T on a merge, a merge flag register beside the
+       staging registers, the ``u_be`` write mask and the parity inject gated by
+       it.
+   * - ``sbe_regs``
+     - ``PARAMS`` revision 0x02.
+   * - ``sbe``
+     - The merge valid and index from the tracker to the line buffer.
+
+The candidate bit depends only on registers and is ready early in the cycle. Its
+AND with the address hit and the 48-way OR are as deep as the write hit, and the
+merge decision adds one gate level to the pop of the head. The base revision
+closes the match loop at SS with +66.5 ps. The base revision already stores the
+source host and the state of every entry, so the plan's estimate was about 250 to
+330 gates and two flip-flops (DR-13), against about 150 gates and two flip-flops
+in the specification.
+
+Macros, pins, clock tree and power grid are frozen, at most 400 existing cells
+move, and new flip-flops join existing clock leaves and scan chains. The ECO is a
+script on the routed database, proved equivalent to the changed RTL and signed
+off again with the same limits.
+
+ECO build
+~~~~~~~~~
+
+``rtl/`` and ``tb/`` stay the base revision. The ECO's RTL change is
+``eco/rtl.patch`` and its testbench change ``eco/tb.patch``, both unified diffs.
+``make eco-src`` applies every patch in ``eco/`` to a copy under
+``build/sbe_eco/src`` with a ``design.json`` that names the copy, and
+``make eco-synth`` synthesizes it with the base revision's script into
+``build/sbe_eco/synth/sbe.v``. The ECO revision is signed off with
+``signoff/sbe_eco.toml``, which includes the same locked limits.
 
 Verification
 ------------
