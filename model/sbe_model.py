@@ -16,6 +16,10 @@ FULL_BE = (1 << LINE_BYTES) - 1
 STALL = "stall"
 CHAIN = "chain"
 ALLOCATE = "allocate"
+MERGE = "merge"
+
+BASE_REVISION = 0x01
+ECO_REVISION = 0x02
 
 
 @dataclass
@@ -66,6 +70,10 @@ class Entry:
     waiting: bool = False
     retiring: bool = False
     successor: int = -1
+    # set once the first BISnp has been on a port (ISSUED, SNOOPED or SENT)
+    issued: bool = False
+    be: int = 0
+    data: bytearray = field(default_factory=lambda: bytearray(LINE_BYTES))
 
 
 @dataclass
@@ -79,9 +87,10 @@ class Read:
 
 @dataclass
 class Tracker:
-    """State seen by the match stage in one cycle."""
+    """State seen by the match stage in one cycle. eco selects the ECO revision, which merges."""
 
     entries: int = 64
+    eco: bool = False
     writes: dict = field(default_factory=dict)
     reads: dict = field(default_factory=dict)
 
@@ -110,6 +119,8 @@ class Tracker:
             return STALL
         hits = self.matching(write.addr)
         if hits and not write.full:
+            if self.merge_target(write) is not None:
+                return MERGE
             return STALL
         if self.free_index() < 0:
             return STALL
@@ -117,18 +128,43 @@ class Tracker:
             return CHAIN
         return ALLOCATE
 
-    def allocate(self, write, decision):
-        index = self.free_index()
+    def merge_target(self, write):
+        """The live tail that a partial write merges into in the ECO revision: same host, no BISnp left."""
+        if not self.eco or write.full:
+            return None
         tail = self.tail_of(write.addr)
-        if decision == CHAIN and tail is not None:
-            tail.tail = False
-            tail.successor = index
-        self.writes[index] = Entry(index, write.addr, write.host, True, decision == CHAIN)
+        if tail is None or tail.host != write.host or tail.issued:
+            return None
+        return tail
+
+    def merge(self, write):
+        # only the new bytes are written, and the byte enables are ORed
+        tail = self.merge_target(write)
+        for byte in range(LINE_BYTES):
+            if write.be >> byte & 1:
+                tail.data[byte] = write.data[byte]
+        tail.be |= write.be
+        self.move_holds(write, tail.index)
+        return tail.index
+
+    def move_holds(self, write, index):
         # reads held on the write while it was in the ingress FIFO now name its entry
         for read in self.reads.values():
             if read.held and read.hold_write is write:
                 read.hold_write = None
                 read.hold_index = index
+
+    def allocate(self, write, decision):
+        if decision == MERGE:
+            return self.merge(write)
+        index = self.free_index()
+        tail = self.tail_of(write.addr)
+        if decision == CHAIN and tail is not None:
+            tail.tail = False
+            tail.successor = index
+        self.writes[index] = Entry(index, write.addr, write.host, True, decision == CHAIN,
+                                   be=write.be, data=bytearray(write.data))
+        self.move_holds(write, index)
         return index
 
     def start_read(self, rid, addr, head=None, second=None):
@@ -162,17 +198,20 @@ class Tracker:
 class Engine:
     """Expected pool contents and snoops for an accepted sequence, whatever the timing."""
 
-    def __init__(self, table):
+    def __init__(self, table, eco=False):
         self.table = table
+        self.eco = eco
         self.image = {}
         self.image_be = {}
         self.snoops = [0] * HOSTS
         self.order = {}
         self.accepted = 0
 
-    def accept(self, write):
+    def accept(self, write, merged=False):
+        """A merged write (ECO revision only) sends no BISnp of its own."""
+        assert self.eco or not merged
         self.accepted += 1
-        mask = self.table.outstanding(write.addr, write.host)
+        mask = 0 if merged else self.table.outstanding(write.addr, write.host)
         for host in range(HOSTS):
             if mask >> host & 1:
                 self.snoops[host] += 1
@@ -330,6 +369,62 @@ def self_test():
           engine.image[0x180][2:] == data_a[2:])
     check("snoops follow the sharer mask less the source",
           engine.snoops == [0, 2, 2, 0, 0, 0, 0, 1])
+
+    # ECO revision: a partial write merges into a waiting or queued tail of its own host
+    data_q = bytes([0x5A] * LINE_BYTES)
+    own = Write(0x100, 2, FULL_BE, data_a)
+    merging = Write(0x100, 2, 0xF0, data_q)
+    base = Tracker(entries=2)
+    base.allocate(own, ALLOCATE)
+    check("base revision stalls the partial write", base.decide(merging) == STALL)
+    eco = Tracker(entries=2, eco=True)
+    first = eco.allocate(own, ALLOCATE)
+    check("partial write merges into a queued tail", eco.decide(merging) == MERGE)
+    check("merge returns the tail", eco.allocate(merging, MERGE) == first and len(eco.writes) == 1)
+    check("merge writes only the new bytes", eco.writes[first].data[4:8] == data_q[4:8] and
+          eco.writes[first].data[:4] == data_a[:4] and eco.writes[first].be == FULL_BE)
+    check("another host stalls", eco.decide(Write(0x100, 3, 0xF0, data_q)) == STALL)
+    check("full write chains, not merges", eco.decide(Write(0x100, 2, FULL_BE, data_q)) == CHAIN)
+    eco.writes[first].issued = True
+    check("issued tail stalls", eco.decide(merging) == STALL)
+
+    eco = Tracker(entries=1, eco=True)
+    first = eco.allocate(Write(0x200, 5, 0x0F, data_a), ALLOCATE)
+    check("merge needs no free entry", eco.decide(Write(0x200, 5, 0x30, data_q)) == MERGE)
+    eco.allocate(Write(0x200, 5, 0x30, data_q), MERGE)
+    eco.allocate(Write(0x200, 5, 0x21, data_b), MERGE)
+    check("repeated merges OR the byte enables", eco.writes[first].be == 0x3F)
+    check("the later merge wins a shared byte", eco.writes[first].data[5] == 0xEE and
+          eco.writes[first].data[4] == 0x5A and eco.writes[first].data[0] == 0xEE)
+    empty = Write(0x200, 5, 0, data_b)
+    check("no byte enable merges", eco.decide(empty) == MERGE)
+    before = bytes(eco.writes[first].data)
+    eco.allocate(empty, MERGE)
+    check("no byte enable writes nothing", eco.writes[first].be == 0x3F and eco.writes[first].data == before)
+
+    # a chained waiting tail takes the merge, never its predecessor
+    eco = Tracker(entries=4, eco=True)
+    older = eco.allocate(Write(0x300, 1, FULL_BE, data_a), ALLOCATE)
+    eco.writes[older].issued = True
+    newer = eco.allocate(Write(0x300, 1, FULL_BE, data_a), CHAIN)
+    check("merge into the chained tail", eco.decide(Write(0x300, 1, 0x1, data_q)) == MERGE and
+          eco.allocate(Write(0x300, 1, 0x1, data_q), MERGE) == newer and eco.writes[older].data[0] == 0)
+
+    # a read held on the head that merges is held on the merge target
+    head = Write(0x300, 1, 0x2, data_q)
+    read = eco.start_read(6, 0x300, head=head)
+    eco.allocate(head, MERGE)
+    check("hold moves to the merge target", read.held and read.hold_index == newer)
+    eco.retire(older)
+    eco.retire(newer)
+    check("hold ends with the merge target", not read.held)
+
+    # the merged write sends no BISnp of its own
+    engine = Engine(table, eco=True)
+    engine.accept(Write(0x100, 1, FULL_BE, data_a))
+    engine.accept(Write(0x100, 1, 0x3, data_b), merged=True)
+    check("merged write adds no snoop", engine.snoops == [0, 0, 1, 0, 0, 0, 0, 0] and engine.accepted == 2)
+    check("merged bytes in the image", engine.image[0x100][:2] == b"\xee\xee")
 
     stimulus, results = generate(7, 50)
     check("generator gives fixed-width records", all(len(r) == 160 for r in stimulus + results))
