@@ -12,9 +12,10 @@ SDC_FUNC := constraints/sbe_func.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+DESIGN_JSON ?= design.json
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
 RTL_FILES := $(call design_list,["files"])
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 BENCH_FILES := $(call design_list,["bench"]["files"])
 BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
 
@@ -41,21 +42,21 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl),$
 FORCE:
 
 
-.PHONY: clock-check slvt-check script-tests
+.PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench
 .PHONY: bench bench-four-state model synth synth-units floorplan place cts route final views equivalence early \
 	ci-flow ci ci-signoff floorplan-check scan-check x-check signoff clean
 
 # testbench
 BENCH_DIR := $(BUILD_DIR)/bench
 BENCH_BINARY := $(BENCH_DIR)/$(BENCH_TOP)
-BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 $(BENCH_BINARY): FORCE
 	@mkdir -p $(BENCH_DIR)
 	$(call by_content,$@,$(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES),$(SIM_VERSION),$(call bench_build,$(BENCH_DIR)))
 
 bench: $(BENCH_BINARY)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	@passed=0; failed=0; \
 	while read -r words; do \
 		name=$$(echo "$$words" | tr -d '+' | tr ' ' ','); \
@@ -73,7 +74,7 @@ bench: $(BENCH_BINARY)
 # the same runs in the four-state simulator
 bench-four-state:
 	@mkdir -p $(BENCH_DIR)/four_state
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/four_state/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/four_state/runs.txt
 	@passed=0; failed=0; \
 	while read -r words; do \
 		name=$$(echo "$$words" | tr -d '+' | tr ' ' ','); \
@@ -182,6 +183,29 @@ x_check = scripts/x_check.sh $(X_CHECK_DIR) $(call four_state_rtl,x_check_tb,$(X
 x-check:
 	@$(x_check)
 
+# ECO revision: eco/*.patch applied to a copy of rtl/ and tb/, then the base targets on that copy
+ECO_BUILD_DIR := build/sbe_eco
+ECO_SOURCE_DIR := $(ECO_BUILD_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_SOURCE_DIR)/design.json
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR) DESIGN_JSON=$(ECO_DESIGN)
+
+eco_source = rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR) && cp -r rtl tb design.json $(ECO_SOURCE_DIR)/ \
+	&& for patch in $(ECO_PATCHES); do patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $$patch || exit 1; done \
+	&& python3 scripts/eco_design.py $(ECO_SOURCE_DIR)
+
+$(ECO_DESIGN): FORCE
+	@mkdir -p $(ECO_BUILD_DIR)
+	$(call by_content,$@,$(shell find rtl tb -type f | sort) design.json $(ECO_PATCHES) scripts/eco_design.py,,$(eco_source))
+
+eco-src: $(ECO_DESIGN)
+
+eco-synth: $(ECO_DESIGN)
+	$(ECO_MAKE) synth
+
+eco-bench: $(ECO_DESIGN)
+	$(ECO_MAKE) bench
+
 # continuous integration
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -228,4 +252,4 @@ signoff: $(BUILD_DIR)/6_final.odb
 	exit $$status
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff-ci build/signoff-early
+	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR) build/signoff-ci build/signoff-early
