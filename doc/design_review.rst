@@ -7,7 +7,8 @@ and the timing, clock and power budgets. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 DR-14 to DR-18 came from a second review of the plan. DR-19 to DR-27 were found by
 the project itself, while the specification was written, by the models and by
-sign-off and the layout runs. A test is a run of the testbench, ``make model`` runs the Murphi models,
+sign-off and the layout runs. DR-28 to DR-35 came from a review of the functional
+ECO, which found no case of wrong pool data, lost write, reordering or deadlock. A test is a run of the testbench, ``make model`` runs the Murphi models,
 and a record is one of the run records in ``runs/``.
 
 .. list-table::
@@ -259,3 +260,91 @@ and a record is one of the run records in ``runs/``.
      - low
      - The M8 straps of the macro grid are 0.6 um wide.
      - record ``m6_width_48``, sign-off's DRC check
+   * - DR-28
+     - ECO revision. ``CTRL.PAR_INJECT`` is 1. Partial write T (byte 0) is
+       allocated and takes the injection, and partial write P from the same host
+       (byte 0) merges into T. If the merge applied the staged inject flag, P's
+       byte would be inverted too while the bit stayed pending, and the next
+       allocated line would also be poisoned. The interface did not say either
+       way.
+     - medium
+     - Only an allocation takes and clears the injection. A merge writes true
+       parity, so a merge that rewrites every injected enabled byte clears the
+       poison.
+     - ECO testbench (``eco/tb.patch``), parity inject with a merge
+   * - DR-29
+     - ECO revision. Full write T from host 0 chains behind a SENT entry, and
+       partial write P from host 0 merges into T. P has no BISnp within 5 cycles,
+       and ``POOL_WRITES``, ``LINES_RETIRED`` and ``BISNP_SENT`` each read one
+       less than in the base revision, against the interface's promise that
+       every write sends its own BISnps.
+     - medium
+     - A merged write has no entry, BISnp, pool write or completion of its own,
+       the bound of 5 cycles applies to allocated writes, and at idle
+       ``LINES_ACCEPTED`` less ``LINES_RETIRED`` is the number of merges. A merge
+       counter would take 32 flip-flops and is not added.
+     - reference model self-test (a merged write adds no snoop), ECO testbench
+   * - DR-30
+     - ECO revision. Tail T of L waits with mask {1}. Software adds host 3 to
+       L's region, and partial write P from T's host merges into T after the
+       change. Host 3 never gets a BISnp for L, though the interface says the
+       mask is looked up when the write is matched.
+     - medium
+     - No hardware change: ORing the new mask into the tail or merging only on
+       equal masks costs about 400 to 500 gates. The interface states that a
+       merged write takes the tail's mask and that software waits for
+       ``STATUS.IDLE`` before relying on a region change.
+     - none in hardware, the rule stands in the interface
+   * - DR-31
+     - ECO revision. A read start of L is held on QUEUED tail T, and partial
+       write P, accepted after the start, merges into T. The read returns P's
+       bytes, and a read held on a head that merges had no rule in the
+       interface.
+     - medium
+     - A read held on the head is held on the merge target from the edge after
+       the decision, and a read held on an entry returns the bytes of every
+       write merged into it. Blocking the merge while a held read hits the line
+       was not taken, because the returned data is newer, never older.
+     - ``make model`` (``pipeline_eco_reads``, ``messages_eco``), reference model
+       self-test (hold moves to the merge target)
+   * - DR-32
+     - The ECO was estimated at 150 gates and then at 250 to 330. The host
+       compare, state decode and hit AND per entry, the OR, the encoder and the
+       64 ``u_be`` mask gates come to about 460 to 500 cells, and about 340 of
+       them must sit in the tracker band, where no free sites were reserved.
+     - medium
+     - The figure is restated from the ECO synthesis, with one flip-flop, and
+       the moved-cell count is recorded against the limit of 400.
+     - ECO synthesis (record ``eco_synth``), the ECO layout's moved-cell count
+   * - DR-33
+     - If the allocation is written as "no merge and ...", its 20-level path
+       grows by two levels to about 760 ps, 8 ps short on LVT. With the merge
+       logic in the ECO rows the new pop path crosses the band twice and needs
+       about 800 ps.
+     - medium
+     - The allocation keeps the base expression, only the pop, staging and hold
+       target take the merge, and the candidate bits, the OR and the encoder
+       stand in the tracker band.
+     - ECO synthesis (record ``eco_synth``, layout estimate of the match loop),
+       the ECO layout's timing at SS
+   * - DR-34
+     - ECO revision. T is allocated QUEUED in cycle 0 and its BISnp is on the
+       port in cycle 3, when partial write P merges. The plan said no BISnp had
+       left and that the merge lands before any BIRsp can be taken, but the
+       BIRsp sampled at edge 4 clears its bit at edge 5, the edge of the merge
+       write.
+     - low
+     - The rule reads the state register, so the cycle of the first BISnp is
+       inside the window. The merged bytes land at *k* + 2 and the earliest
+       read is at *k* + 4. The DR-3 skip is stated as a second guard.
+     - ``make model`` (``pipeline_eco``, ``messages_eco``)
+   * - DR-35
+     - ECO revision. All 48 entries are valid, and a partial write from host 0
+       hits its line's QUEUED tail from host 0. The decision list still says it
+       stalls (decision 2) and would also stall for want of a free entry
+       (decision 3).
+     - low
+     - Decision 2 merges first in the ECO revision, with or without a free
+       entry, and a merge counts in neither ``LINE_STALL_CYCLES`` nor
+       ``FULL_STALL_CYCLES``.
+     - reference model self-test (merge needs no free entry), ECO testbench

@@ -484,6 +484,13 @@ port in cycle 3 if that host has a credit in hand. A write that is not stalled,
 with no stalled line ahead of it in the FIFO and with a credit in hand at every
 host, sends every BISnp within 5 cycles of its acceptance.
 
+In the ECO revision a partial write can instead merge into its line's tail, as
+given in *Zinderel-SBE design specification*, section Functional ECO. A merged
+write has no entry, BISnp, pool write or completion of its own. Its bytes leave in
+the tail's pool write and are covered by the tail's BISnps, with the tail's
+outstanding mask and timing, so the bound of 5 cycles applies to allocated writes
+only (DR-29).
+
 BISnp and credits
 -----------------
 
@@ -496,8 +503,8 @@ queue slot that it frees, so the counter never exceeds 16. A credit sampled at
 edge *c* can serve a pick in cycle *c* + 1, and that BISnp is on the port in cycle
 *c* + 3.
 
-Each write sends one BISnp to every host in its outstanding mask, which is the
-sharer mask of its line less the source host. A chained write sends its BISnps
+Each allocated write sends one BISnp to every host in its outstanding mask, which
+is the sharer mask of its line less the source host. A chained write sends its BISnps
 only after the completion of its predecessor has been taken.
 
 BIRsp
@@ -554,8 +561,10 @@ the read is held on the youngest write of its line accepted at or before edge
 
 If none holds the line, the read is not held. A read held on the second slot is
 held on the head from the edge at which the head leaves. A read held on the head
-is held on the entry that the head is allocated to, from the edge of the
-allocation, or directly when the head is allocated in cycle *r*. When the entry
+is held on the entry that the head is allocated to, or in the ECO revision merges
+into, from the edge after that decision, or directly when that decision is taken
+in cycle *r*. A read held on an entry returns the bytes of every write merged into
+it, including writes accepted after the read's start (DR-31). When the entry
 that a read is held on retires and has a successor, the hold moves to the
 successor at the same edge.
 
@@ -697,7 +706,10 @@ value that it writes to clear the counters or inject a parity error.
   allocates that line. Writing 0 cancels a pending injection. A ``CTRL`` write in
   the cycle in which the injection is taken wins, and the bit keeps the written
   value. The line reaches the pool with ``pool_wr_poison`` high if any byte is
-  enabled.
+  enabled. In the ECO revision a merge neither takes nor applies the injection,
+  and its bytes are written with true parity. A merge that rewrites every
+  enabled byte of an injected line therefore clears its poison, because poison
+  is high only while some enabled byte keeps inverted parity (DR-28).
 * ``CNT_CLEAR`` written 1 clears every counter at the core edge after the edge at
   which the write takes effect. The clear wins over the events of that cycle, so
   an event that would have entered a count at the clearing edge or the edge after
@@ -735,6 +747,11 @@ OR of the masks of every valid region that holds its line, looked up in the cycl
 in which the write is matched. A region write takes effect at one core edge, and
 a write matched in that cycle still sees the old table. Software that changes a
 region while writes to it are in flight cannot tell which mask those writes take.
+In the ECO revision a write that merges into a tail is covered by the tail's
+BISnps, whose mask was looked up when the tail was matched, so a region change
+applies to a line only once the writes already accepted to that line have
+retired. Software that needs the new mask to hold waits for ``STATUS.IDLE``
+(DR-30).
 
 Counters
 ~~~~~~~~
@@ -743,6 +760,11 @@ Counters count up at ``clk`` and wrap at 2^32. Every event is registered before
 it is added, so an event of cycle *k* is in the count from edge *k* + 2. The
 match-stage events (counters 6 to 10) are registered once more in the tracker and
 are in the count from edge *k* + 3 for a decision in cycle *k*.
+
+No counter counts merges in the ECO revision. A merged write counts in
+``LINES_ACCEPTED`` only, so at idle, with no counter wrapped or cleared and no
+completion ignored, ``LINES_ACCEPTED`` less ``LINES_RETIRED`` is the number of
+merges (DR-29).
 
 .. list-table::
    :header-rows: 1
@@ -781,7 +803,8 @@ are in the count from edge *k* + 3 for a decision in cycle *k*.
      - full writes allocated as a successor
    * - 9
      - ``FULL_STALL_CYCLES``
-     - cycles in which the head stalls only for want of a free entry
+     - cycles in which the head stalls only for want of a free entry (a merge
+       never counts here)
    * - 10
      - ``READS_HELD``
      - read starts that are held

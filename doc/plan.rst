@@ -77,7 +77,9 @@ The match stage makes one of the following decisions, in this order of priority.
    when the head is in its first cycle in the match stage (DR-5). That read is
    held on the head, so the stall does not repeat.
 2. A partial write that hits a live write entry stalls until no write entry holds
-   its line.
+   its line. In the ECO revision it first merges into the line's tail, with or
+   without a free entry, when the merge rule of `Functional ECO`_ holds, and
+   stalls only otherwise (DR-35).
 3. No free write entry stalls the head.
 4. A full write that hits a live write entry is allocated as the new tail of that
    line and waits on the old tail (chaining).
@@ -812,7 +814,7 @@ The state is taken from the register, so a QUEUED tail whose first BISnp is on a
 port in cycle *k*, and which becomes ISSUED at edge *k* + 1, still merges. That
 BISnp's BIRsp is sampled at edge *k* + 1 at the earliest and clears its bit at
 *k* + 2, the edge at which the merged bytes are written. A tail that is WAITING at
-edge *k* and released at *k* + 1 also merges.
+edge *k* and released at *k* + 1 also merges (DR-34).
 
 Merge pipeline
 ~~~~~~~~~~~~~~
@@ -878,12 +880,27 @@ Changed logic
      - The merge valid and index from the tracker to the line buffer.
 
 The candidate bit depends only on registers and is ready early in the cycle. Its
-AND with the address hit and the 48-way OR are as deep as the write hit, and the
-merge decision adds one gate level to the pop of the head. The base revision
-closes the match loop at SS with +66.5 ps. The base revision already stores the
-source host and the state of every entry, so the plan's estimate was about 250 to
-330 gates and two flip-flops (DR-13), against about 150 gates and two flip-flops
-in the specification.
+AND with the address hit and the 48-way OR are as deep as the write hit. The
+allocation keeps the base revision's expression (no read stall, no partial hit, a
+free entry) and never waits for the merge hit, so the 20 levels of the allocation
+path are unchanged. Only the pop of the head, write staging and the hold target
+of reads on the head take the merge decision. The new path runs from the hit
+through the merge AND, the OR and the pop decision to the head registers, about
+20 levels as well (DR-33). The candidate bits, the merge OR and the encoder are
+therefore placed in the tracker band beside the write hit, and only the ``u_be``
+mask gates and the staging index select go beside the macro write ports, because
+a round trip from the tracker band to the ECO rows and back costs about 100 ps of
+wire. SLVT is expected on the pop cone. The base revision closes the match loop at
+SS with +66.5 ps.
+
+The specification's estimate was about 150 gates and two flip-flops, and the
+plan's first estimate about 250 to 330 gates. A count of the parts gives about
+460 to 500 cells: the host compare, state decode and hit AND per entry (about
+290), the OR and the encoder (about 70), the 64 ``u_be`` mask gates with their
+buffers, and the selects and decision (about 30). Only one flip-flop is needed,
+the merge flag in write staging (DR-32). About 340 of these cells sit in the
+tracker band, where no free sites were reserved, so the moved-cell count is
+recorded against the limit of 400.
 
 Macros, pins, clock tree and power grid are frozen, at most 400 existing cells
 move, and new flip-flops join existing clock leaves and scan chains. The ECO is a
