@@ -42,7 +42,7 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl),$
 FORCE:
 
 
-.PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench
+.PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench ci-eco
 .PHONY: bench bench-four-state model synth synth-units floorplan place cts route final views equivalence early \
 	ci-flow ci ci-signoff floorplan-check scan-check x-check signoff clean
 
@@ -214,8 +214,13 @@ ci-signoff:
 
 ci-flow: $(BUILD_DIR)/3_place.odb
 
+# the ECO revision's lock, design and testbench checks on the patched copy
+ci-eco: $(ECO_DESIGN)
+	signoff run signoff/sbe_eco.toml --only lock,design,bench --out build/signoff-ci-eco -j $(NUM_THREADS)
+
 ci:
 	$(MAKE) ci-signoff
+	$(MAKE) ci-eco
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -252,4 +257,4 @@ signoff: $(BUILD_DIR)/6_final.odb
 	exit $$status
 
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR) build/signoff-ci build/signoff-early
+	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR) build/signoff-ci build/signoff-ci-eco build/signoff-early
