@@ -47,7 +47,8 @@ and a record is one of the run records in ``runs/``.
      - The memory writer never picks the entry in write staging. Its pick
        register also puts the read two edges after the pick, so the merge write
        lands first even without the skip, which stays as a second guard.
-     - ``make model`` (``staging_read_race``, merge on)
+     - ``make model`` (``staging_read_race``, merge on), ECO ``test=chain``
+       (completion at the merge cycle)
    * - DR-4
      - Host 1, the only sharer, writes two full lines to X. Both masks are empty,
        and the second waits on the first. Snooped at allocation, the second can
@@ -81,7 +82,8 @@ and a record is one of the run records in ``runs/``.
      - medium
      - Every entry of the base revision keeps the ISSUED state, readable over
        AHB, and the ECO merges into a tail that is WAITING or QUEUED.
-     - ``make model`` (merge into a queued tail), ``test=regs`` (ISSUED in the
+     - ``make model`` (merge into a queued tail), ECO ``test=chain`` (write 1
+       to 4 edges after its tail), ``test=regs`` (ISSUED in the
        debug window)
    * - DR-8
      - The pool returns credits in the cycles after ``rst_n`` rises, while the
@@ -271,7 +273,7 @@ and a record is one of the run records in ``runs/``.
      - Only an allocation takes and clears the injection. A merge writes true
        parity, so a merge that rewrites every injected enabled byte clears the
        poison.
-     - ECO testbench (``eco/tb.patch``), parity inject with a merge
+     - ECO ``test=chain`` (parity inject with a merge)
    * - DR-29
      - ECO revision. Full write T from host 0 chains behind a SENT entry, and
        partial write P from host 0 merges into T. P has no BISnp within 5 cycles,
@@ -283,7 +285,8 @@ and a record is one of the run records in ``runs/``.
        the bound of 5 cycles applies to allocated writes, and at idle
        ``LINES_ACCEPTED`` less ``LINES_RETIRED`` is the number of merges. A merge
        counter would take 32 flip-flops and is not added.
-     - reference model self-test (a merged write adds no snoop), ECO testbench
+     - reference model self-test (a merged write adds no snoop), ECO
+       ``test=chain`` (counters of a merged write)
    * - DR-30
      - ECO revision. Tail T of L waits with mask {1}. Software adds host 3 to
        L's region, and partial write P from T's host merges into T after the
@@ -294,7 +297,8 @@ and a record is one of the run records in ``runs/``.
        equal masks costs about 400 to 500 gates. The interface states that a
        merged write takes the tail's mask and that software waits for
        ``STATUS.IDLE`` before relying on a region change.
-     - none in hardware, the rule stands in the interface
+     - none in hardware, the rule stands in the interface, ECO ``test=chain``
+       (the tail keeps its mask over a region change)
    * - DR-31
      - ECO revision. A read start of L is held on QUEUED tail T, and partial
        write P, accepted after the start, merges into T. The read returns P's
@@ -306,7 +310,8 @@ and a record is one of the run records in ``runs/``.
        write merged into it. Blocking the merge while a held read hits the line
        was not taken, because the returned data is newer, never older.
      - ``make model`` (``pipeline_eco_reads``, ``messages_eco``), reference model
-       self-test (hold moves to the merge target)
+       self-test (hold moves to the merge target), ECO ``test=chain`` (reads
+       beside merges)
    * - DR-32
      - The ECO was estimated at 150 gates and then at 250 to 330. The host
        compare, state decode and hit AND per entry, the OR, the encoder and the
@@ -337,7 +342,8 @@ and a record is one of the run records in ``runs/``.
      - The rule reads the state register, so the cycle of the first BISnp is
        inside the window. The merged bytes land at *k* + 2 and the earliest
        read is at *k* + 4. The DR-3 skip is stated as a second guard.
-     - ``make model`` (``pipeline_eco``, ``messages_eco``)
+     - ``make model`` (``pipeline_eco``, ``messages_eco``), ECO ``test=chain``
+       (first BISnp on the port in the merge cycle)
    * - DR-35
      - ECO revision. All 48 entries are valid, and a partial write from host 0
        hits its line's QUEUED tail from host 0. The decision list still says it
@@ -347,4 +353,5 @@ and a record is one of the run records in ``runs/``.
      - Decision 2 merges first in the ECO revision, with or without a free
        entry, and a merge counts in neither ``LINE_STALL_CYCLES`` nor
        ``FULL_STALL_CYCLES``.
-     - reference model self-test (merge needs no free entry), ECO testbench
+     - reference model self-test (merge needs no free entry), ECO
+       ``test=chain`` (merge with every entry in use)

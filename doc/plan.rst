@@ -968,6 +968,55 @@ than the RTL's author. Its twelve runs finish within 40 seconds together.
      - mixed traffic over a few lines, overlapping regions and withheld credit,
        checked by the scoreboard (``+seed=1`` and ``+seed=2``)
 
+The ECO revision's testbench is ``tb/`` with ``eco/tb.patch`` applied, with the
+same twelve runs. Its scoreboard follows the revision that the bench expects in
+``PARAMS`` (0x02), so every run is judged by the merge rule, and ``test=chain``
+adds the merge cases below. The stimulus places each case at its cycle, and the
+scoreboard checks every BISnp, pool write, hold and counter. Each case prints a
+cover count, and the run fails if a count is zero. The cases have no run of their
+own because the twelve runs are the limit. With the expected revision set to 1
+the same bench passes on the base RTL, where every one of these writes stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome checked
+   * - partial write 1, 2 or 3 edges after its tail from the same host (write
+       staging, QUEUED, first BISnp on the port)
+     - merged, one pool write with the OR of both byte enables, one BISnp per
+       host
+   * - the same 4 edges after, or 1 edge after from another host
+     - stalls until the line is empty, two pool writes
+   * - partial writes into a chained WAITING tail on consecutive edges, one
+       with no byte enable, a full write behind the merged tail that takes a
+       merge itself, then a write from the older tail's host
+     - merged in accept order, ``STATUS`` and the debug window as the
+       scoreboard expects, the last write stalls
+   * - predecessor's completion sampled one edge before, at and after the
+       merge's match cycle, tail with and without a mask
+     - merged while WAITING or QUEUED, stalls once SNOOPED, the tail's pool
+       write 6 edges after the completion, or 7 when the merge is in write
+       staging (DR-3)
+   * - read start at the partial head's first match cycle and in its merge
+       cycle, read held on the tail before a merge, read held on the second slot
+       whose write merges
+     - one cycle of stall (DR-5), every hold moves to the tail and falls two
+       edges after the tail's completion (DR-31)
+   * - merge with every entry in use
+     - merged, and a full write of a new line behind it waits for an entry
+       (DR-35)
+   * - ``PAR_INJECT`` pending during a merge, merges over some and over all of
+       an injected tail's bytes
+     - the next allocated line takes the injection, poison only while an
+       injected byte survives (DR-28)
+   * - region change between the tail's allocation and a merge
+     - no BISnp to the new sharer (DR-30)
+   * - partial write merged into a full write chained behind a held entry
+     - ``LINES_ACCEPTED`` 3, ``LINES_RETIRED`` 2, ``POOL_WRITES`` 2,
+       ``BISNP_SENT`` 3 (DR-29)
+
 Sign-off checks the testbench on RTL and netlists, coverage and mutants,
 equivalence, clock-domain crossings, timing in both modes at SS and FF, the port
 budgets, electrical limits, the layout, the power grid with static IR drop, DRC
