@@ -12,6 +12,8 @@ synthesize_by_unit = SYNTH_UNITS=1 NUM_THREADS=$(NUM_THREADS) gatesyn $(SYNTH_SC
 
 # layout: $(call layout_stage,OUTPUT,SCRIPT) runs flow/SCRIPT.tcl
 LAYOUT_VERSION := $(shell laypnr --version)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 layout_stage = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) \
 	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(BUILD_DIR)/logs/$(1).log flow/$(2).tcl > /dev/null \
 	|| { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
