@@ -36,8 +36,8 @@ else \
 fi
 endef
 
-STAGES := floorplan place cts route final
-FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl),$(shell find flow -type f 2>/dev/null | sort))
+STAGES := floorplan place cts cts_hold route route_hold route_detail route_fix final
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl) flow/eco%,$(shell find flow -type f 2>/dev/null | sort)) $(LAYOUT_HOOKS)
 FORCE:
 
 
@@ -119,11 +119,23 @@ $(BUILD_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) FORCE
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call by_content,$@,flow/place.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,3_place,place))
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb FORCE
-	$(call by_content,$@,flow/cts.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,4_cts,cts))
+$(BUILD_DIR)/4_1_tree.odb: $(BUILD_DIR)/3_place.odb FORCE
+	$(call by_content,$@,flow/cts.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,4_1_tree,cts))
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call by_content,$@,flow/route.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_route,route))
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_tree.odb FORCE
+	$(call by_content,$@,flow/cts_hold.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,4_cts,cts_hold))
+
+$(BUILD_DIR)/5_1_global.odb: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call by_content,$@,flow/route.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_1_global,route))
+
+$(BUILD_DIR)/5_2_hold.odb: $(BUILD_DIR)/5_1_global.odb FORCE
+	$(call by_content,$@,flow/route_hold.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_2_hold,route_hold))
+
+$(BUILD_DIR)/5_3_detail.odb: $(BUILD_DIR)/5_2_hold.odb FORCE
+	$(call by_content,$@,flow/route_detail.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_3_detail,route_detail))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_3_detail.odb FORCE
+	$(call by_content,$@,flow/route_fix.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_route,route_fix))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb FORCE
 	$(call by_content,$@,flow/final.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,6_final,final))

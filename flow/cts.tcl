@@ -32,9 +32,11 @@ foreach inst [$block getInsts] {
 # tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_cells -max_skew $cts_max_skew
 
-# Each macro gets a clock buffer at its pin edge, fed one level above the leaves that took over its registers, from the
-# branch whose driver is nearest. The buffer and its wire then stand in for the leaf buffer, so the macro clock arrives
-# with its registers and not a leaf later.
+# Each macro gets a clock buffer at its pin edge. The macros ask 50 ps of hold on their write pins, more than the clock
+# to output and inverter of their staging registers give, so the buffer is fed from the branch three levels above the
+# leaves that took over those registers. The macros are then clocked ahead of their staging registers, and the write
+# paths, which had about 100 ps of setup slack, give up some of it in place of thousands of hold buffers.
+set macro_clock_levels 3
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set macros_done {}
 foreach entry $macro_clock_pins {
@@ -48,9 +50,12 @@ foreach entry $macro_clock_pins {
 
   set branches {}
   foreach sink $sinks {
-    set leaf_driver [driver_inst [$sink getNet]]
-    if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} { continue }
-    set branch [[$leaf_driver findITerm A] getNet]
+    set branch [$sink getNet]
+    for {set level 0} {$level < $macro_clock_levels} {incr level} {
+      set driver [driver_inst $branch]
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} { break }
+      set branch [[$driver findITerm A] getNet]
+    }
     if {[lsearch -exact $branches $branch] < 0} { lappend branches $branch }
   }
   set best ""
@@ -84,7 +89,6 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 without_partial_blockages {
   detailed_placement
   check_placement -verbose
@@ -101,4 +105,4 @@ foreach corner $timing_corners {
 }
 report_design_area > $report_dir/cts_area.rpt
 
-write_stage 4_cts
+write_stage 4_1_tree

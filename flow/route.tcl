@@ -11,25 +11,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 
-# repair on global routes
+# setup and electrical repair on global routes
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-
-# Hold buffers land on long nets such as the macro write masks, where their output slew can pass the limit.
-repair_design
 without_partial_blockages {
   detailed_placement
   check_placement -verbose
 }
-global_route -congestion_report_file $report_dir/route_congestion.rpt
-estimate_parasitics -global_routing
-write_timing_report $report_dir/global_route_timing.rpt
 
-# detailed route
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-check_antennas -report_file $report_dir/route_antennas.rpt
-
-write_stage 5_route
+write_stage 5_1_global

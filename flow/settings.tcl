@@ -3,6 +3,9 @@ set build_dir [file normalize $::env(BUILD_DIR)]
 set report_dir $build_dir/reports
 file mkdir $report_dir $build_dir/logs
 set_thread_count $::env(NUM_THREADS)
+
+# tool hooks, where the make include names a file of them
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} { source [file normalize $::env(LAYOUT_HOOKS)] }
 set sdc_func [file normalize $::env(SDC_FUNC)]
 
 # platform
@@ -93,11 +96,16 @@ set scan_chains_clk 15
 set scan_chains_hclk 1
 
 # clock tree
-# The stages time both corners in one session, where the port budgets refer to a register whose fast clock latency
-# lies about 7 ps above the fast mean. Sign-off times each corner alone against its own mean, so input paths are
-# that much shorter there. The hold margin covers this and about 5 ps lost from the global route to extraction.
 set cts_max_skew 60
-set hold_margin 15
+
+# hold
+# Hold is repaired in sessions that load the fast corner alone. With both corners loaded, the port budgets would refer
+# to a register whose fast clock latency lies 6.9 ps above the fast mean, where sign-off refers to the fast mean itself.
+# Estimates follow the extraction rules, and a last repair on the extracted routes catches what they missed. Each
+# repair keeps 2 ps for the difference between the flow's timer and sign-off's.
+set hold_corners {fast}
+set hold_margin_estimate 2
+set hold_margin_extracted 2
 
 # routing
 set route_adjustment 0.25
@@ -119,6 +127,7 @@ proc set_wire_values {} {
   # clock wires go on M5 and M6, not the platform's averaged 51 ohm/um
   set_wire_rc -clock -layers {M6 M5}
   set_dont_use $dont_use_cells
+  if {[llength [info procs hook_wire_values]]} { hook_wire_values }
 }
 
 # Every get_* in the SDC that finds nothing is counted, and the stage stops on any.
