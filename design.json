@@ -46,10 +46,10 @@
       "+test=chain",
       "+test=read",
       "+test=picker",
-      "+test=retire",
       "+test=order",
       "+test=regs",
       "+test=core_reset",
+      "+test=reset_sync",
       "+test=mgmt_reset",
       "+test=model_case",
       "+test=random +seed=1",

@@ -36,7 +36,7 @@ and a record is one of the run records in ``runs/``.
        retires, and the next partial write to A blocks the ingress for good.
      - high
      - An entry whose completion is taken in the match cycle does not match.
-     - ``test=retire``, ``make model`` (``retire_race``)
+     - ``test=chain`` (the completion race), ``make model`` (``retire_race``)
    * - DR-3
      - ECO revision. Tail T of line A, from host 2 with an empty mask, waits on
        P. P retires at edge *r*, and a partial write from host 2 merges into T

@@ -819,15 +819,14 @@ than the RTL's author. Its twelve runs finish within 40 seconds together.
        for power
    * - ``test=chain``
      - same-line full writes in chains, partial writes behind a full write and
-       behind a chain, mixed traffic on four lines
+       behind a chain, mixed traffic on four lines, then completion of a tail and
+       a same-line full write in neighbouring cycles (DR-2)
    * - ``test=read``
      - write behind a read in flight, read start and same-line write at one edge
        (DR-5), held reads, overlapping reads of one line
    * - ``test=picker``
      - picker traffic of DR-6 and DR-17, accept to BISnp at most 5 cycles with a
        credit in hand, every entry retires
-   * - ``test=retire``
-     - completion of a tail and a same-line full write in neighbouring cycles
    * - ``test=order``
      - pool order per line with pool credit withheld, every entry reused for a
        full and then a partial write
@@ -837,6 +836,13 @@ than the RTL's author. Its twelve runs finish within 40 seconds together.
    * - ``test=core_reset``
      - core reset alone in mid-traffic, read start at the third edge, register
        access after the reset, sustained rate after the engine accepts again
+   * - ``test=reset_sync``
+     - with ``scan_mode`` low, a read start at the second edge after ``rst_n``
+       rises is lost and one at the third is taken. With ``scan_mode`` high,
+       ``rst_n`` asserted in mid-traffic clears the valid, hold and ready outputs
+       from the next edge, and ``CTRL``, ``DBG_SEL``, ``STATUS``, the counters,
+       the region table and every entry read as after reset. A start at the
+       first edge after the release is taken, and traffic runs on.
    * - ``test=mgmt_reset``
      - management reset alone during a read, an AHB write in the first cycle after
        ``hresetn`` rises, reset cutting a write at many points

@@ -10,6 +10,7 @@ module sbe_tb;
   logic        hclk = 0;
   logic        rst_n = 0;
   logic        hresetn = 0;
+  logic        scan_mode = 0;
   int          cycle = 0;
 
   initial begin
@@ -117,7 +118,7 @@ module sbe_tb;
     .ahb_hresp         (ahb_hresp),
     .ahb_hrdata        (ahb_hrdata),
     .scan_en           (1'b0),
-    .scan_mode         (1'b0),
+    .scan_mode         (scan_mode),
     .scan_in           (16'h0000),
     .scan_out          (scan_out)
   );
@@ -226,6 +227,7 @@ module sbe_tb;
     .rst_n             (rst_n),
     .hclk              (hclk),
     .hresetn           (hresetn),
+    .scan_mode         (scan_mode),
     .cycle             (cycle),
     .entries           (entries),
     .check_latency     (check_latency),
@@ -1829,6 +1831,166 @@ module sbe_tb;
     end
   endtask
 
+  // read start shown at the falling edge before the next rising one, and taken down after it
+  task automatic start_at_next_edge(input int id, input logic [ADDR_W-1:0] addr, output int start_edge);
+    rdp_start_valid = 1;
+    rdp_start_id = RID_W'(id);
+    rdp_start_addr = addr;
+    @(posedge clk);
+    start_edge = cycle;
+    @(negedge clk);
+    rdp_start_valid = 0;
+  endtask
+
+  // a write to a line whose read was lost reaches the pool, one to a line whose read was taken waits
+  task automatic expect_read_taken(input logic [ADDR_W-1:0] lost, input logic [ADDR_W-1:0] taken,
+                                   input string what);
+    int start;
+    send(make_line(lost, 0, '1));
+    start = cycle;
+    while (!seen(pool_edge, lost) && cycle < start + 200) @(posedge clk);
+    if (!seen(pool_edge, lost)) begin
+      fail($sformatf("%s: a write waited for a read start that the core should not have taken", what));
+    end
+    send(make_line(taken, 0, '1));
+    wait_edges(60);
+    if (!seen(accept_edge, taken)) begin
+      fail($sformatf("%s: the write behind the taken read start was not accepted", what));
+    end else if (first_snoop_edge.exists(taken) || pool_edge.exists(taken)) begin
+      fail($sformatf("%s: a write passed a read start that the core should have taken", what));
+    end
+    @(negedge clk);
+    read_done_enable = 1;
+    drain();
+  endtask
+
+  // every register and output that a core reset clears
+  task automatic expect_core_cleared(input string what);
+    logic [31:0] value;
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_DBG_SEL, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0001_0001);
+    for (int n = 0; n < COUNTERS; n++) begin
+      read_counter(n, value);
+      if (value != 0) begin
+        fail($sformatf("%s: counter %0d reads %0d after the reset", what, n, value));
+      end
+    end
+    for (int r = 0; r < REGIONS; r++) begin
+      for (int field = 0; field < 5; field++) begin
+        reg_expect(12'(region_offset(r, field)), 32'hFFFF_FFFF, 32'h0);
+      end
+    end
+    for (int i = 0; i < entries; i++) begin
+      reg_write(REG_DBG_SEL, 32'(i));
+      reg_expect(REG_DBG_ENTRY, 32'h0000_000F, 32'h0);
+    end
+    reg_write(REG_DBG_SEL, 32'h0);
+  endtask
+
+  // The core reset through its synchronizer, and through the scan bypass with scan_mode high. Each
+  // release is placed by read starts, whose outcome shows later as a stalled or a free write.
+  task automatic test_reset_sync();
+    logic [ADDR_W-1:0] base;
+    int          rise_edge;
+    int          start;
+    int          id;
+    bit          hold_seen_before;
+    bit          snoop_seen_before;
+    bit          pool_seen_before;
+
+    // synchronizer: a start at the second edge after the rise is lost, one at the third is taken
+    base = 46'h0007_0000;
+    read_done_enable = 0;
+    @(posedge clk);
+    #0.3ns;
+    rst_n = 0;
+    wait_edges(4);
+    @(negedge clk);
+    #0.2ns;
+    rst_n = 1;
+    @(posedge clk);
+    rise_edge = cycle;
+    @(negedge clk);
+    start_at_next_edge(0, base, start);
+    if (start != rise_edge + 1) begin
+      fail("bench: the first read start missed the second edge after rst_n rose");
+    end
+    start_at_next_edge(1, base + 1, start);
+    if (start != rise_edge + 2) begin
+      fail("bench: the second read start missed the third edge after rst_n rose");
+    end
+    wait_edges(40);
+    repeat (4) ahb_tick();
+    reg_expect(REG_STATUS, 32'h001F_0000, 32'h0001_0000);
+    share_all();
+    set_hosts(2, 0);
+    expect_read_taken(base, base + 1, "synchronizer");
+
+    // bypass: a stream with a held read, so that every output that the reset clears is active
+    base = 46'h0008_0000;
+    @(negedge clk);
+    scan_mode = 1;
+    reg_write(REG_DBG_SEL, 32'h2A);
+    set_hosts(4, 0);
+    stream_addr = base;
+    stream_host = 0;
+    stream_host_count = HOSTS;
+    stream_left = 2000;
+    wait_edges(100);
+    read_start(stream_addr - 46'd8, id, start);
+    hold_seen_before = 0;
+    snoop_seen_before = 0;
+    pool_seen_before = 0;
+    repeat (4) begin
+      @(negedge clk);
+      hold_seen_before |= (rdp_hold != 0);
+      snoop_seen_before |= (host_bisnp_valid != 0);
+      pool_seen_before |= pool_wr_valid;
+    end
+    if (!hold_seen_before || !snoop_seen_before || !pool_seen_before) begin
+      fail("bench: a hold, a BISnp or a pool write was missing just before the bypassed reset");
+    end
+
+    // rst_n falls between edges, and the first edge clears the core
+    @(posedge clk);
+    #0.3ns;
+    stream_left = 0;
+    fab_queue.delete();
+    rst_n = 0;
+    @(posedge clk);
+    repeat (8) begin
+      @(negedge clk);
+      if (host_bisnp_valid != 0 || pool_wr_valid || rdp_hold != 0 || fab_wr_ready) begin
+        fail("bypass: a valid, hold or ready output is high while rst_n is low");
+      end
+    end
+    clear_monitors();
+    read_done_enable = 0;
+
+    // the core leaves reset at the first edge after the rise, so a start there is taken
+    @(negedge clk);
+    #0.2ns;
+    rst_n = 1;
+    start_at_next_edge(2, base + 46'h1000, start);
+    wait_edges(40);
+    repeat (4) ahb_tick();
+    expect_core_cleared("bypass");
+    share_all();
+    set_hosts(2, 0);
+    expect_read_taken(base + 46'h1001, base + 46'h1000, "bypass");
+
+    // a stream after the bypassed reset shows that no credit was lost
+    stream_addr = base + 46'h2000;
+    stream_left = 600;
+    drain();
+    if (sb_completed == 0) begin
+      fail("bypass: no line retired after the reset");
+    end
+    @(negedge clk);
+    scan_mode = 0;
+  endtask
+
   // management reset alone: during a read, in the first cycle after, and cutting writes
   task automatic release_hresetn_with_write(input logic [11:0] addr, input logic [31:0] value);
     logic [31:0] rdata;
@@ -2126,13 +2288,17 @@ module sbe_tb;
     read_params();
     case (test_name)
       "workload":   test_workload();
-      "chain":      test_chain();
+      "chain": begin
+        test_chain();
+        drain();
+        test_retire();
+      end
       "read":       test_read();
       "picker":     test_picker();
-      "retire":     test_retire();
       "order":      test_order();
       "regs":       test_regs();
       "core_reset": test_core_reset();
+      "reset_sync": test_reset_sync();
       "mgmt_reset": test_mgmt_reset();
       "random":     test_random();
       "model_case": test_model_case();

@@ -6,6 +6,7 @@ module sbe_tb_scoreboard
   input  logic                    rst_n,
   input  logic                    hclk,
   input  logic                    hresetn,
+  input  logic                    scan_mode,
   input  int                      cycle,
   input  int                      entries,
   input  logic                    check_latency,
@@ -139,6 +140,7 @@ module sbe_tb_scoreboard
   int      pool_writes_since_reset;
   bit      judging;
   int      reset_edges;
+  int      release_edges;
 
   // shadow of the region table and control, from the AHB port
   logic [ADDR_W-1:0] region_base [REGIONS];
@@ -272,6 +274,7 @@ module sbe_tb_scoreboard
     end
     judging = 0;
     reset_edges = 0;
+    release_edges = 2;
     ahb_pending = 0;
     enable_cleared = 0;
     clear_core_state();
@@ -687,6 +690,8 @@ module sbe_tb_scoreboard
   endtask
 
   // core clock
+  // Without scan_mode the core leaves reset at the third edge after rst_n rises, so inputs sampled at
+  // the first two are not taken. The read path still counts a start there as its own.
   always @(posedge clk) begin
     if (!rst_n) begin
       if (fab_wr_ready) begin
@@ -696,8 +701,20 @@ module sbe_tb_scoreboard
       if (reset_edges >= 2) begin
         judging = 1;
       end
+      release_edges = 0;
       clear_core_state();
+    end else if (judging && !scan_mode && release_edges < 2) begin
+      release_edges++;
+      if (fab_wr_valid && fab_wr_ready) begin
+        fail("a line was accepted while the core is still in reset");
+      end
+      clear_core_state();
+      if (rdp_start_valid) begin
+        reads[rdp_start_id].active = 1;
+        reads[rdp_start_id].start_edge = cycle;
+      end
     end else if (judging) begin
+      release_edges = 2;
       if ($isunknown({fab_wr_ready, host_bisnp_valid, pool_wr_valid, rdp_hold})) begin
         fail("a control output is unknown after reset");
       end
