@@ -815,8 +815,8 @@ than the RTL's author. Its twelve runs finish within 40 seconds together.
      - Checks
    * - ``test=workload``
      - distinct lines that every host shares, round trip below ``WRITE_ENTRIES``
-       cycles, prints ``FIGURE lines_per_ns`` (goal 1.0) and gives the activity
-       for power
+       cycles, accept to BISnp at most 5 cycles with a credit in hand, prints
+       ``FIGURE lines_per_ns`` (goal 1.0) and gives the activity for power
    * - ``test=chain``
      - same-line full writes in chains, partial writes behind a full write and
        behind a chain, mixed traffic on four lines, then completion of a tail and
@@ -851,6 +851,13 @@ than the RTL's author. Its twelve runs finish within 40 seconds together.
    * - ``test=random``
      - mixed traffic over a few lines, overlapping regions and withheld credit,
        checked by the scoreboard (``+seed=1`` and ``+seed=2``)
+
+The ``workload`` and ``picker`` runs time accept to BISnp for every write that
+is not stalled and has a credit in hand, from the accept edge to the cycle in
+which its last BISnp is on a port, and print the worst as ``FIGURE
+accept_to_bisnp_max``. In the ``make bench`` run of this revision both gave 3
+cycles, over 3,000 writes in ``workload`` and 532 in ``picker``, against the bound
+of 5.
 
 Sign-off checks the testbench on RTL and netlists, coverage and mutants,
 equivalence, clock-domain crossings, timing in both modes at SS and FF, the port

@@ -217,6 +217,8 @@ module sbe_tb;
   int sb_line_stalls;
   int sb_chained;
   int sb_full_stalls;
+  int sb_latency_max;
+  int sb_latency_count;
   int sb_snoops_to_host [HOSTS];
   logic [31:0] sb_entry_expect [64];
   logic [31:0] sb_entry_expect_mask [64];
@@ -280,6 +282,8 @@ module sbe_tb;
     .line_stalls       (sb_line_stalls),
     .chained           (sb_chained),
     .full_stalls       (sb_full_stalls),
+    .latency_max       (sb_latency_max),
+    .latency_count     (sb_latency_count),
     .snoops_to_host    (sb_snoops_to_host),
     .entry_expect      (sb_entry_expect),
     .entry_expect_mask (sb_entry_expect_mask),
@@ -672,6 +676,7 @@ module sbe_tb;
     share_all();
     set_hosts(2, 0);
     cpl_delay = 4;
+    check_latency = 1;
     stream_addr = 46'h0001_0000;
     stream_host = 0;
     stream_host_count = HOSTS;
@@ -694,6 +699,7 @@ module sbe_tb;
     if (rate < 0.9) begin
       fail($sformatf("sustained rate %.3f lines/ns is below 0.9", rate));
     end
+    check_latency = 0;
   endtask
 
   // same-line chains and partial-write stalls
@@ -2313,6 +2319,10 @@ module sbe_tb;
     overflows = pool_overflows;
     for (int h = 0; h < HOSTS; h++) overflows += host_overflows[h];
     $display("%0d clk and %0d hclk edges in %.1f ns", cycle, hclk_cycle, $realtime / 1ns);
+    if (sb_latency_count > 0) begin
+      $display("accept to BISnp: %0d writes measured", sb_latency_count);
+      $display("FIGURE accept_to_bisnp_max %0d", sb_latency_max);
+    end
     $display("%0d edges; lines accepted %0d, pool writes %0d, completions %0d, BISnp %0d, BIRsp %0d, poisoned %0d, reads held %0d",
              cycle, sb_accepted, sb_pool_writes, sb_completed, sb_bisnps, sb_birsps, sb_poisoned, sb_held_reads);
     if (sb_errors == 0 && bench_errors == 0 && overflows == 0) begin

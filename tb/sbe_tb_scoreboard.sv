@@ -65,6 +65,8 @@ module sbe_tb_scoreboard
   output int                      line_stalls,
   output int                      chained,
   output int                      full_stalls,
+  output int                      latency_max,
+  output int                      latency_count,
   output int                      snoops_to_host [HOSTS],
   output logic [31:0]             entry_expect [64],
   output logic [31:0]             entry_expect_mask [64],
@@ -84,6 +86,8 @@ module sbe_tb_scoreboard
   int count_line_stalls;
   int count_chained;
   int count_full_stalls;
+  int count_latency_max;
+  int count_latency;
   int count_snoops [HOSTS];
 
   typedef struct {
@@ -94,6 +98,7 @@ module sbe_tb_scoreboard
     int               tag;
     int               accept_edge;
     int               out_edge;
+    int               last_snoop_edge;
     int               pool_edge;
     bit               poison;
     bit               latency_check;
@@ -252,6 +257,8 @@ module sbe_tb_scoreboard
     count_line_stalls = 0;
     count_chained = 0;
     count_full_stalls = 0;
+    count_latency_max = 0;
+    count_latency = 0;
     foreach (count_snoops[h]) count_snoops[h] = 0;
     errors = count_errors;
     accepted = count_accepted;
@@ -266,6 +273,8 @@ module sbe_tb_scoreboard
     line_stalls = count_line_stalls;
     chained = count_chained;
     full_stalls = count_full_stalls;
+    latency_max = count_latency_max;
+    latency_count = count_latency;
     snoops_to_host = count_snoops;
     foreach (expect_value[e]) begin
       expect_value[e] = '0;
@@ -318,6 +327,7 @@ module sbe_tb_scoreboard
                      host, index, addr));
     end
     writes[index].snoop_mask[host] = 1'b1;
+    writes[index].last_snoop_edge = cycle;
     if (writes[index].out_edge < 0) begin
       writes[index].out_edge = cycle;
     end
@@ -457,6 +467,7 @@ module sbe_tb_scoreboard
     w.tag = -1;
     w.accept_edge = cycle;
     w.out_edge = -1;
+    w.last_snoop_edge = -1;
     w.pool_edge = -1;
     w.poison = inject_pending;
     w.credit_short = 0;
@@ -625,6 +636,7 @@ module sbe_tb_scoreboard
   endtask
 
   // latency bound from accept to BISnp
+  // a BISnp sampled at edge e was on the port in cycle e - 1, which is counted from the accept edge
   task automatic check_latencies();
     foreach (live_list[i]) begin
       automatic int index = live_list[i];
@@ -634,7 +646,14 @@ module sbe_tb_scoreboard
             writes[index].credit_short = 1;
           end
         end
-        if (cycle >= writes[index].accept_edge + 6 && !writes[index].credit_short) begin
+        if (!writes[index].credit_short && writes[index].snoop_mask == writes[index].expect_mask) begin
+          automatic int latency = writes[index].last_snoop_edge - 1 - writes[index].accept_edge;
+          count_latency++;
+          if (latency > count_latency_max) begin
+            count_latency_max = latency;
+          end
+          writes[index].latency_check = 0;
+        end else if (cycle >= writes[index].accept_edge + 6 && !writes[index].credit_short) begin
           if (writes[index].snoop_mask != writes[index].expect_mask) begin
             fail($sformatf("write %0d to line %h accepted at edge %0d: BISnp to hosts %b not sent within 5 cycles",
                            index, writes[index].line.addr, writes[index].accept_edge,
@@ -790,6 +809,8 @@ module sbe_tb_scoreboard
     line_stalls <= count_line_stalls;
     chained <= count_chained;
     full_stalls <= count_full_stalls;
+    latency_max <= count_latency_max;
+    latency_count <= count_latency;
     snoops_to_host <= count_snoops;
     entry_expect <= expect_value;
     entry_expect_mask <= expect_mask;
