@@ -866,3 +866,55 @@ and LVS. The project's own scripts cover a scan shift simulation through every
 chain, a four-state simulation in which no control output is unknown after reset,
 clock insertion and skew, the SLVT share, and the starting utilization and
 outline. Flat timing across a hierarchy does not apply to this flat block.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The third whole sign-off run (record ``signoff_third``) left three mutants alive.
+The inverted ``rst_n`` at the scan bypass cell of the reset synchronizer
+(survivor 14) changes the core only while ``scan_mode`` is high, and the
+``reset_sync`` run is written for it. The other two sit on clock gate enables and
+are not tested, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no output can show it
+   * - ``u_ingress.head_valid_q`` stuck at 1 at the enable of
+       ``u_linebuf.g_stage[1].u_gate`` (survivor 12)
+     - The write staging of data macro 1 loads in every cycle instead of only
+       while the head is valid. The macros write only when ``stage_valid`` is
+       set, which follows an allocation, and an allocation needs a valid head, so
+       at every edge that feeds a macro write both gates load the same line. The
+       extra loads change only the macro's write data pins while its write enable
+       is low.
+   * - ``head_valid`` stuck at 1 in the load of ``u_tracker.g_write[8]``
+       (survivor 90)
+     - The address and host registers of entry 8 load while it is the lowest free
+       entry, whether or not the head is valid. The free pointer only ever names
+       a FREE entry, and the match, the snoop address reads and the pool write
+       use an entry's address only while it is allocated, where both versions
+       load the head at the allocation edge. The change reaches the ports only
+       through ``DBG_ADDR`` and the host field of ``DBG_ENTRY`` of a FREE entry,
+       which *Ports, protocols and registers* leaves undefined, so a test would
+       have to fix a value that the specification does not give.
+
+RTL proof
+~~~~~~~~~
+
+Sign-off's RTL proof leaves 7 of its 33,154 compare points to 20,000 random
+cycles (``signoff_third``): ``u_regs.resp_rdata[8]`` to ``[13]`` and ``[17]``.
+These bits carry the ``STATUS`` fields of write entries in use (bits 8 to 13) and
+read entries valid (bit 17), which ``sbe_tracker`` forms as a sum of 48 and of 16
+single valid bits. Synthesis builds each sum as a carry-save tree of full adders,
+while the RTL reads as a chain of additions, and the two share no inner signals
+for the proof to pair. The registers are kept under their RTL names and the read
+mux has no don't-care, so neither merging nor the mux is the cause. Synthesis
+builds the same tree with its most provable setting, so no synthesis setting
+removes it. The project's own equivalence check (``make equivalence``) proves the
+whole block equal to the RTL, these registers included, with the synthesis
+stages as hints. Keeping a count of entries and reads in registers, updated at
+allocation, retire, start and done, would give points that the proof pairs
+directly, but it needs an RTL change.
