@@ -753,12 +753,27 @@ Clock tree, scan and power
 from the pin, balancing the gated branches, with clock wires estimated on M5 and
 M6 and strong clock buffers. A hand-built trunk is used only if the insertion
 delay is missed, and then with the gated branches balanced by hand. The macros'
-clock pins hang on the register tree. If hold at the macro inputs (50 ps in the
-macro's Liberty) costs too many delay cells, the macro clock pins are taken from
-an earlier tap. Each write entry, read entry and FIFO slot is behind its own clock
-gate, whose test enable is ``scan_en``. The project's own script reports insertion
+clock pins hang on the register tree through one buffer each, fed three levels
+above the leaves, so that the macros are clocked ahead of their staging
+registers. The macro asks 50 ps of hold at its write pins, where clock to output
+and one inverter give about 40 ps. Fed from the leaf branch, 583 of the 1,350
+write pins of the ten macros missed hold by up to 41 ps. The write paths have
+about 100 ps of setup slack at SS there and about 65 ps with the earlier clock.
+Each write entry, read entry and FIFO slot is behind its own clock gate, whose
+test enable is ``scan_en``. The project's own script reports insertion
 delay from the pin and skew over every register and macro clock pin at each
 corner.
+
+Hold is repaired in sessions that load the fast corner alone, as sign-off times
+hold, after the clock tree, on the global routes and on the extracted routes after
+detailed routing. With both corners loaded, the port budgets would refer to a
+register whose fast latency lies 6.9 ps above the fast mean, and every input path
+would be timed that much longer. The estimates before routing follow the
+extraction rules, and the last repair on the extracted routes takes what they
+miss. The hold margin of each repair is therefore only the difference between the
+layout tool's timer and sign-off's, 0.4 ps on the worst path of record
+``hold_cause_48``, taken as 2 ps. Sign-off's hold uncertainty of 8 ps is in the
+constraints and is not part of the margin.
 
 Full scan uses 16 chains, stitched by location after the first global placement.
 Chains 0 to 14 are on ``clk`` with about 670 flip-flops each, and chain 15 is on

@@ -94,6 +94,16 @@ standard cell and macro area of the final stage.
      - 0
      - 12,501 um2
      - head address registers, placed WNS +67.18 ps, the frozen RTL, SIGNOFF PASS
+   * - ``hold_cause_48``
+     - RTL a089eb5, flow 2a0593e
+     - GDS
+     - +40.26 ps
+     - 0
+     - +3.10 ps
+     - 0
+     - 0
+     - 12,023 um2
+     - hold repaired with the fast corner alone and on extracted routes, macros clocked ahead, 3,674 hold buffers, sign-off setup +47.3 ps and hold +3.5 ps
 
 Records
 -------
@@ -114,6 +124,9 @@ Records
 - ``freeze_48.rst``: the frozen RTL, with the head address registers that close
   placement, its cells by unit, the congestion map of the macro channels and the
   layout of the hand-off views.
+- ``hold_cause_48.rst``: the hold buffers traced to their classes, and the
+  fast-corner sessions, extraction-based estimates, earlier macro clock and last
+  repair on extracted routes that treat them.
 - ``signoff_first.rst``, ``signoff_second.rst`` and ``signoff_third.rst``: the
   whole sign-off runs on ``route_repair_48``, ``hold_margin_48`` and
   ``freeze_48``.
