@@ -74,12 +74,12 @@ index 81d3ad1..2f44270 100644
    localparam int HOST_DEPTH = 16;
    localparam int POOL_DEPTH = 16;
 diff --git a/tb/sbe_tb.sv b/tb/sbe_tb.sv
-index 438db9e..9fc5b68 100644
+index fc6f2bd..b87f6f9 100644
 --- a/tb/sbe_tb.sv
 +++ b/tb/sbe_tb.sv
-@@ -217,6 +217,9 @@ module sbe_tb;
-   int sb_chained;
-   int sb_full_stalls;
+@@ -220,6 +220,9 @@ module sbe_tb;
+   int sb_latency_max;
+   int sb_latency_count;
    int sb_snoops_to_host [HOSTS];
 +  int sb_merges;
 +  int sb_merged_snoops [HOSTS];
@@ -87,9 +87,9 @@ index 438db9e..9fc5b68 100644
    logic [31:0] sb_entry_expect [64];
    logic [31:0] sb_entry_expect_mask [64];
    logic [31:0] sb_entry_addr_expect [64];
-@@ -279,6 +282,9 @@ module sbe_tb;
-     .chained           (sb_chained),
-     .full_stalls       (sb_full_stalls),
+@@ -285,6 +288,9 @@ module sbe_tb;
+     .latency_max       (sb_latency_max),
+     .latency_count     (sb_latency_count),
      .snoops_to_host    (sb_snoops_to_host),
 +    .merges            (sb_merges),
 +    .merged_snoops     (sb_merged_snoops),
@@ -97,7 +97,7 @@ index 438db9e..9fc5b68 100644
      .entry_expect      (sb_entry_expect),
      .entry_expect_mask (sb_entry_expect_mask),
      .entry_addr_expect (sb_entry_addr_expect)
-@@ -379,6 +385,11 @@ module sbe_tb;
+@@ -385,6 +391,11 @@ module sbe_tb;
    int          first_ready_edge = -1;
    logic [LINE_W-1:0] pool_image [logic [ADDR_W-1:0]];
    logic [BE_W-1:0]   pool_image_be [logic [ADDR_W-1:0]];
@@ -109,7 +109,7 @@ index 438db9e..9fc5b68 100644
  
    always @(posedge clk) begin
      if (rst_n) begin
-@@ -398,10 +409,21 @@ module sbe_tb;
+@@ -404,10 +415,21 @@ module sbe_tb;
              first_snoop_edge[addr] = cycle;
            end
            snoop_tag[addr] = int'(host_bisnp_tag[h*TAG_W +: TAG_W]);
@@ -131,7 +131,7 @@ index 438db9e..9fc5b68 100644
          tag_line[pool_wr_tag] = pool_wr_addr;
          if (pool_wr_be != '1 && tag_full[pool_wr_tag]) begin
            reused_after_full++;
-@@ -437,6 +459,14 @@ module sbe_tb;
+@@ -443,6 +465,14 @@ module sbe_tb;
      end
    end
  
@@ -146,7 +146,7 @@ index 438db9e..9fc5b68 100644
    // an event counts once its edge has passed, so that the order of processes at one edge does not matter
    function automatic bit seen(ref int events [logic [ADDR_W-1:0]], input logic [ADDR_W-1:0] addr);
      return events.exists(addr) && events[addr] < cycle;
-@@ -449,6 +479,11 @@ module sbe_tb;
+@@ -455,6 +485,11 @@ module sbe_tb;
      completion_edge.delete();
      line_completions.delete();
      snoop_tag.delete();
@@ -158,7 +158,7 @@ index 438db9e..9fc5b68 100644
    endtask
  
    // waits
-@@ -649,6 +684,9 @@ module sbe_tb;
+@@ -655,6 +690,9 @@ module sbe_tb;
      logic [31:0] data;
      reg_read(REG_PARAMS, data);
      entries = int'(data[7:0]);
@@ -168,15 +168,7 @@ index 438db9e..9fc5b68 100644
      if (entries < 48 || entries > 64) begin
        fail($sformatf("PARAMS gives %0d write entries, outside 48 to 64", entries));
        entries = 64;
-@@ -673,6 +711,7 @@ module sbe_tb;
-     stream_addr = 46'h0001_0000;
-     stream_host = 0;
-     stream_host_count = HOSTS;
-+    check_latency = 1;
-     @(posedge clk);
-     start_edge = cycle;
-     stream_left = lines;
-@@ -689,9 +728,11 @@ module sbe_tb;
+@@ -696,10 +734,10 @@ module sbe_tb;
      $display("workload: %0d lines, %0d lines in %0d cycles in the steady state", lines, n2 - n1, e2 - e1);
      $display("FIGURE lines_per_ns %.3f", rate);
      $display("FIGURE cycles %0d", last_edge - first_edge);
@@ -186,11 +178,11 @@ index 438db9e..9fc5b68 100644
 +    if ($rtoi(rate * 1000.0 + 0.5) < 1000) begin
 +      fail($sformatf("sustained rate %.3f lines/ns is below one line per ns", rate));
      end
-+    check_latency = 0;
+-    check_latency = 0;
    endtask
  
    // same-line chains and partial-write stalls
-@@ -1447,7 +1488,7 @@ module sbe_tb;
+@@ -1455,7 +1493,7 @@ module sbe_tb;
      int          counts [8];
  
      // identity and idle status
@@ -199,7 +191,7 @@ index 438db9e..9fc5b68 100644
      reg_expect(REG_STATUS, 32'h011F_FF01, 32'h0000_0001);
  
      // responses to bad accesses
-@@ -2027,7 +2068,7 @@ module sbe_tb;
+@@ -2195,7 +2233,7 @@ module sbe_tb;
      read_done_delay = 6;
      pool_image.delete();
      pool_image_be.delete();
@@ -208,7 +200,7 @@ index 438db9e..9fc5b68 100644
      accepted_before = sb_accepted;
      enabled = 0;
      for (int i = 0; i < CASE_RECORDS; i++) begin
-@@ -2079,9 +2120,10 @@ module sbe_tb;
+@@ -2247,9 +2285,10 @@ module sbe_tb;
          end
          4'd6: begin
            automatic int h = int'(result[627:625]);
@@ -222,7 +214,7 @@ index 438db9e..9fc5b68 100644
            end
          end
          4'd7: begin
-@@ -2105,6 +2147,505 @@ module sbe_tb;
+@@ -2273,6 +2312,505 @@ module sbe_tb;
    endtask
  
  
@@ -728,23 +720,20 @@ index 438db9e..9fc5b68 100644
    // watchdog
    int watchdog_edges = 200000;
  
-@@ -2126,7 +2667,11 @@ module sbe_tb;
-     read_params();
-     case (test_name)
-       "workload":   test_workload();
--      "chain":      test_chain();
-+      "chain": begin
-+        test_chain();
+@@ -2298,7 +2836,9 @@ module sbe_tb;
+         test_chain();
+         drain();
+         test_retire();
 +        test_merge();
-+      end
+       end
 +      "merge":      test_merge();
        "read":       test_read();
        "picker":     test_picker();
-       "retire":     test_retire();
-@@ -2147,8 +2692,8 @@ module sbe_tb;
-     overflows = pool_overflows;
-     for (int h = 0; h < HOSTS; h++) overflows += host_overflows[h];
-     $display("%0d clk and %0d hclk edges in %.1f ns", cycle, hclk_cycle, $realtime / 1ns);
+       "order":      test_order();
+@@ -2323,8 +2863,8 @@ module sbe_tb;
+       $display("accept to BISnp: %0d writes measured", sb_latency_count);
+       $display("FIGURE accept_to_bisnp_max %0d", sb_latency_max);
+     end
 -    $display("%0d edges; lines accepted %0d, pool writes %0d, completions %0d, BISnp %0d, BIRsp %0d, poisoned %0d, reads held %0d",
 -             cycle, sb_accepted, sb_pool_writes, sb_completed, sb_bisnps, sb_birsps, sb_poisoned, sb_held_reads);
 +    $display("%0d edges; lines accepted %0d, pool writes %0d, completions %0d, BISnp %0d, BIRsp %0d, poisoned %0d, reads held %0d, merges %0d",
@@ -753,12 +742,12 @@ index 438db9e..9fc5b68 100644
        $display("BENCH PASS");
      end else begin
 diff --git a/tb/sbe_tb_scoreboard.sv b/tb/sbe_tb_scoreboard.sv
-index d85c301..ba227e3 100644
+index 3b05d84..b318873 100644
 --- a/tb/sbe_tb_scoreboard.sv
 +++ b/tb/sbe_tb_scoreboard.sv
-@@ -65,6 +65,9 @@ module sbe_tb_scoreboard
-   output int                      chained,
-   output int                      full_stalls,
+@@ -68,6 +68,9 @@ module sbe_tb_scoreboard
+   output int                      latency_max,
+   output int                      latency_count,
    output int                      snoops_to_host [HOSTS],
 +  output int                      merges,
 +  output int                      merged_snoops [HOSTS],
@@ -766,9 +755,9 @@ index d85c301..ba227e3 100644
    output logic [31:0]             entry_expect [64],
    output logic [31:0]             entry_expect_mask [64],
    output logic [31:0]             entry_addr_expect [64]
-@@ -84,6 +87,9 @@ module sbe_tb_scoreboard
-   int count_chained;
-   int count_full_stalls;
+@@ -89,6 +92,9 @@ module sbe_tb_scoreboard
+   int count_latency_max;
+   int count_latency;
    int count_snoops [HOSTS];
 +  int count_merges;
 +  int count_merged_snoops [HOSTS];
@@ -776,16 +765,16 @@ index d85c301..ba227e3 100644
  
    typedef struct {
      line_t            line;
-@@ -94,7 +100,7 @@ module sbe_tb_scoreboard
-     int               accept_edge;
+@@ -100,7 +106,7 @@ module sbe_tb_scoreboard
      int               out_edge;
+     int               last_snoop_edge;
      int               pool_edge;
 -    bit               poison;
 +    logic [BE_W-1:0]  bad_parity;
      bit               latency_check;
      bit               credit_short;
      int               alloc_cycle;
-@@ -102,6 +108,10 @@ module sbe_tb_scoreboard
+@@ -108,6 +114,10 @@ module sbe_tb_scoreboard
      int               predecessor;
      bit               retired;
      int               snooped_edge;
@@ -796,7 +785,7 @@ index d85c301..ba227e3 100644
    } write_t;
  
    // a read as the port shows it (active) and as the tracker holds it (entry, held)
-@@ -123,6 +133,7 @@ module sbe_tb_scoreboard
+@@ -129,6 +139,7 @@ module sbe_tb_scoreboard
    int                ingress[$];
    int                entry_owner[64];
    bit                head_stalled;
@@ -804,7 +793,7 @@ index d85c301..ba227e3 100644
    bit                edge_start;
    int                edge_start_id;
    logic [ADDR_W-1:0] edge_start_addr;
-@@ -210,6 +221,7 @@ module sbe_tb_scoreboard
+@@ -217,6 +228,7 @@ module sbe_tb_scoreboard
      foreach (entry_owner[e]) entry_owner[e] = -1;
      ingress.delete();
      head_stalled = 0;
@@ -812,9 +801,9 @@ index d85c301..ba227e3 100644
      edge_start = 0;
      edge_done = 0;
      edge_retire = -1;
-@@ -251,6 +263,9 @@ module sbe_tb_scoreboard
-     count_chained = 0;
-     count_full_stalls = 0;
+@@ -260,6 +272,9 @@ module sbe_tb_scoreboard
+     count_latency_max = 0;
+     count_latency = 0;
      foreach (count_snoops[h]) count_snoops[h] = 0;
 +    count_merges = 0;
 +    foreach (count_merged_snoops[h]) count_merged_snoops[h] = 0;
@@ -822,9 +811,9 @@ index d85c301..ba227e3 100644
      errors = count_errors;
      accepted = count_accepted;
      completed = count_completed;
-@@ -265,6 +280,9 @@ module sbe_tb_scoreboard
-     chained = count_chained;
-     full_stalls = count_full_stalls;
+@@ -276,6 +291,9 @@ module sbe_tb_scoreboard
+     latency_max = count_latency_max;
+     latency_count = count_latency;
      snoops_to_host = count_snoops;
 +    merges = count_merges;
 +    merged_snoops = count_merged_snoops;
@@ -832,17 +821,17 @@ index d85c301..ba227e3 100644
      foreach (expect_value[e]) begin
        expect_value[e] = '0;
        expect_mask[e] = '0;
-@@ -315,6 +333,9 @@ module sbe_tb_scoreboard
+@@ -327,6 +345,9 @@ module sbe_tb_scoreboard
                       host, index, addr));
      end
      writes[index].snoop_mask[host] = 1'b1;
 +    if (writes[index].issued_edge < 0) begin
 +      writes[index].issued_edge = cycle;
 +    end
+     writes[index].last_snoop_edge = cycle;
      if (writes[index].out_edge < 0) begin
        writes[index].out_edge = cycle;
-     end
-@@ -349,9 +370,9 @@ module sbe_tb_scoreboard
+@@ -362,9 +383,9 @@ module sbe_tb_scoreboard
      end
      if (writes[index].alloc_cycle < 0) begin
        fail($sformatf("pool write of write %0d to line %h before its allocation", index, pool_wr_addr));
@@ -855,7 +844,7 @@ index d85c301..ba227e3 100644
      end
      if (pool_wr_host !== writes[index].line.host) begin
        fail($sformatf("pool write of line %h carries host %0d, expected %0d",
-@@ -365,9 +386,9 @@ module sbe_tb_scoreboard
+@@ -378,9 +399,9 @@ module sbe_tb_scoreboard
        fail($sformatf("pool write of line %h (write %0d) carries wrong data in enabled bytes",
                       pool_wr_addr, index));
      end
@@ -867,7 +856,7 @@ index d85c301..ba227e3 100644
      end
      writes[index].pool_edge = cycle;
      if (writes[index].out_edge < 0) begin
-@@ -400,7 +421,7 @@ module sbe_tb_scoreboard
+@@ -413,7 +434,7 @@ module sbe_tb_scoreboard
      eligible = 0;
      foreach (snooped_list[i]) begin
        automatic int index = snooped_list[i];
@@ -876,9 +865,9 @@ index d85c301..ba227e3 100644
          eligible = 1;
        end
      end
-@@ -455,14 +476,17 @@ module sbe_tb_scoreboard
-     w.accept_edge = cycle;
+@@ -469,14 +490,17 @@ module sbe_tb_scoreboard
      w.out_edge = -1;
+     w.last_snoop_edge = -1;
      w.pool_edge = -1;
 -    w.poison = inject_pending;
 +    w.bad_parity = '0;
@@ -896,7 +885,7 @@ index d85c301..ba227e3 100644
      count_accepted++;
      if (!enable_allowed && disable_grace == 0) begin
        fail($sformatf("line %h accepted while CTRL.EN is clear", fab_wr_addr));
-@@ -519,6 +543,83 @@ module sbe_tb_scoreboard
+@@ -533,6 +557,83 @@ module sbe_tb_scoreboard
      end
    endtask
  
@@ -980,7 +969,7 @@ index d85c301..ba227e3 100644
    // The match decision of the cycle that ends at this edge, from the state of that cycle: the
    // ingress FIFO, the allocated entries less the one retiring, the read entries and the start
    // registered at the edge that began the cycle.
-@@ -527,9 +628,13 @@ module sbe_tb_scoreboard
+@@ -541,9 +642,13 @@ module sbe_tb_scoreboard
      int target;
      int tail;
      int free_entry;
@@ -994,7 +983,7 @@ index d85c301..ba227e3 100644
      logic [ADDR_W-1:0] line;
  
      // hold target of a start: the youngest write of its line accepted before it
-@@ -546,25 +651,61 @@ module sbe_tb_scoreboard
+@@ -560,25 +665,61 @@ module sbe_tb_scoreboard
  
      // head decision
      allocate = 0;
@@ -1058,7 +1047,7 @@ index d85c301..ba227e3 100644
        end else if (free_entry < 0) begin
          count_full_stalls++;
        end else begin
-@@ -573,13 +714,17 @@ module sbe_tb_scoreboard
+@@ -587,13 +728,17 @@ module sbe_tb_scoreboard
        if (allocate) begin
          void'(ingress.pop_front());
          writes[head].alloc_cycle = cycle - 1;
@@ -1076,7 +1065,7 @@ index d85c301..ba227e3 100644
            writes[tail].successor = head;
            writes[head].predecessor = tail;
            count_chained++;
-@@ -589,7 +734,8 @@ module sbe_tb_scoreboard
+@@ -603,7 +748,8 @@ module sbe_tb_scoreboard
          end
        end
      end
@@ -1086,7 +1075,7 @@ index d85c301..ba227e3 100644
  
      // the hold follows the chain of the retiring entry, and ends with its last write
      if (edge_retire >= 0) begin
-@@ -612,6 +758,9 @@ module sbe_tb_scoreboard
+@@ -626,6 +772,9 @@ module sbe_tb_scoreboard
        reads[edge_done_id].hold_on = -1;
      end
      if (edge_start) begin
@@ -1096,9 +1085,9 @@ index d85c301..ba227e3 100644
        reads[edge_start_id].entry = 1;
        reads[edge_start_id].held = target >= 0;
        reads[edge_start_id].hold_on = target;
-@@ -774,6 +923,9 @@ module sbe_tb_scoreboard
-     chained <= count_chained;
-     full_stalls <= count_full_stalls;
+@@ -812,6 +961,9 @@ module sbe_tb_scoreboard
+     latency_max <= count_latency_max;
+     latency_count <= count_latency;
      snoops_to_host <= count_snoops;
 +    merges <= count_merges;
 +    merged_snoops <= count_merged_snoops;
@@ -1106,7 +1095,7 @@ index d85c301..ba227e3 100644
      entry_expect <= expect_value;
      entry_expect_mask <= expect_mask;
      entry_addr_expect <= expect_addr;
-@@ -815,9 +967,7 @@ module sbe_tb_scoreboard
+@@ -853,9 +1005,7 @@ module sbe_tb_scoreboard
          enable_allowed = 0;
          enable_cleared = 1;
        end
