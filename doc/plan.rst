@@ -1017,6 +1017,9 @@ the same bench passes on the base RTL, where every one of these writes stalls.
        host
    * - the same 4 edges after, or 1 edge after from another host
      - stalls until the line is empty, two pool writes
+   * - tail in each entry in turn, partial write 1 edge after it
+     - merged, the pool write carries the entry's tag and the OR of the byte
+       enables
    * - partial writes into a chained WAITING tail on consecutive edges, one
        with no byte enable, a full write behind the merged tail that takes a
        merge itself, then a write from the older tail's host

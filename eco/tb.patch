@@ -74,7 +74,7 @@ index 81d3ad1..2f44270 100644
    localparam int HOST_DEPTH = 16;
    localparam int POOL_DEPTH = 16;
 diff --git a/tb/sbe_tb.sv b/tb/sbe_tb.sv
-index fc6f2bd..b87f6f9 100644
+index fc6f2bd..fb79d2c 100644
 --- a/tb/sbe_tb.sv
 +++ b/tb/sbe_tb.sv
 @@ -220,6 +220,9 @@ module sbe_tb;
@@ -214,7 +214,7 @@ index fc6f2bd..b87f6f9 100644
            end
          end
          4'd7: begin
-@@ -2273,6 +2312,505 @@ module sbe_tb;
+@@ -2273,6 +2312,536 @@ module sbe_tb;
    endtask
  
  
@@ -339,6 +339,35 @@ index fc6f2bd..b87f6f9 100644
 +                       merges ? 1 : 2));
 +      end
 +    end
++  endtask
++
++  // A merge into every entry. Lines that wait for host 5 hold the entries below the tail, which takes
++  // the lowest free one, and the partial write behind it merges while the tail is in write staging.
++  task automatic merge_every_entry();
++    set_region(0, '0, '1, 8'b0100_0100, 1);
++    set_region(1, 46'h5_2000, 46'h5_20FF, 8'b0010_0000, 1);
++    set_hosts(1, 0);
++    host_enable[5] = 0;
++    for (int k = 0; k < entries; k++) begin
++      automatic logic [ADDR_W-1:0] a = 46'h5_1100 + 46'(k);
++      automatic line_t tail = make_line(a, 2, 64'h0000_0000_0000_00FF << (8 * (k % 7)));
++      automatic line_t late = make_line(a, 2, 64'h0000_0000_0000_0F0F << (8 * (k % 7)));
++      automatic int take;
++      @(posedge clk);
++      take = cycle + 1;
++      send(tail);
++      send_at(late, take + 1);
++      wait_live(k, 500, $sformatf("merge into entry %0d", k));
++      expect_pool_writes(a, (REVISION >= 2) ? 1 : 2, $sformatf("merge into entry %0d", k));
++      expect_pool_be(a, 0, (REVISION >= 2) ? tail.be | late.be : tail.be, $sformatf("merge into entry %0d", k));
++      if (k < entries - 1) begin
++        send(make_line(46'h5_2000 + 46'(k), 2, '1));
++        wait_fabric_empty();
++        wait_edges(2);
++      end
++    end
++    host_enable[5] = 1;
++    drain();
 +  endtask
 +
 +  // Partial writes that merge into a waiting tail on consecutive edges, one with no byte enable, a
@@ -659,6 +688,8 @@ index fc6f2bd..b87f6f9 100644
 +
 +    $display("edge %0d: %s", cycle, "merge_queued_window");
 +    merge_queued_window();
++    $display("edge %0d: %s", cycle, "merge_every_entry");
++    merge_every_entry();
 +    $display("edge %0d: %s", cycle, "merge_chained");
 +    merge_chained();
 +    $display("edge %0d: %s", cycle, "merge_release");
@@ -720,7 +751,7 @@ index fc6f2bd..b87f6f9 100644
    // watchdog
    int watchdog_edges = 200000;
  
-@@ -2298,7 +2836,9 @@ module sbe_tb;
+@@ -2298,7 +2867,9 @@ module sbe_tb;
          test_chain();
          drain();
          test_retire();
@@ -730,7 +761,7 @@ index fc6f2bd..b87f6f9 100644
        "read":       test_read();
        "picker":     test_picker();
        "order":      test_order();
-@@ -2323,8 +2863,8 @@ module sbe_tb;
+@@ -2323,8 +2894,8 @@ module sbe_tb;
        $display("accept to BISnp: %0d writes measured", sb_latency_count);
        $display("FIGURE accept_to_bisnp_max %0d", sb_latency_max);
      end
