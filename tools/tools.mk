@@ -15,9 +15,10 @@ LAYOUT_VERSION := $(shell laypnr --version)
 layout_stage = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) \
 	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(BUILD_DIR)/logs/$(1).log flow/$(2).tcl > /dev/null \
 	|| { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
-layout_views = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) \
-	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(BUILD_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null \
-	|| { tail -n 30 $(BUILD_DIR)/logs/views_$(1).log; exit 1; }
+# $(call layout_views,FOLDER,CORNER) writes one corner of the views of the layout in FOLDER
+layout_views = BUILD_DIR=$(1) NUM_THREADS=$(VIEW_THREADS) SDC_FUNC=$(SDC_FUNC) VIEWS_DIR=$(1)/views VIEW_CORNER=$(2) \
+	laypnr -exit -no_init -no_splash -threads $(VIEW_THREADS) -log $(1)/logs/views_$(2).log flow/views.tcl > /dev/null \
+	|| { tail -n 30 $(1)/logs/views_$(2).log; exit 1; }
 layout_check = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) DATABASE=$(2) \
 	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(BUILD_DIR)/logs/$(1).log $(3) > /dev/null \
 	|| { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
