@@ -42,7 +42,7 @@ FORCE:
 
 
 .PHONY: clock-check slvt-check script-tests
-.PHONY: bench bench-four-state model synth synth-units floorplan place cts route final views equivalence early \
+.PHONY: bench bench-four-state model synth synth-units floorplan place cts route final views views-base views-eco revision-views equivalence early \
 	ci-flow ci ci-signoff floorplan-check scan-check x-check signoff clean
 
 # testbench
@@ -134,15 +134,41 @@ cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb
 
-# hand-off views, one session a corner
-VIEWS_DIR := $(BUILD_DIR)/views
+# hand-off views of one revision, from the routed database in REVISION_DIR
+REVISION_DIR ?= $(BUILD_DIR)
+ECO_DIR := build/$(DESIGN)_eco
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_THREADS := $(shell echo $$(( $(NUM_THREADS) < 4 ? $(NUM_THREADS) : 4 )))
+VIEW_INPUTS := flow/views.tcl flow/settings.tcl $(CONSTRAINTS) $(wildcard scripts/views_*.py) scripts/check_views.py
+VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
 
-views: $(BUILD_DIR)/6_final.odb
-	@mkdir -p $(VIEWS_DIR)
-	$(foreach corner,$(VIEW_CORNERS),$(call layout_views,$(corner)) && ) true
-	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(CONSTRAINTS) $(VIEWS_DIR)/
+views_of = rm -rf $(1)/views && mkdir -p $(1)/views $(1)/logs $(1)/reports && \
+	$(foreach corner,$(VIEW_CORNERS),$(call layout_views,$(1),$(corner)) && ) \
+	cp $(1)/6_final.gds $(1)/views/$(DESIGN).gds && \
+	NUM_THREADS=$(VIEW_THREADS) python3 scripts/views_sdc.py --views $(1)/views && \
+	NUM_THREADS=$(VIEW_THREADS) python3 scripts/check_views.py --build $(1) | tee $(1)/reports/views_check.rpt && \
+	(cd $(1)/views && sha256sum $(VIEW_FILES) > $(DESIGN).manifest)
+
+revision-views:
+	@[ -f $(REVISION_DIR)/6_final.odb ] || { echo "revision-views: $(REVISION_DIR)/6_final.odb is not built"; exit 1; }
+	$(call by_content,$(REVISION_DIR)/views/$(DESIGN).manifest,$(REVISION_DIR)/6_final.odb $(REVISION_DIR)/6_final.gds $(VIEW_INPUTS),$(LAYOUT_VERSION),$(call views_of,$(REVISION_DIR)))
+
+views-base: $(BUILD_DIR)/6_final.odb
+	@$(MAKE) --no-print-directory revision-views REVISION_DIR=$(BUILD_DIR)
+
+# the ECO's database comes from make eco, which views does not run
+views-eco:
+	@[ -f $(ECO_DIR)/6_final.odb ] || { echo "views-eco: $(ECO_DIR)/6_final.odb is not built, run make eco first"; exit 1; }
+	@$(MAKE) --no-print-directory revision-views REVISION_DIR=$(ECO_DIR)
+
+views: views-base
+	@if [ -f $(ECO_DIR)/6_final.odb ]; then \
+		$(MAKE) --no-print-directory views-eco; \
+	else \
+		echo "views: $(ECO_DIR)/6_final.odb is not built, so only the base revision's views were made (make eco, then make views-eco)"; \
+	fi
 
 # equivalence of the last netlist of the CI flow with the RTL
 EQUIVALENCE_DIR := $(BUILD_DIR)/equivalence
@@ -210,7 +236,7 @@ slvt-check: $(BUILD_DIR)/6_final.odb
 # each own check is seen to fail on a broken input
 SCRIPT_TESTS := $(sort $(wildcard tests/test_*.py))
 
-script-tests: $(BUILD_DIR)/6_final.odb
+script-tests: views-base
 	@status=0; for test in $(SCRIPT_TESTS); do \
 		echo "== $$test"; BUILD_DIR=$(BUILD_DIR) python3 $$test || status=1; \
 	done; exit $$status

@@ -7,25 +7,28 @@ set timing_corners [list $corner_name]
 set views_dir [file normalize $::env(VIEWS_DIR)]
 file mkdir $views_dir
 
-# The switch top times its own drivers, and a driving cell here would be counted into every arc of the model.
-set ::sdc_without_drivers 1
 read_libraries
 read_db $build_dir/6_final.odb
-set ::clock_tree_built 1
-read_constraints $sdc_func
 set_wire_values
 
 # parasitics
+# The SPEF is read before the constraints, so that the mean clock arrival behind the port budgets sees the wires.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $views_dir/sbe_$view_corner.spef
 read_spef $views_dir/sbe_$view_corner.spef
 
-# timing model and constraints as read
+# The switch top times its own drivers, and a driving cell here would be counted into every arc of the model.
+set ::sdc_without_drivers 1
+set ::clock_tree_built 1
+read_constraints $sdc_func
+
+# timing model
+report_worst_slack -max -digits 3 > $report_dir/views_$view_corner.rpt
+report_worst_slack -min -digits 3 >> $report_dir/views_$view_corner.rpt
 write_timing_model -library_name sbe_$view_corner -corner $corner_name $views_dir/sbe_$view_corner.lib
-write_sdc $views_dir/sbe_$view_corner.sdc
-report_worst_slack -max > $report_dir/views_$view_corner.rpt
-report_worst_slack -min >> $report_dir/views_$view_corner.rpt
 
 # abstract and netlist
-write_abstract_lef $views_dir/sbe.lef
-write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $views_dir/sbe.v
+if {$view_corner eq "SS"} {
+  write_abstract_lef $views_dir/sbe.lef
+  write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $views_dir/sbe.v
+}
