@@ -6,12 +6,176 @@ memory-pool port group. It is a flat hard block with its fabric ingress on the
 west edge, the pool port on the east edge, the eight host channels on the north
 edge, and the read path, AHB-Lite and scan on the south edge. The clock and reset
 pins stand at the southwest corner, where the switch's clock spine drops them.
-The die outline is given in *Zinderel-SBE design specification*, section Cell
-count and outline, and the ports and their protocols in *Ports, protocols and
-registers*.
+The ports and their protocols are given in *Ports, protocols and registers*, and
+the floorplan and its derivation in *Zinderel-SBE design specification*.
 
-Reset sequencing
-----------------
+Two revisions ship, base and ECO. They share the outline, the pins, the macros,
+the clock tree and the power grid, so they are placed and connected alike. What
+differs is given in `Revisions`_.
+
+Placement
+---------
+
+The block is placed unrotated, with the fabric pins facing west. Its origin is
+the lower left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+   * - die, the LEF abstract's ``SIZE``
+     - 182.304 x 123.12
+     - 22,445
+   * - core, 2.16 um inside the die on every side
+     - 177.984 x 118.80
+     - 21,144
+
+The block uses M1 to M7 for signals and M8 and M9 for its power grid. The
+abstract obstructs M1 to M9 over the whole die, apart from the pins, so the top
+routes no signal over the block and keeps its own cells outside the die outline.
+The top's power grid joins the block's M9 straps from above (see `Power`_).
+
+Pins
+----
+
+The block has 1,952 signal pins and the two supply pins ``VDD`` and ``VSS``.
+Every signal pin is on the die edge, on M4 on the west and east edges and on M5
+on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Edge
+     - Layer
+     - Pins
+     - Groups
+   * - West
+     - M4
+     - 627
+     - ``fab_``
+   * - East
+     - M4
+     - 641
+     - ``pool_``
+   * - North
+     - M5
+     - 488
+     - ``host_``, 61 pins per host in its own eighth of the west 60% of the edge,
+       host 0 at the west end
+   * - South
+     - M5
+     - 196
+     - ``clk``, ``rst_n``, ``hclk`` and ``hresetn`` at the west end, then
+       ``rdp_`` (72), ``ahb_`` (86) and ``scan_`` (34)
+
+Every output except ``fab_wr_ready`` comes straight from a register.
+``fab_wr_ready`` is its register ANDed with ``rst_n``.
+
+Views
+-----
+
+``make views`` writes each revision's views into the ``views`` folder of that
+revision's build folder (``build/sbe`` for the base, ``build/sbe_eco`` for the
+ECO), from the revision's routed database ``6_final.odb``. It builds the base
+and, when ``make eco`` has produced the ECO's database, the ECO as well, and says
+so when it has not. ``make views-eco`` fails while that database is missing.
+``make revision-views REVISION_DIR=FOLDER`` builds the views of one folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents and how it is made
+   * - ``sbe.gds``
+     - the layout, merged with the kit's cell layouts by the final stage. The
+       ten macros are empty cells, because the kit has no layout for them.
+   * - ``sbe.lef``
+     - the abstract of the routed block, with its pins, supply straps and
+       obstructions
+   * - ``sbe.v``
+     - the netlist of the routed block without fill and tap cells
+   * - ``sbe_SS.lib``, ``sbe_TT.lib``, ``sbe_FF.lib``
+     - timing models of ``func``, each written in a session that loads only its
+       own corner, so that no corner borrows another's clock-to-output. The
+       constraints of that session set no driving cell, because the top times
+       its own drivers and a driving cell would be counted into every arc.
+   * - ``sbe_SS.spef``, ``sbe_TT.spef``, ``sbe_FF.spef``
+     - the parasitics of the routed block, extracted in each corner's session.
+       ASAP7 has one set of extraction rules, so the three carry the same wires.
+   * - ``sbe_func_SS.sdc`` to ``sbe_shift_FF.sdc``
+     - the constraints of each mode at each corner, standing alone (see
+       `Port budgets`_)
+   * - ``sbe.manifest``
+     - the SHA-256 sum of every file above
+
+The models cover ``func``. Scan shift at 100 MHz is timed at the top from the
+netlist, the SPEF and the ``shift`` constraints. The model leaves out the
+exceptions between ``clk`` and ``hclk``, which end inside the block and touch
+no pin.
+
+``make views`` ends with ``scripts/check_views.py``, which fails the target on
+any of these:
+
+* a view is missing or empty;
+* the LEF does not read in OpenROAD with the technology LEF, its size is not the
+  die's, or its signal pins do not match the netlist's ports;
+* a Liberty model does not load in OpenSTA, or has no setup or clock-to-output
+  arcs;
+* the SPEF leaves a driver of the netlist unannotated;
+* a delivered SDC sources a file, leaves an endpoint unconstrained in a plain
+  OpenSTA session with the kit's Liberty, the netlist and the SPEF, or gives a
+  worst slack more than 1 ps from that of the project's own constraints (setup
+  and hold, overall and on input and output paths);
+* the worst setup slack at SS and hold slack at FF of ``func``, as the views
+  sessions time the written SPEF, differ by more than 0.1 ps from the final
+  report of the layout (``reports/final_timing.rpt`` in the revision's build
+  folder), or by more than 2 ps as OpenSTA times the delivered views. The two
+  timers differ by about 1 ps on this layout.
+
+The record of the base revision's views, with sizes and the results of these
+checks, is in ``runs/views.rst``.
+
+Clocks
+------
+
+``clk`` enters at the southwest corner pin, and the block's tree is built from
+that pin. The specification's targets are an insertion delay of at most 350 ps
+and a skew of at most 80 ps. The top balances the four engines with the mean
+clock arrival given in `Port budgets`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ``clk``, base revision
+     - SS
+     - FF
+     - Limit
+   * - insertion delay, pin to the latest register
+     - 228.6 ps
+     - 151.8 ps
+     - 350 ps
+   * - skew over every register and macro clock pin
+     - 53.7 ps
+     - 37.8 ps
+     - 80 ps
+
+These figures are from ``make clock-check`` on the layout of record
+``freeze_48``, without the derates for variation.
+
+``hclk`` is asynchronous to ``clk``. The two meet only in the register bridge,
+through two-flop synchronizers, and the top must not time paths between them.
+Neither clock is divided from the other at the boundary. The bridge's handling of
+a core reset holds for ``hclk`` periods from 2 to 7.5 ``clk`` periods, and the
+nominal ratio is 4. In scan shift both clocks run at 10 ns.
+
+Resets
+------
 
 The fabric, the hosts, the pool and the read path of the port group are reset
 together with ``rst_n``. The read path is released from reset no earlier than
@@ -23,14 +187,15 @@ lost.
 ``rst_n`` is released by the port group's reset controller in step with ``clk``,
 so that its rising edge meets the recovery time of the reset synchronizer. If it
 is released without that timing, the synchronizer can take one more edge, and the
-read path must then wait one edge more.
+read path must then wait one edge more. ``rst_n`` must meet the minimum pulse
+width of the synchronizer's asynchronous clear. In the constraints its arrival is
+bounded by one core period, with no hold or removal check.
 
-``hresetn`` follows the AHB rules. It can be asserted at any time and is released
-on an ``hclk`` edge.
+``hresetn`` follows the AHB rules. It can be asserted at any time, is released on
+an ``hclk`` edge, and acts at every ``hclk`` edge at which it is sampled low. It is
+timed as an AHB input.
 
-Each reset can be applied alone, and neither needs a minimum width. ``rst_n``
-must meet the minimum pulse width of the synchronizer's asynchronous clear, and
-``hresetn`` acts at every ``hclk`` edge at which it is sampled low. A core reset alone leaves the management domain
+Each reset can be applied alone. A core reset alone leaves the management domain
 serving AHB with ERROR responses until the register bridge sees the core up
 again, and a management reset alone leaves traffic running with the region table
 that the core holds. The outcomes of accesses around each reset are given in
@@ -39,6 +204,129 @@ that the core holds. The outcomes of accesses around each reset are given in
 After a core reset, software writes the region table and then sets ``CTRL.EN``.
 The engine accepts no write until then. An access made too soon after the reset
 ends with ERROR and is repeated.
+
+Port budgets
+------------
+
+Each budget is the outside share of the period, counted from the mean clock
+arrival at the block's registers. The top's paths to and from the pins must fit
+in that share at every corner, with the top's own drivers and wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - Outside (ps)
+     - Ports
+   * - fabric (west)
+     - 400
+     - ``fab_``
+   * - host channels (north)
+     - 550
+     - ``host_``
+   * - pool port (east)
+     - 450
+     - ``pool_``
+   * - read path (south)
+     - 450
+     - ``rdp_``, and ``scan_in`` and ``scan_out`` of chains 0 to 14
+   * - AHB-Lite (south)
+     - 2000 of 4000
+     - ``ahb_``, ``hresetn``, and ``scan_in[15]`` and ``scan_out[15]``
+
+The project's constraints find that mean in the layout itself, through a helper
+of the sign-off installation, which the switch top does not have. The delivered
+SDC carries the result as numbers instead, one file for each mode and corner. It
+names the register whose clock arrival is nearest the mean, and gives that
+register's early and late arrival under the 5% derates. OpenSTA counts a
+maximum delay from the late arrival and a minimum delay from the early one, so
+an input delay of 400 ps is written as 400 ps plus the late arrival for setup,
+and an output delay as 400 ps less it. Every output is loaded with 10 fF, and
+no driving cell is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` early
+     - ``clk`` late
+     - ``hclk`` mean
+     - ``hclk`` early
+     - ``hclk`` late
+   * - SS
+     - 185.3
+     - 169.6
+     - 201.1
+     - 52.0
+     - 47.7
+     - 56.4
+   * - TT
+     - 146.4
+     - 135.2
+     - 157.6
+     - 42.8
+     - 39.3
+     - 46.2
+   * - FF
+     - 126.5
+     - 116.5
+     - 136.5
+     - 38.0
+     - 35.0
+     - 40.9
+
+The figures are in ps, from the base revision's views of the layout of record
+``freeze_48`` (``runs/views.rst``), timed by OpenSTA on the delivered netlist and
+SPEF. They are the same in ``func`` and ``shift``, because both modes see the
+same tree. Sign-off extracts the layout again with its own rules and reads a mean
+of 194 ps at SS, so its figures differ from these by a few ps.
+
+In ``shift`` the delivered constraints hold ``scan_en`` at 1 on the scan
+flip-flops and at 0 on the clock gates, rather than at 1 on the port. OpenSTA
+passes no clock through an ICG cell whose SE is held at 1, and would leave the
+registers behind every clock gate untimed. The gates pass the clock by the same
+arc with SE at 0, and ``scan_en`` drives nothing else.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 22 for ``VDD`` and 23 for ``VSS``,
+each 1.2 um wide and running north to south over the core on a pitch of
+7.992 um. The M8 straps below them join the M1 and M2 rails through sparse via
+stacks. The top connects its grid to every M9 strap.
+
+The specification allows a static IR drop of 3% of 0.7 V, 21 mV, on each rail,
+with each macro counted at 2 mW. The drops of the block and of the top's grid
+above it add, so the limit is shared between the two levels. Sign-off measured
+the block from its M9 pins at 1.06% on ``VDD`` and 1.04% on ``VSS`` (record
+``signoff_third``). The top's grid must therefore deliver the supply to the
+block's M9 pins with at most 1.94% (13.6 mV) of drop on ``VDD`` and 1.96%
+(13.7 mV) on ``VSS`` under the block's load.
+
+Sign-off's power on the sustained workload run at TT is 99.0 mW, of which the
+macros' Liberty gives 75.6 mW. The drop figures count the macros at 2 mW each,
+as the specification asks, not at their Liberty power.
+
+Estimates
+---------
+
+The ``fakeregfile_64x64`` macro has a typical view only. Every corner times it
+with that view and twice the cell derate (10%), so every figure that rests on a
+path into or out of a macro is an estimate. These are the setup and hold slack of
+the macro paths inside the block (the worst hold path at FF ends at a macro's
+write mask pin) and the power and IR drop figures above.
+
+Scan
+----
+
+The block has full scan with 16 chains. Chains 0 to 14 are clocked by ``clk`` and
+chain 15 by ``hclk``, each from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` and
+``scan_mode`` are both high in shift and both low in functional mode. ``scan_en``
+is also the test enable of every clock gate, and ``scan_mode`` bypasses the core
+reset synchronizer. ``rst_n`` and ``hresetn`` are held high during shift.
 
 Credits
 -------
@@ -82,63 +370,43 @@ discarded. A held read can wait for as long as full writes keep chaining onto it
 line. The rules are given in *Ports, protocols and registers*, section
 Read start, done and hold.
 
-Clocks at the boundary
-----------------------
+Revisions
+---------
 
-``clk`` enters at the southwest corner pin. The block's clock tree is built from
-that pin, with an insertion delay of at most 350 ps and a skew of at most 80 ps.
-The clock tree run of the layout flow reports the insertion delay at each corner,
-and the switch top balances the four engines with that figure.
+Both revisions ship, because merging a partial write waits for the switch
+customer's approval of the ordering rule. The top instantiates one or the other,
+with the same pins, views and placement.
 
-``hclk`` is asynchronous to ``clk``. The two meet only in the register bridge,
-through two-flop synchronizers, and the top must not time paths between them.
-Neither clock is divided from the other at the boundary. The bridge's handling of
-a core reset holds for ``hclk`` periods from 2 to 7.5 ``clk`` periods, and the
-nominal ratio is 4. In scan shift both clocks run at 10 ns.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
 
-Port budgets count from the mean clock arrival at the block's registers, as
-listed in *Ports, protocols and registers*, section Ports. The top's own paths to
-the pins meet the outside share of each budget.
+   * - Item
+     - Base
+     - ECO
+   * - partial write behind a pending write to its line
+     - stalls until no write entry holds the line
+     - merges into the line's tail entry when the source host matches and no
+       BISnp of that entry has left, and stalls otherwise
+   * - ``PARAMS`` [31:24]
+     - 0x01
+     - 0x02
+   * - cells added
+     - none
+     - to be filled from the ECO's run: about 150 to 330 gates and two
+       flip-flops on the match path beside the macro write ports, the flip-flops
+       on existing clock leaves and scan chains
+   * - existing cells moved
+     - none
+     - to be filled from the ECO's run (at most 400)
+   * - build folder of the views
+     - ``build/sbe/views``
+     - ``build/sbe_eco/views``
+   * - timing, clock arrival, IR drop and power
+     - as given above
+     - to be filled from the ECO's run and its views
 
-Power
------
-
-The block's supply pins are its M9 straps, VDD and VSS. The M8 straps below them
-join the M1 and M2 rails through sparse via stacks. The top connects its grid to
-every M9 strap.
-
-The block's static IR drop is held within 3% of 0.7 V, 21 mV per rail, measured
-from its M9 pins with each macro counted at 2 mW. This is the block's share. The
-drop of the top's grid up to those pins adds to it and is budgeted by the top.
-The block draws about 40 mW at one line per ns, 20 mW of it in the macros, and the
-power from the activity of the sustained workload run replaces this estimate.
-
-Scan
-----
-
-The block has full scan with 16 chains. Chains 0 to 14 are clocked by ``clk`` and
-chain 15 by ``hclk``, each from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` and
-``scan_mode`` are both high in shift and both low in functional mode. ``scan_en``
-is also the test enable of every clock gate, and ``scan_mode`` bypasses the core
-reset synchronizer. ``rst_n`` and ``hresetn`` are held high during shift. The
-stitching run records the length of each chain.
-
-Revisions and hand-off
-----------------------
-
-Two revisions ship, because merging a partial write depends on the switch
-customer's approval of the ordering rule. The base revision stalls a partial write
-behind a pending write to its line, and the ECO revision merges it into that entry
-when it comes from the same host and the entry's snoops have not been issued.
-Both have the same pins, macros, clock tree and power grid, and
-``PARAMS`` [31:24] reads 0x01 or 0x02.
-
-Each revision is handed to the switch top with:
-
-* the GDS,
-* the LEF abstract,
-* Liberty timing models of ``func`` at SS and FF,
-* the netlist,
-* the SPEF,
-* the constraints of both modes,
-* the run records, and for the ECO revision the count of moved cells.
+The outline, the pins, the macros, the clock tree and the power grid are frozen
+for the ECO, so `Placement`_, `Pins`_ and the supply straps in `Power`_ hold for
+both. The ECO adds no port, so its constraints differ from the base's only in
+the clock arrival figures that its own views carry.
