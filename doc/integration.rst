@@ -34,9 +34,9 @@ the lower left corner of the die.
      - 21,144
 
 The block uses M1 to M7 for signals and M8 and M9 for its power grid. The
-abstract obstructs M1 to M9 over the whole die, apart from the pins, so the top
-routes no signal over the block and keeps its own cells outside the die outline.
-The top's power grid joins the block's M9 straps from above (see `Power`_).
+abstract carries the block's own shapes on M1 to M9 as obstructions. The top
+routes no signal over the block and keeps its own cells outside the die outline. Its power grid
+joins the block's M9 straps from above (see `Power`_).
 
 Pins
 ----
@@ -126,7 +126,7 @@ any of these:
   die's, or its signal pins do not match the netlist's ports;
 * a Liberty model does not load in OpenSTA, or has no setup or clock-to-output
   arcs;
-* the SPEF leaves a driver of the netlist unannotated;
+* the SPEF leaves a loaded net of the netlist unannotated;
 * a delivered SDC sources a file, leaves an endpoint unconstrained in a plain
   OpenSTA session with the kit's Liberty, the netlist and the SPEF, or gives a
   worst slack more than 1 ps from that of the project's own constraints (setup
