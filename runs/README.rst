@@ -117,6 +117,8 @@ Records
 - ``signoff_first.rst``, ``signoff_second.rst`` and ``signoff_third.rst``: the
   whole sign-off runs on ``route_repair_48``, ``hold_margin_48`` and
   ``freeze_48``.
+- ``views.rst``: the hand-off views of ``freeze_48``, the clock arrival that
+  their SDC carries, and their checks.
 
 The congestion map of the macro channels after placement of
 ``signoff_fixes_48`` is ``img/congestion_48.png``, with red for the most used

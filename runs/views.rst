@@ -1,0 +1,178 @@
+Hand-off views of the base revision
+===================================
+
+The views were written by ``make revision-views REVISION_DIR=build/sbe`` from the
+routed database of record ``freeze_48``, the layout that the third whole sign-off
+run passed. The database, DEF, GDS and netlist of that layout were taken as
+built, with its final timing report, and the layout stages were not run again.
+The target took about 13 minutes on four threads: three views sessions of the
+layout tool, six OpenSTA sessions of the project's constraints and six of the
+delivered SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - File
+     - Size
+     - Made by
+   * - ``sbe.gds``
+     - 125.6 MB
+     - copy of the final stage's GDS
+   * - ``sbe.lef``
+     - 1.16 MB
+     - ``write_abstract_lef`` in the SS session
+   * - ``sbe.v``
+     - 9.0 MB
+     - ``write_verilog`` without fill and tap cells, in the SS session
+   * - ``sbe_SS.lib``, ``sbe_TT.lib``, ``sbe_FF.lib``
+     - 5.2, 5.3 and 5.3 MB
+     - ``write_timing_model`` of ``func``, one corner a session
+   * - ``sbe_SS.spef``, ``sbe_TT.spef``, ``sbe_FF.spef``
+     - 124.8 MB each
+     - extraction in each corner's session
+   * - ``sbe_func_*.sdc``, ``sbe_shift_*.sdc``
+     - 6.5 to 7.0 kB each
+     - ``scripts/views_sdc.py``
+
+Clock arrival in the SDC
+------------------------
+
+The first views session read the constraints before the SPEF, so the sign-off
+helper chose its reference register from timing without wires. At SS it chose
+``g_snoop[0].u_snoop.bisnp_addr[5]``, which arrives at 166.4 ps early and
+197.2 ps late once the wires are read, against a mean of 185.3 ps. The session
+now reads the SPEF first.
+
+The first resolved SDC added the reference register's late arrival to every
+maximum delay and subtracted its early arrival from every maximum output delay.
+Input paths then agreed with the project's constraints, but output paths were
+31.6 ps apart at SS, the spread between the early and late arrival. OpenSTA
+counts both input and output delays from the late arrival for a maximum and from
+the early arrival for a minimum, and the generator now does the same.
+
+In ``shift``, a plain OpenSTA session of the project's constraints left 7,315
+endpoints unconstrained, and took its reference register from the ungated
+registers only (168.5 ps early and 197.6 ps late at SS, against 169.6 ps and
+201.1 ps with every register). OpenSTA passes no clock through an ICG cell
+whose SE is held at 1, as ``scan_en`` is on the port in that mode. The layout
+tool clocks those registers, and its own check listed no such endpoint. The
+delivered ``shift`` SDC holds ``scan_en`` at 1 on the scan flip-flops and at 0 on
+the clock gates, and the session that times the project's constraints holds the
+same pins before it reads them. The helper then measures every register, and the
+arrival figures of ``shift`` equal those of ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure, SS
+     - First resolved SDC
+     - This run
+   * - largest gap of a worst slack to the project's constraints, ``func``
+     - 31.6 ps (output paths)
+     - 0.000 ps
+   * - unconstrained endpoints, ``shift``
+     - 7,315
+     - 0
+   * - ``clk`` reference register, early and late
+     - 166.4 ps, 197.2 ps
+     - 169.6 ps, 201.1 ps
+
+Checks
+------
+
+``scripts/check_views.py`` ran as the last step of the target::
+
+   PASS  sbe.lef: 182.304 x 123.12 um, 1952 signal pins, 2 supply pins, netlist 1952 ports
+   PASS  sbe_SS.lib: 1979 pins, 823 setup and 2248 clock-to-output arcs
+   PASS  sbe_func_SS.sdc: setup 56.132767, hold 28.111221 ps, largest gap to the project's constraints 0.000 ps
+   PASS  sbe_shift_FF.sdc: setup 7790.526367, hold 11.800144 ps, largest gap to the project's constraints 0.001 ps
+   views check: 13 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - ``func`` SS
+     - 56.13
+     - 28.11
+     - 116.95
+     - 37.00
+     - 106.23
+     - 93.75
+   * - ``func`` TT
+     - 204.01
+     - 20.41
+     - 208.11
+     - 21.22
+     - 204.01
+     - 63.28
+   * - ``func`` FF
+     - 256.94
+     - 11.80
+     - 256.94
+     - 12.35
+     - 261.02
+     - 45.18
+   * - ``shift`` SS
+     - 7,646.37
+     - 28.11
+     - 7,646.37
+     - 37.00
+     - 7,772.43
+     - 93.75
+   * - ``shift`` TT
+     - 7,738.96
+     - 20.41
+     - 7,738.96
+     - 21.22
+     - 7,834.36
+     - 63.28
+   * - ``shift`` FF
+     - 7,790.53
+     - 11.80
+     - 7,790.53
+     - 12.35
+     - 7,870.09
+     - 45.18
+
+The worst slacks are in ps, from the delivered SDC in plain OpenSTA with the
+kit's Liberty, the netlist and the SPEF. The project's constraints gave the same
+figures to within 0.001 ps in every mode and corner.
+
+The views sessions of the layout tool, which time the written SPEF, gave setup
++55.396 ps at SS and hold +10.673 ps at FF, against +55.40 ps and +10.67 ps in
+the final report. OpenSTA on the same SPEF gives +56.13 ps and +11.80 ps. The
+two timers differ by up to 1.13 ps on this layout, and the check allows OpenSTA
+2 ps from the final report. The SPEF leaves 394 drivers without parasitics, all
+of them the CON output of a full adder that drives no load, and no loaded net.
+
+``tests/test_check_views.py`` breaks copies of these views, and the check fails
+on each: a ``clk`` arrival moved by 3 ps, a delivered SDC that sources the
+sign-off helper, a ``shift`` SDC that holds ``scan_en`` on the port again, a
+missing Liberty model and a LEF cut short.
+
+Not checked
+-----------
+
+With ``build/sbe_eco`` absent, ``make views`` built the base and printed::
+
+   views: build/sbe_eco/6_final.odb is not built, so only the base revision's views were made (make eco, then make views-eco)
+
+and ``make views-eco`` stopped with an error. A second ``make views`` found every
+input unchanged and built nothing.
+
+The ECO's database does not exist yet. ``make views-eco`` was run on a copy of
+the base database and its final report in ``build/sbe_eco``, to try the target
+on that folder, and gave the same files and the same 13 passed checks. Its
+figures say nothing of the ECO. The Liberty models were loaded but not timed in a top, the LEF was read
+but not placed in one, and the GDS is the final stage's, which sign-off checked,
+copied unchanged. No Liberty model of ``shift`` is written.
