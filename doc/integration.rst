@@ -235,7 +235,7 @@ in that share at every corner, with the top's own drivers and wires.
      - 2000 of 4000
      - ``ahb_``, ``hresetn``, and ``scan_in[15]`` and ``scan_out[15]``
 
-The project's constraints find that mean in the layout itself, through a helper
+The project's constraints find that mean in the layout itself, through procedures
 of the sign-off installation, which the switch top does not have. The delivered
 SDC carries the result as numbers instead, one file for each mode and corner. It
 names the register whose clock arrival is nearest the mean, and gives that

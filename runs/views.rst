@@ -38,11 +38,11 @@ delivered SDC.
 Clock arrival in the SDC
 ------------------------
 
-The first views session read the constraints before the SPEF, so the sign-off
-helper chose its reference register from timing without wires. At SS it chose
-``g_snoop[0].u_snoop.bisnp_addr[5]``, which arrives at 166.4 ps early and
-197.2 ps late once the wires are read, against a mean of 185.3 ps. The session
-now reads the SPEF first.
+The first views session read the constraints before the SPEF, so the SDC
+procedures of the sign-off installation chose their reference register from
+timing without wires. At SS they chose ``g_snoop[0].u_snoop.bisnp_addr[5]``,
+which arrives at 166.4 ps early and 197.2 ps late once the wires are read,
+against a mean of 185.3 ps. The session now reads the SPEF first.
 
 The first resolved SDC added the reference register's late arrival to every
 maximum delay and subtracted its early arrival from every maximum output delay.
@@ -59,8 +59,8 @@ whose SE is held at 1, as ``scan_en`` is on the port in that mode. The layout
 tool clocks those registers, and its own check listed no such endpoint. The
 delivered ``shift`` SDC holds ``scan_en`` at 1 on the scan flip-flops and at 0 on
 the clock gates, and the session that times the project's constraints holds the
-same pins before it reads them. The helper then measures every register, and the
-arrival figures of ``shift`` equal those of ``func``.
+same pins before it reads them. The sign-off procedures then measure every
+register, and the arrival figures of ``shift`` equal those of ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -156,9 +156,9 @@ two timers differ by up to 1.13 ps on this layout, and the check allows OpenSTA
 of them the CON output of a full adder that drives no load, and no loaded net.
 
 ``tests/test_check_views.py`` breaks copies of these views, and the check fails
-on each: a ``clk`` arrival moved by 3 ps, a delivered SDC that sources the
-sign-off helper, a ``shift`` SDC that holds ``scan_en`` on the port again, a
-missing Liberty model and a LEF cut short.
+on each: a ``clk`` arrival moved by 3 ps, a delivered SDC that sources the SDC
+procedures of the sign-off installation, a ``shift`` SDC that holds ``scan_en``
+on the port again, a missing Liberty model and a LEF cut short.
 
 Not checked
 -----------

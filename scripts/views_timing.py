@@ -112,7 +112,7 @@ puts "FIGURE unconstrained [llength $endpoints]"
 
 
 def time_project(views, work, mode, corner):
-    """The project's constraints with the sign-off helper, and the clock arrival that their port budgets use."""
+    """The project's constraints, through sign-off's SDC procedures, and the clock arrival behind their port budgets."""
     tag = f"reference_{mode}_{corner}"
     script = design(views, corner, work, tag)
     if mode == "shift":

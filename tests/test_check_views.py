@@ -46,7 +46,7 @@ def late_arrival_moved(text):
                   text, flags=re.M)
 
 
-def helper_sourced(text):
+def signoff_sourced(text):
     return text.replace("# port budgets count", "source /opt/signoff/sdc.tcl\n# port budgets count", 1)
 
 
@@ -64,7 +64,7 @@ def main():
     cases = []
 
     # an arrival 3 ps late, a sign-off file sourced, and shift held by the port, where the gates stop the clock
-    for name, mode, change in (("late_arrival", "func", late_arrival_moved), ("sourced_helper", "func", helper_sourced),
+    for name, mode, change in (("late_arrival", "func", late_arrival_moved), ("sourced_signoff", "func", signoff_sourced),
                                ("enable_on_port", "shift", enable_on_port)):
         folder = copy_of_views(name)
         sdc = broken_sdc(folder, mode, "SS", change)
