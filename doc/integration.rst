@@ -282,7 +282,8 @@ The figures are in ps, from the base revision's views of the layout of record
 ``freeze_48`` (``runs/views.rst``), timed by OpenSTA on the delivered netlist and
 SPEF. They are the same in ``func`` and ``shift``, because both modes see the
 same tree. Sign-off extracts the layout again with its own rules and reads a mean
-of 194 ps at SS, so its figures differ from these by a few ps.
+of 194 ps at SS, about 9 ps above the delivered figure. The delivered SDC and
+SPEF agree with each other, which is what the top's timing needs.
 
 In ``shift`` the delivered constraints hold ``scan_en`` at 1 on the scan
 flip-flops and at 0 on the clock gates, rather than at 1 on the port. OpenSTA
@@ -294,8 +295,8 @@ Power
 -----
 
 The block's supply pins are its M9 straps, 22 for ``VDD`` and 23 for ``VSS``,
-each 1.2 um wide and running north to south over the core on a pitch of
-7.992 um. The M8 straps below them join the M1 and M2 rails through sparse via
+each 1.2 um wide and running north to south over the core, the straps of each
+rail on a pitch of 7.992 um. The M8 straps below them join the M1 and M2 rails through sparse via
 stacks. The top connects its grid to every M9 strap.
 
 The specification allows a static IR drop of 3% of 0.7 V, 21 mV, on each rail,
