@@ -894,13 +894,39 @@ wire. SLVT is expected on the pop cone. The base revision closes the match loop 
 SS with +66.5 ps.
 
 The specification's estimate was about 150 gates and two flip-flops, and the
-plan's first estimate about 250 to 330 gates. A count of the parts gives about
-460 to 500 cells: the host compare, state decode and hit AND per entry (about
-290), the OR and the encoder (about 70), the 64 ``u_be`` mask gates with their
-buffers, and the selects and decision (about 30). Only one flip-flop is needed,
-the merge flag in write staging (DR-32). About 340 of these cells sit in the
-tracker band, where no free sites were reserved, so the moved-cell count is
-recorded against the limit of 400.
+plan's first estimate about 250 to 330 gates. The parts come to about 460 to 500
+cells: the host compare, state decode and hit AND per entry, the OR and the
+encoder, the 64 ``u_be`` mask gates with their buffers, and the selects and
+decision (DR-32). Only one flip-flop is needed, the merge flag in write staging.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Synthesis (record ``eco_synth``)
+     - Base
+     - ECO
+     - Added
+   * - cells
+     - 54,361
+     - 54,913
+     - +552
+   * - registers
+     - 10,202
+     - 10,203
+     - +1
+   * - tracker cells, by unit
+     - 32,343
+     - 32,910
+     - +567
+   * - line buffer cells, by unit
+     - 2,803
+     - 2,876
+     - +73
+
+Almost all of the added cells belong to the tracker and sit in its band, where
+no free sites were reserved, so the moved-cell count is recorded against the limit
+of 400.
 
 Macros, pins, clock tree and power grid are frozen, at most 400 existing cells
 move, and new flip-flops join existing clock leaves and scan chains. The ECO is a
