@@ -54,7 +54,9 @@ Constant                     Rule
 ``HOLD_FIRST_CYCLE``         the head hold also applies in the head's first match cycle (pipeline model only)
 ``HOLD_YOUNGEST``            the holds are tried youngest first (0 tries the live tail first, then the head, then the second slot)
 ``HOLD_FOLLOWS_CHAIN``       a hold moves to the successor when its entry retires with one
+``HOLD_ON_TARGET``           a read held on a head that merges is held on the merge target (pipeline model only)
 ``READ_FROM_PICK``           the macros are read at the edge that loads the pick register (0 in the RTL)
+``MERGE_SNOOPED``            a partial write also merges into a SNOOPED tail (0 in the RTL, pipeline model only)
 ============================ ============================================================
 
 Rules settled in the models
@@ -75,21 +77,24 @@ The plan leaves the following open. The models use these rules, and the RTL foll
 Results
 -------
 
-Run with Rumur 2025.02.02, 4 threads. Times are the verifier's own, compilation excluded, and include the liveness proof of the message model. The whole ``model`` target, counterexample runs included, takes about 180 s with three runs at a time.
+Run with Rumur 2025.02.02, 4 threads, by ``make model`` at commit bab981f with its ECO
+counterexample cases added, one run at a time. Times are the verifier's own, compilation
+excluded, and include the liveness proof of the message model. The whole target,
+counterexample runs and compilation included, took 11 minutes.
 
-=============================== ================================= ============ ==========
-Run                             Configuration                     States       Time (s)
-=============================== ================================= ============ ==========
-``messages_base``               2 writes, 2 reads                 1,928,203    47
-``messages_eco``                ``ECO=1``                         2,027,377    51
-``pipeline_base``               3 writes, 1 read                  5,796,641    43
-``pipeline_eco``                ``ECO=1``                         6,248,359    59
-``pipeline_eco_no_skip``        ``ECO=1 STAGING_SKIP=0``          6,087,365    44
-``pipeline_eco_early_read``     ``ECO=1 READ_FROM_PICK=1``        5,519,597    46
-``pipeline_reads``              2 writes, 2 reads                 1,072,088    14
-``pipeline_reads_head_first``   ``HOLD_HEAD_FIRST=1``             1,080,038    14
-``pipeline_eco_reads``          ``ECO=1``, 2 writes, 2 reads      1,096,330    12
-=============================== ================================= ============ ==========
+=================================== ================================= ============ ==========
+Run                                 Configuration                     States       Time (s)
+=================================== ================================= ============ ==========
+``messages_base``                   2 writes, 2 reads                 1,284,868    31
+``messages_eco``                    ``ECO=1``                         1,366,966    35
+``pipeline_base``                   3 writes, 1 read                  6,290,785    45
+``pipeline_eco``                    ``ECO=1``                         6,746,603    65
+``pipeline_eco_no_skip``            ``ECO=1 STAGING_SKIP=0``          6,573,141    65
+``pipeline_eco_early_read``         ``ECO=1 READ_FROM_PICK=1``        5,967,429    56
+``pipeline_reads``                  2 writes, 2 reads                 1,113,597    10
+``pipeline_reads_no_start_stall``   ``START_MATCH=0``                 1,092,933    10
+``pipeline_eco_reads``              ``ECO=1``, 2 writes, 2 reads      1,138,615    14
+=================================== ================================= ============ ==========
 
 The message model with 3 writes did not finish within 120 s (22.7 million states), so it runs with 2. The pipeline model with 3 writes and 2 reads did not finish within 280 s (33.9 million states), so it runs as two configurations, one with 3 writes and 1 read and one with 2 writes and 2 reads.
 
@@ -145,12 +150,24 @@ Each run below switches one fix off and must end in the recorded error. Its trac
      - ``HOLD_SECOND=0`` in the message model
      - host reads data older than its own write
      - hold on the second slot
+   * - ``merge_snooped``
+     - ``ECO=1 MERGE_SNOOPED=1``, 3 writes, 1 read
+     - an idle line's pool data lacks a merged byte
+     - merge only into a WAITING or QUEUED tail
+   * - ``merge_hold``
+     - ``ECO=1 HOLD_ON_TARGET=0``, 3 writes, 1 read
+     - read misses an earlier write
+     - hold of a merging head on the merge target
 
 In ``staging_read_race`` the shortest failure is a write from host 1 to line 1, whose mask is empty, so the entry is snooped at allocation and picked in the next cycle, one edge before its word is written. The merge of DR-3 fails the same way one cycle later.
 
 In ``chained_empty_mask`` the shortest failure is a successor that is not waiting when its predecessor retires. The same fault, seen later, sends the chained entry with an empty mask before its predecessor's completion, so its pool write arrives out of accept order.
 
 In ``read_own_write`` host 0 sends a partial write and host 2 sends a partial write to the other byte, which waits in the second slot. Host 2 then reads the line. The read is held on the head, follows it into entry 0 and is released when entry 0 retires, while host 2's write is still stalled behind it. The read path returns the line without host 2's byte. The engine never snoops the source host, so nothing would later remove that copy. The pipeline case ``second_slot`` shows the same fault with the two writes on different lines. There the write in the second slot reaches the head after the read is registered, stalls for the unheld read and lets it return the older data.
+
+In ``merge_snooped`` a partial write merges into a SNOOPED tail in the cycle in which the memory writer picks it. The macros are read at the edge at which the merge write lands, so the pool write leaves without the merged byte, and the line goes idle with the pool one byte behind.
+
+In ``merge_hold`` a read held on the head stays on the free entry's index when the head merges. Another line is then allocated to that entry and retires first, which releases the read while the merge target, with the merged byte, has not reached the pool.
 
 This case and ``chained_empty_mask`` run on one thread. With more, the first error found can be another form of the same fault, such as another host's read missing the same write, or a successor that is not waiting when its predecessor retires.
 

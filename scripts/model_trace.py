@@ -25,6 +25,12 @@ def condense(lines):
             error = found.group(2) if found.group(1) == "Assertion failed" else line.strip()
             in_trace = True
             continue
+        # a failed invariant is printed without a colon
+        broken = re.match(r'\s*invariant "(.*)" failed$', line)
+        if broken and error is None:
+            error = broken.group(1)
+            in_trace = True
+            continue
         if not in_trace:
             continue
         started = re.match(r'(Startstate|Rule) "([^"]*)"(.*) fired\.$', line)

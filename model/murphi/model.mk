@@ -55,21 +55,26 @@ $(eval $(call model_run,case_hold_order,sbe_pipeline.m,$(READS_CONFIG) HOLD_YOUN
 $(eval $(call model_run,case_second_slot,sbe_pipeline.m,$(READS_CONFIG) HOLD_SECOND=0,off,read misses an earlier write))
 $(eval $(call model_run,case_held_read_chain,sbe_messages.m,HOLD_FOLLOWS_CHAIN=0,stuck,no stale copy))
 $(eval $(call model_run,case_read_own_write,sbe_messages.m,HOLD_SECOND=0,stuck,older than its own write,1))
+$(eval $(call model_run,case_merge_snooped,sbe_pipeline.m,ECO=1 MERGE_SNOOPED=1,off,pool holds the newest data))
+$(eval $(call model_run,case_merge_hold,sbe_pipeline.m,ECO=1 HOLD_ON_TARGET=0,off,read misses an earlier write))
 
 .PHONY: model
 model: $(MODEL_RESULTS)
 
-# the counterexamples of the cases added with the second-slot hold, condensed into tests/cases
-# entries are case:model:switches, with the switches joined by +
+# the counterexamples of the cases added with the second-slot hold and with the merge, condensed
+# into tests/cases; entries are case:model:switches, with the switches joined by +
 MODEL_TRACES := second_slot:sbe_pipeline.m:MAX_WRITES=2+MAX_READS=2+HOLD_SECOND=0 \
 	hold_order:sbe_pipeline.m:MAX_WRITES=2+MAX_READS=2+HOLD_YOUNGEST=0 \
-	read_own_write:sbe_messages.m:HOLD_SECOND=0
+	read_own_write:sbe_messages.m:HOLD_SECOND=0 \
+	merge_snooped:sbe_pipeline.m:ECO=1+MERGE_SNOOPED=1 \
+	merge_hold:sbe_pipeline.m:ECO=1+HOLD_ON_TARGET=0
 
 .PHONY: model-traces
 model-traces: $(MODEL_RESULTS)
 	@for item in $(MODEL_TRACES); do \
 	  case=$${item%%:*}; rest=$${item#*:}; file=$${rest%%:*}; switch=$${rest#*:}; \
-	  python3 scripts/model_trace.py $(MODEL_BUILD)/case_$$case.log $$case "$$file, base revision, $${switch//+/ }" \
+	  revision="base revision"; case "$$switch" in *ECO=1*) revision="ECO revision";; esac; \
+	  python3 scripts/model_trace.py $(MODEL_BUILD)/case_$$case.log $$case "$$file, $$revision, $${switch//+/ }" \
 	    > tests/cases/$$case.trace || exit 1; \
 	  echo "tests/cases/$$case.trace"; \
 	done

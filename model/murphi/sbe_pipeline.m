@@ -21,6 +21,10 @@ const
   HOLD_FIRST_CYCLE: 1;
   HOLD_YOUNGEST: 1;
   HOLD_FOLLOWS_CHAIN: 1;
+  HOLD_ON_TARGET: 1;
+
+  -- 1 also merges into a SNOOPED tail (not the rule)
+  MERGE_SNOOPED: 0;
 
   -- 1 reads the macros at the edge that loads the pick register
   READ_FROM_PICK: 0;
@@ -251,7 +255,8 @@ begin
   elsif line_hit & !(head.be[0] & head.be[1]) then
     if ECO = 1 & tail != WRITE_ENTRIES
        & entries[tail].host = head.host
-       & (entries[tail].state = WAITING | entries[tail].state = QUEUED) then
+       & (entries[tail].state = WAITING | entries[tail].state = QUEUED
+          | (MERGE_SNOOPED = 1 & entries[tail].state = SNOOPED)) then
       result.decision := MERGE;
       result.target := tail;
     else
@@ -634,7 +639,7 @@ begin
   for r: ReadId do
     if reads[r].held & reads[r].on_head & leaves then
       reads[r].on_head := false;
-      if m.decision = MERGE then
+      if m.decision = MERGE & HOLD_ON_TARGET = 1 then
         reads[r].hold_index := m.target;
       else
         reads[r].hold_index := new_entry;
@@ -669,7 +674,7 @@ begin
       reads[start.id].held := true;
       if leaves then
         reads[start.id].on_head := false;
-        if m.decision = MERGE then
+        if m.decision = MERGE & HOLD_ON_TARGET = 1 then
           reads[start.id].hold_index := m.target;
         else
           reads[start.id].hold_index := new_entry;
