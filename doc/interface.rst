@@ -484,6 +484,13 @@ port in cycle 3 if that host has a credit in hand. A write that is not stalled,
 with no stalled line ahead of it in the FIFO and with a credit in hand at every
 host, sends every BISnp within 5 cycles of its acceptance.
 
+In the ECO revision a partial write can instead merge into its line's tail, as
+given in *Zinderel-SBE design specification*, section Functional ECO. A merged
+write has no entry, BISnp, pool write or completion of its own. Its bytes leave in
+the tail's pool write and are covered by the tail's BISnps, with the tail's
+outstanding mask and timing, so the bound of 5 cycles applies to allocated writes
+only (DR-29).
+
 BISnp and credits
 -----------------
 
@@ -496,8 +503,8 @@ queue slot that it frees, so the counter never exceeds 16. A credit sampled at
 edge *c* can serve a pick in cycle *c* + 1, and that BISnp is on the port in cycle
 *c* + 3.
 
-Each write sends one BISnp to every host in its outstanding mask, which is the
-sharer mask of its line less the source host. A chained write sends its BISnps
+Each allocated write sends one BISnp to every host in its outstanding mask, which
+is the sharer mask of its line less the source host. A chained write sends its BISnps
 only after the completion of its predecessor has been taken.
 
 BIRsp
@@ -554,8 +561,10 @@ the read is held on the youngest write of its line accepted at or before edge
 
 If none holds the line, the read is not held. A read held on the second slot is
 held on the head from the edge at which the head leaves. A read held on the head
-is held on the entry that the head is allocated to, from the edge of the
-allocation, or directly when the head is allocated in cycle *r*. When the entry
+is held on the entry that the head is allocated to, or in the ECO revision merges
+into, from the edge after that decision, or directly when that decision is taken
+in cycle *r*. A read held on an entry returns the bytes of every write merged into
+it, including writes accepted after the read's start (DR-31). When the entry
 that a read is held on retires and has a successor, the hold moves to the
 successor at the same edge.
 
@@ -697,7 +706,10 @@ value that it writes to clear the counters or inject a parity error.
   allocates that line. Writing 0 cancels a pending injection. A ``CTRL`` write in
   the cycle in which the injection is taken wins, and the bit keeps the written
   value. The line reaches the pool with ``pool_wr_poison`` high if any byte is
-  enabled.
+  enabled. In the ECO revision a merge neither takes nor applies the injection,
+  and its bytes are written with true parity. A merge that rewrites every
+  enabled byte of an injected line therefore clears its poison, because poison
+  is high only while some enabled byte keeps inverted parity (DR-28).
 * ``CNT_CLEAR`` written 1 clears every counter at the core edge after the edge at
   which the write takes effect. The clear wins over the events of that cycle, so
   an event that would have entered a count at the clearing edge or the edge after
@@ -735,6 +747,11 @@ OR of the masks of every valid region that holds its line, looked up in the cycl
 in which the write is matched. A region write takes effect at one core edge, and
 a write matched in that cycle still sees the old table. Software that changes a
 region while writes to it are in flight cannot tell which mask those writes take.
+In the ECO revision a write that merges into a tail is covered by the tail's
+BISnps, whose mask was looked up when the tail was matched, so a region change
+applies to a line only once the writes already accepted to that line have
+retired. Software that needs the new mask to hold waits for ``STATUS.IDLE``
+(DR-30).
 
 Counters
 ~~~~~~~~
@@ -743,6 +760,11 @@ Counters count up at ``clk`` and wrap at 2^32. Every event is registered before
 it is added, so an event of cycle *k* is in the count from edge *k* + 2. The
 match-stage events (counters 6 to 10) are registered once more in the tracker and
 are in the count from edge *k* + 3 for a decision in cycle *k*.
+
+No counter counts merges in the ECO revision. A merged write counts in
+``LINES_ACCEPTED`` only, so at idle, with no counter wrapped or cleared and no
+completion ignored, ``LINES_ACCEPTED`` less ``LINES_RETIRED`` is the number of
+merges (DR-29).
 
 .. list-table::
    :header-rows: 1
@@ -775,13 +797,14 @@ are in the count from edge *k* + 3 for a decision in cycle *k*.
    * - 7
      - ``LINE_STALL_CYCLES``
      - cycles in which a partial head stalls behind a write to its line and not
-       on a read
+       on a read (in the ECO revision, only a head that cannot merge)
    * - 8
      - ``CHAINED_WRITES``
      - full writes allocated as a successor
    * - 9
      - ``FULL_STALL_CYCLES``
-     - cycles in which the head stalls only for want of a free entry
+     - cycles in which the head stalls only for want of a free entry (a merge
+       never counts here)
    * - 10
      - ``READS_HELD``
      - read starts that are held
@@ -887,8 +910,9 @@ or to the edge at which a port is sampled, as above.
    * - Write to L accepted after a read of L was held
      - The held read does not stall it. A full write chains, and the hold follows
        the chain to it. A partial write is allocated once no entry holds L, as the
-       hold falls. The order of the read's data and that write's BISnp at a host
-       is free.
+       hold falls, or in the ECO revision merges into L's tail when the merge rule
+       holds, and the read then returns its bytes. The order of the read's data
+       and that write's BISnp at a host is free.
    * - Several reads of L while a write to L is stalled
      - Reads valid and not held when the write entered the match stage stall it.
        Later reads are held and do not stall it, so the write waits only for the
@@ -914,16 +938,67 @@ or to the edge at which a port is sampled, as above.
      - ``fab_wr_ready`` falls in the next cycle. Lines in the FIFO go on, and
        ``fab_wr_ready`` returns one cycle after the picker makes a round-robin
        pick.
-   * - Partial write to L from host *h* behind a live entry of L, base revision
+   * - Partial write to L behind a live entry of L, base revision
      - Stalls until no write entry holds L.
-   * - Partial write to L from host *h* behind L's tail from host *h* in WAITING
-       or QUEUED, ECO revision (DR-7)
-     - Merged into the tail. No entry is allocated, the tail's outstanding mask
-       is kept, and the pool write carries the OR of both byte enables.
-   * - Merge into an entry that becomes SNOOPED in the same cycle, ECO revision
-       (DR-3)
-     - The memory writer skips the entry while its word is in write staging, so
-       the pool write carries the merged bytes.
+   * - Partial write to L from host *h*, L's tail from host *h* and WAITING or
+       QUEUED, ECO revision (DR-7)
+     - Merged into the tail in that cycle. No entry is allocated, the tail keeps
+       its state, link and outstanding mask, and its pool write carries the
+       bytes of both writes, the later write's where both are enabled, with the
+       OR of both byte enables. The merge goes ahead with no free entry.
+   * - Partial write to L from host *g*, L's tail from host *h* other than *g*,
+       ECO revision
+     - Stalls as in the base revision, also when an older entry of L is from
+       host *g*.
+   * - Partial write to L whose tail is ISSUED, SNOOPED or SENT, ECO revision
+     - Stalls as in the base revision.
+   * - Partial write to L matched in the cycle in which L's tail, QUEUED, has its
+       first BISnp on a port (it becomes ISSUED at the next edge), ECO revision
+     - Merged. The merged bytes are written at the edge at which a BIRsp for that
+       BISnp can first clear its bit.
+   * - Partial write to L matched in the cycle in which L's WAITING tail is
+       released, ECO revision
+     - Merged. If the tail becomes SNOOPED at the next edge, the memory writer
+       skips it while the merge is in write staging, and the pool write carries
+       the merged bytes (DR-3).
+   * - Partial write to L whose tail is in write staging (allocated in the
+       previous cycle), ECO revision
+     - Merged. The macros write the tail's line and then the merged bytes on
+       consecutive edges, and ``u_be`` takes the tail's enables in full and then
+       ORs the new ones.
+   * - Partial write to L whose tail is a chained WAITING entry, ECO revision
+     - Merged into the tail, never into its predecessor. The merged bytes reach
+       the pool with the tail, after the predecessor's completion.
+   * - Several partial writes to L from host *h* in a row, L's tail from host
+       *h* and WAITING or QUEUED, ECO revision
+     - Each merges into the same tail, one a cycle, in accept order. Base
+       revision: each stalls in turn and is allocated after the line empties.
+   * - Partial write with no byte enable, ECO revision
+     - Merges when the rule holds and writes no byte. It has no pool write of its
+       own. Base revision: it stalls behind a live entry of its line, and once
+       allocated it reaches the pool with ``pool_wr_be`` zero.
+   * - Full write to L behind L's tail from any host, ECO revision
+     - Chains as in the base revision and becomes the tail. Later partial writes
+       from its host merge into it.
+   * - Read start of L registered at the edge at which a partial write to L that
+       can merge enters the match stage, ECO revision (DR-5)
+     - The write stalls in that cycle only, and the read is held on it. In the
+       next cycle the write merges and the read is held on the tail.
+   * - Read held on a head that merges, or a read start held on the head in the
+       cycle in which it merges, ECO revision
+     - The hold moves to the merge target at the next edge. ``rdp_hold`` falls
+       only after the target, with the merged bytes, and any successor have
+       retired.
+   * - Read start of L while L's tail is WAITING or QUEUED, and a partial write
+       from the tail's host merges into it later, ECO revision
+     - The read is held on the tail and returns the merged bytes too.
+   * - ``CTRL.PAR_INJECT`` set while a partial write merges, ECO revision
+     - The merge neither takes nor applies the injection. Its bytes get true
+       parity, and the next allocated line takes the injection.
+   * - Region write and a partial write that merges in the same cycle, ECO
+       revision
+     - The merged write takes the tail's outstanding mask, whatever the table
+       holds.
    * - Region write and a write matched in the same cycle
      - The write takes the old table. From software the order is free.
    * - ``CNT_CLEAR`` and counted events in one cycle
