@@ -50,3 +50,9 @@ CI_TOOLS := gatesyn laypnr eqcheck signoff verilator
 .PHONY: tools-present
 tools-present:
 	@for tool in $(CI_TOOLS); do command -v $$tool > /dev/null || { echo "missing on PATH: $$tool"; exit 1; }; done
+
+# functional ECO: flow/eco.tcl takes the patched netlist in through the netlist update of layout/update_netlist.tcl
+layout_eco = BUILD_DIR=$(1) BASE_DIR=$(2) ECO_NETLIST=$(3) NETLIST_UPDATE=tools/layout/update_netlist.tcl \
+	NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) \
+	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(1)/logs/6_final.log flow/eco.tcl > /dev/null \
+	|| { tail -n 30 $(1)/logs/6_final.log; exit 1; }

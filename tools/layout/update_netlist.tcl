@@ -1,0 +1,1 @@
+update_netlist $eco_netlist
