@@ -37,12 +37,12 @@ fi
 endef
 
 STAGES := floorplan place cts route final
-FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl),$(shell find flow -type f 2>/dev/null | sort))
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views eco,flow/$(stage).tcl),$(shell find flow -type f 2>/dev/null | sort))
 FORCE:
 
 
-.PHONY: clock-check slvt-check script-tests
-.PHONY: bench bench-four-state model synth synth-units floorplan place cts route final views equivalence early \
+.PHONY: clock-check slvt-check script-tests eco-grid-check
+.PHONY: bench bench-four-state model synth synth-units floorplan place cts route final eco views equivalence early \
 	ci-flow ci ci-signoff floorplan-check scan-check x-check signoff clean
 
 # testbench
@@ -125,14 +125,42 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call by_content,$@,flow/route.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_route,route))
 
+# The ECO folder holds the same final files as the base, and is made from the base by the ECO stage below.
+ECO_DIR := build/$(DESIGN)_eco
+ifneq ($(BUILD_DIR),$(ECO_DIR))
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb FORCE
 	$(call by_content,$@,flow/final.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,6_final,final))
+endif
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb
+
+# functional ECO on the routed base: the patched netlist takes the base's scan chains, then the ECO stage places,
+# stitches and routes the change
+BASE_DIR ?= build/$(DESIGN)
+ECO_SYNTH := $(ECO_DIR)/synth/$(DESIGN).v
+ECO_NETLIST := $(ECO_DIR)/eco/netlist.v
+CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+$(ECO_NETLIST): $(ECO_SYNTH) $(BASE_DIR)/6_final.odb scripts/eco_netlist.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_netlist.py --base $(BASE_DIR)/6_final.v --patched $(ECO_SYNTH) --out $@ \
+		--report $(ECO_DIR)/eco/netlist.rpt --lef $(CELL_LEFS)
+
+$(ECO_DIR)/6_final.odb: $(ECO_NETLIST) $(BASE_DIR)/6_final.odb FORCE
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	$(call by_content,$@,flow/eco.tcl $(ECO_NETLIST) $(BASE_DIR)/6_final.odb $(FLOW_SHARED) $(CONSTRAINTS) scripts/picture.tcl,$(LAYOUT_VERSION),$(call layout_eco,$(ECO_DIR),$(BASE_DIR),$(ECO_NETLIST)))
+
+eco: $(ECO_DIR)/6_final.odb
+	@cat $(ECO_DIR)/reports/eco_changes.rpt
+
+# the supply wires and vias below M8 are the base's
+eco-grid-check: $(ECO_DIR)/6_final.odb
+	python3 scripts/eco_power_grid.py --base $(BASE_DIR)/6_final.def --eco $(ECO_DIR)/6_final.def
 
 # hand-off views, one session a corner
 VIEWS_DIR := $(BUILD_DIR)/views
