@@ -153,7 +153,7 @@ $(ECO_NETLIST): $(ECO_SYNTH) $(BASE_DIR)/6_final.odb scripts/eco_netlist.py
 
 $(ECO_DIR)/6_final.odb: $(ECO_NETLIST) $(BASE_DIR)/6_final.odb FORCE
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	$(call by_content,$@,flow/eco.tcl $(ECO_NETLIST) $(BASE_DIR)/6_final.odb $(FLOW_SHARED) $(CONSTRAINTS) scripts/picture.tcl,$(LAYOUT_VERSION),$(call layout_eco,$(ECO_DIR),$(BASE_DIR),$(ECO_NETLIST)))
+	$(call by_content,$@,flow/eco.tcl $(ECO_NETLIST) $(BASE_DIR)/6_final.odb $(FLOW_SHARED) $(CONSTRAINTS) scripts/picture.tcl scripts/eco_picture.py,$(LAYOUT_VERSION),$(call layout_eco,$(ECO_DIR),$(BASE_DIR),$(ECO_NETLIST)))
 
 eco: $(ECO_DIR)/6_final.odb
 	@cat $(ECO_DIR)/reports/eco_changes.rpt
@@ -190,11 +190,14 @@ equivalence: $(EQUIVALENCE_DATABASE)
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff-early -j $(NUM_THREADS)
 
-floorplan-check: $(BUILD_DIR)/3_place.odb
-	BUILD_DIR=$(BUILD_DIR) python3 scripts/check_floorplan.py
+# The ECO has no placement stage of its own, so its floorplan is judged on its final DEF.
+FLOORPLAN_STAGE := $(if $(filter $(ECO_DIR),$(BUILD_DIR)),6_final,3_place)
+
+floorplan-check: $(BUILD_DIR)/$(FLOORPLAN_STAGE).odb
+	BUILD_DIR=$(BUILD_DIR) python3 scripts/check_floorplan.py --def $(BUILD_DIR)/$(FLOORPLAN_STAGE).def
 
 # scan shift through every chain of the final netlist
-SCAN_CHECK_DIR ?= build/dft/scan_shift
+SCAN_CHECK_DIR ?= build/dft/$(notdir $(BUILD_DIR))/scan_shift
 
 scan_check = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) python3 scripts/scan_shift.py --work $(SCAN_CHECK_DIR)
 
@@ -202,7 +205,7 @@ scan-check:
 	$(scan_check)
 
 # control outputs after reset in the four-state simulator
-X_CHECK_DIR ?= build/dft/x_check
+X_CHECK_DIR ?= build/dft/$(notdir $(BUILD_DIR))/x_check
 X_CHECK_FILES ?= $(RTL_FILES)
 
 x_check = scripts/x_check.sh $(X_CHECK_DIR) $(call four_state_rtl,x_check_tb,$(X_CHECK_FILES) $(BENCH_MODELS) scripts/x_check.sv)

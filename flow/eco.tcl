@@ -380,20 +380,30 @@ repair_design
 repair_timing -setup -skip_last_gasp -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp -skip_cell_moves
 hold_others 0
-report_moved "repair"
+
+# Repair shifts a few held cells by a site to make room, so they go back to their places and the new cells are
+# legalized around them.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} { continue }
+  lassign [dict get $base_cells $name] master x y orient
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+  }
+}
 set repair_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $base_cells $name] && ![dict exists $new_names $name]} { lappend repair_cells $inst }
 }
 puts "repair cells: [llength $repair_cells]"
-if {[llength $repair_cells] > 0} {
-  global_route -start_incremental
-  place_new_cells
-  touch_cells $repair_cells
-  destroy_wires
-  global_route -end_incremental
-}
+global_route -start_incremental
+place_new_cells
+touch_cells $repair_cells
+destroy_wires
+global_route -end_incremental
+report_moved "repair"
 foreach inst $repair_cells { dict set new_names [$inst getName] 1 }
 set new_names [dict keys $new_names]
 
@@ -497,8 +507,11 @@ exec klayout -zz -r [file join $flow_dir .. scripts gds_merge.py] \
 set handle [open $report_dir/eco_cells.txt w]
 foreach name $new_names { puts $handle $name }
 close $handle
-set band [list [expr {$band_x0 / double($dbu) - 4}] [expr {$band_y0 / double($dbu)}] \
-  [expr {$band_x1 / double($dbu) + 10}] [expr {$band_y1 / double($dbu)}]]
 exec env QT_QPA_PLATFORM=offscreen DEF=$build_dir/6_final.def IMAGE=$report_dir/6_final.png \
-  ECO_IMAGE=$report_dir/eco_rows.png ECO_AREA=$band ECO_CELLS=$report_dir/eco_cells.txt \
   openroad -exit -no_splash -threads $::env(NUM_THREADS) [file join $flow_dir .. scripts picture.tcl] >@ stdout
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set rows [lmap value [list $band_x0 $band_y0 $band_x1 $band_y1] { expr {$value / double($dbu)} }]
+set area [list [expr {[lindex $rows 0] - 2 * $eco_band_width}] [expr {[lindex $rows 1] - 2}] \
+  [expr {[lindex $rows 2] + $eco_band_width}] [expr {[lindex $rows 3] + 2}]]
+exec $python [file join $flow_dir .. scripts eco_picture.py] --def $build_dir/6_final.def --cells $report_dir/eco_cells.txt \
+  --lef {*}$cell_lefs {*}$macro_lefs --area {*}$area --rows {*}$rows --out $report_dir/eco_rows.png >@ stdout

@@ -34,17 +34,3 @@ if {[info exists ::env(CONGESTION_IMAGE)]} {
     -display_option {{Heat Maps/Routing Congestion} true} \
     $::env(CONGESTION_IMAGE)
 }
-
-# ECO rows, with the cells that the ECO added highlighted
-if {[info exists ::env(ECO_IMAGE)]} {
-  set handle [open $::env(ECO_CELLS)]
-  foreach name [split [string trim [read $handle]] "\n"] {
-    select -type Inst -name [string map {[ \\[ ] \\] * \\* ? \\?} $name] -highlight 0
-  }
-  close $handle
-  save_image -area $::env(ECO_AREA) -width $width \
-    -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-    -display_option {{Nets/Signal} false} -display_option {{Nets/Clock} false} \
-    -display_option {{Layers/M8} false} -display_option {{Layers/M9} false} \
-    $::env(ECO_IMAGE)
-}
