@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 DESIGN := sbe
 BUILD_DIR ?= build/$(DESIGN)
+ECO_BUILD_DIR := build/$(DESIGN)_eco
 NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -12,9 +13,10 @@ SDC_FUNC := constraints/sbe_func.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+DESIGN_JSON ?= design.json
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
 RTL_FILES := $(call design_list,["files"])
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 BENCH_FILES := $(call design_list,["bench"]["files"])
 BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
 
@@ -41,21 +43,21 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views eco,flow/$(stage).tc
 FORCE:
 
 
-.PHONY: clock-check slvt-check script-tests eco-grid-check
+.PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench ci-eco eco-grid-check eco-equivalence eco-checks
 .PHONY: bench bench-four-state model synth synth-units floorplan place cts route final eco views equivalence early \
 	ci-flow ci ci-signoff floorplan-check scan-check x-check signoff clean
 
 # testbench
 BENCH_DIR := $(BUILD_DIR)/bench
 BENCH_BINARY := $(BENCH_DIR)/$(BENCH_TOP)
-BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 $(BENCH_BINARY): FORCE
 	@mkdir -p $(BENCH_DIR)
 	$(call by_content,$@,$(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES),$(SIM_VERSION),$(call bench_build,$(BENCH_DIR)))
 
 bench: $(BENCH_BINARY)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	@passed=0; failed=0; \
 	while read -r words; do \
 		name=$$(echo "$$words" | tr -d '+' | tr ' ' ','); \
@@ -73,7 +75,7 @@ bench: $(BENCH_BINARY)
 # the same runs in the four-state simulator
 bench-four-state:
 	@mkdir -p $(BENCH_DIR)/four_state
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/four_state/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/four_state/runs.txt
 	@passed=0; failed=0; \
 	while read -r words; do \
 		name=$$(echo "$$words" | tr -d '+' | tr ' ' ','); \
@@ -125,9 +127,8 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call by_content,$@,flow/route.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_route,route))
 
-# The ECO folder holds the same final files as the base, and is made from the base by the ECO stage below.
-ECO_DIR := build/$(DESIGN)_eco
-ifneq ($(BUILD_DIR),$(ECO_DIR))
+# The ECO folder holds the same final files as the base, and the ECO stage makes them from the base's.
+ifneq ($(BUILD_DIR),$(ECO_BUILD_DIR))
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb FORCE
 	$(call by_content,$@,flow/final.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,6_final,final))
 endif
@@ -137,30 +138,6 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb
-
-# functional ECO on the routed base: the patched netlist takes the base's scan chains, then the ECO stage places,
-# stitches and routes the change
-BASE_DIR ?= build/$(DESIGN)
-ECO_SYNTH := $(ECO_DIR)/synth/$(DESIGN).v
-ECO_NETLIST := $(ECO_DIR)/eco/netlist.v
-CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
-
-$(ECO_NETLIST): $(ECO_SYNTH) $(BASE_DIR)/6_final.odb scripts/eco_netlist.py
-	@mkdir -p $(dir $@)
-	python3 scripts/eco_netlist.py --base $(BASE_DIR)/6_final.v --patched $(ECO_SYNTH) --out $@ \
-		--report $(ECO_DIR)/eco/netlist.rpt --lef $(CELL_LEFS)
-
-$(ECO_DIR)/6_final.odb: $(ECO_NETLIST) $(BASE_DIR)/6_final.odb FORCE
-	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	$(call by_content,$@,flow/eco.tcl $(ECO_NETLIST) $(BASE_DIR)/6_final.odb $(FLOW_SHARED) $(CONSTRAINTS) scripts/picture.tcl scripts/eco_picture.py,$(LAYOUT_VERSION),$(call layout_eco,$(ECO_DIR),$(BASE_DIR),$(ECO_NETLIST)))
-
-eco: $(ECO_DIR)/6_final.odb
-	@cat $(ECO_DIR)/reports/eco_changes.rpt
-
-# the supply wires and vias below M8 are the base's
-eco-grid-check: $(ECO_DIR)/6_final.odb
-	python3 scripts/eco_power_grid.py --base $(BASE_DIR)/6_final.def --eco $(ECO_DIR)/6_final.def
 
 # hand-off views, one session a corner
 VIEWS_DIR := $(BUILD_DIR)/views
@@ -191,7 +168,7 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff-early -j $(NUM_THREADS)
 
 # The ECO has no placement stage of its own, so its floorplan is judged on its final DEF.
-FLOORPLAN_STAGE := $(if $(filter $(ECO_DIR),$(BUILD_DIR)),6_final,3_place)
+FLOORPLAN_STAGE := $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),6_final,3_place)
 
 floorplan-check: $(BUILD_DIR)/$(FLOORPLAN_STAGE).odb
 	BUILD_DIR=$(BUILD_DIR) python3 scripts/check_floorplan.py --def $(BUILD_DIR)/$(FLOORPLAN_STAGE).def
@@ -213,6 +190,71 @@ x_check = scripts/x_check.sh $(X_CHECK_DIR) $(call four_state_rtl,x_check_tb,$(X
 x-check:
 	@$(x_check)
 
+# ECO revision: eco/*.patch applied to a copy of rtl/ and tb/, then the base targets on that copy
+ECO_SOURCE_DIR := $(ECO_BUILD_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_SOURCE_DIR)/design.json
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD_DIR) DESIGN_JSON=$(ECO_DESIGN)
+
+eco_source = rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR) && cp -r rtl tb design.json $(ECO_SOURCE_DIR)/ \
+	&& for patch in $(ECO_PATCHES); do patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $$patch || exit 1; done \
+	&& python3 scripts/eco_design.py $(ECO_SOURCE_DIR)
+
+$(ECO_DESIGN): FORCE
+	@mkdir -p $(ECO_BUILD_DIR)
+	$(call by_content,$@,$(shell find rtl tb -type f | sort) design.json $(ECO_PATCHES) scripts/eco_design.py,,$(eco_source))
+
+eco-src: $(ECO_DESIGN)
+
+eco-synth: $(ECO_DESIGN)
+	$(ECO_MAKE) synth
+
+eco-bench: $(ECO_DESIGN)
+	$(ECO_MAKE) bench
+
+# functional ECO on the routed base: the patched netlist takes the base's scan chains, then the ECO stage places,
+# stitches and routes the change
+BASE_DIR ?= build/$(DESIGN)
+ECO_SYNTH := $(ECO_BUILD_DIR)/synth/$(DESIGN).v
+ECO_NETLIST := $(ECO_BUILD_DIR)/eco/netlist.v
+
+ifneq ($(BUILD_DIR),$(ECO_BUILD_DIR))
+$(ECO_SYNTH): $(ECO_DESIGN) FORCE
+	$(ECO_MAKE) synth
+endif
+
+CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+$(ECO_NETLIST): $(ECO_SYNTH) $(BASE_DIR)/6_final.odb scripts/eco_netlist.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_netlist.py --base $(BASE_DIR)/6_final.v --patched $(ECO_SYNTH) --out $@ \
+		--report $(ECO_BUILD_DIR)/eco/netlist.rpt --lef $(CELL_LEFS)
+
+$(ECO_BUILD_DIR)/6_final.odb: $(ECO_NETLIST) $(BASE_DIR)/6_final.odb FORCE
+	@mkdir -p $(ECO_BUILD_DIR)/logs $(ECO_BUILD_DIR)/reports
+	$(call by_content,$@,flow/eco.tcl $(ECO_NETLIST) $(BASE_DIR)/6_final.odb $(FLOW_SHARED) $(CONSTRAINTS) scripts/picture.tcl scripts/eco_picture.py,$(LAYOUT_VERSION),$(call layout_eco,$(ECO_BUILD_DIR),$(BASE_DIR),$(ECO_NETLIST)))
+
+eco: $(ECO_BUILD_DIR)/6_final.odb
+	@cat $(ECO_BUILD_DIR)/reports/eco_changes.rpt
+
+# the supply wires and vias below M8 are the base's
+eco-grid-check: $(ECO_BUILD_DIR)/6_final.odb
+	python3 scripts/eco_power_grid.py --base $(BASE_DIR)/6_final.def --eco $(ECO_BUILD_DIR)/6_final.def
+
+# the ECO's routed netlist against the patched RTL
+eco-equivalence: $(ECO_BUILD_DIR)/6_final.odb
+	$(ECO_MAKE) equivalence EQUIVALENCE_DATABASE=$(ECO_BUILD_DIR)/6_final.odb
+
+# the own checks of the final layout, on the ECO
+eco-checks: $(ECO_BUILD_DIR)/6_final.odb
+	status=0; \
+	for check in clock-check slvt-check floorplan-check scan-check x-check; do \
+		$(ECO_MAKE) $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-grid-check || status=1; \
+	exit $$status
+
 # continuous integration
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -221,8 +263,13 @@ ci-signoff:
 
 ci-flow: $(BUILD_DIR)/3_place.odb
 
+# the ECO revision's lock, design and testbench checks on the patched copy
+ci-eco: $(ECO_DESIGN)
+	signoff run signoff/sbe_eco.toml --only lock,design,bench --out build/signoff-ci-eco -j $(NUM_THREADS)
+
 ci:
 	$(MAKE) ci-signoff
+	$(MAKE) ci-eco
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -259,4 +306,4 @@ signoff: $(BUILD_DIR)/6_final.odb
 	exit $$status
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff-ci build/signoff-early
+	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR) build/signoff-ci build/signoff-ci-eco build/signoff-early

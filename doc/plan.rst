@@ -77,7 +77,9 @@ The match stage makes one of the following decisions, in this order of priority.
    when the head is in its first cycle in the match stage (DR-5). That read is
    held on the head, so the stall does not repeat.
 2. A partial write that hits a live write entry stalls until no write entry holds
-   its line.
+   its line. In the ECO revision it first merges into the line's tail, with or
+   without a free entry, when the merge rule of `Functional ECO`_ holds, and
+   stalls only otherwise (DR-35).
 3. No free write entry stalls the head.
 4. A full write that hits a live write entry is allocated as the new tail of that
    line and waits on the old tail (chaining).
@@ -778,23 +780,169 @@ sparse stacks. The M9 straps are the block's supply pins.
 Functional ECO
 --------------
 
-The ECO revision merges a partial write into the tail entry of its line when the
-source host matches and no BISnp of that entry has left yet (the tail is WAITING
-or QUEUED). A read hit still stalls first. The merge writes only the new bytes
-into the data and parity macros and ORs the byte enables by writing ones into
-``u_be`` under the new byte enables. No entry is allocated, and the tail keeps its
-outstanding mask. The merge write lands two edges after the decision, before any
-BIRsp for that entry can be taken, and the memory writer skips the word in write
-staging, which covers a merge into an entry that becomes snooped in the same
-cycle (DR-3). A read held on the head that merges is held on the merge target.
-``PARAMS`` reads revision 0x02.
+The ECO revision merges a partial write into the tail entry of its line instead
+of stalling it. The merge takes the place of decision 2 of the match stage and
+leaves the other decisions as they are. The base revision's RTL and layout stay
+frozen, and the ECO revision is built from them (see `ECO build`_).
 
-The base revision already stores the source host and the state of every entry,
-so the ECO adds about 250 to 330 gates and two flip-flops on the match path
-beside the macro write ports (DR-13). Macros, pins, clock tree and power grid are
-frozen, at most 400 existing cells move, and new flip-flops join existing clock
-leaves and scan chains. The ECO is a script on the routed database, proved
-equivalent to the changed RTL and signed off again with the same limits.
+Merge rule
+~~~~~~~~~~
+
+In the match stage of cycle *k*, a partial head merges into entry T when all of
+the following hold:
+
+* no read stalls the head (decision 1 keeps its priority),
+* T is the live tail of the head's line,
+* T's source host equals the head's host,
+* T's state register holds WAITING or QUEUED at edge *k*.
+
+A partial head that hits a live write entry of its line and fails any of the last
+three conditions stalls as in the base revision. A merge needs no free entry, so
+decision 3 never stalls it. Full writes never merge and chain as before. A write
+with no byte enable is a partial write and merges like any other, writing no
+byte.
+
+The merge allocates no entry. T keeps its address, host, state, tail bit,
+successor link and outstanding mask, the snoop units get no notice, and the head
+leaves the ingress FIFO at edge *k* + 1 as after an allocation. The next line is
+matched in cycle *k* + 1 against the same entries, so a run of partial writes from
+one host to one line merges into one tail, one write a cycle, for as long as that
+tail is WAITING or QUEUED. Only the tail's host is compared, because its
+outstanding mask already excludes that host and stays valid for the merged bytes.
+
+The state is taken from the register, so a QUEUED tail whose first BISnp is on a
+port in cycle *k*, and which becomes ISSUED at edge *k* + 1, still merges. That
+BISnp's BIRsp is sampled at edge *k* + 1 at the earliest and clears its bit at
+*k* + 2, the edge at which the merged bytes are written. A tail that is WAITING at
+edge *k* and released at *k* + 1 also merges (DR-34).
+
+Merge pipeline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge or cycle
+     - Action
+   * - Cycle *k*
+     - Match stage: the merge decision and the merge target T, in parallel with
+       the write hit. The head pops. A read held on the head, or a start held on
+       the head in this cycle, takes T as its hold index.
+   * - Edge *k* + 1
+     - Write staging loads the line, its byte enables, T as the index and a merge
+       flag. ``stage_valid`` is set as for an allocation. No entry field changes.
+   * - Cycle *k* + 1
+     - The memory writer does not pick T, because T is in write staging.
+   * - Edge *k* + 2
+     - The macros write word T. ``u_data0`` to ``u_data7`` and ``u_parity`` take
+       the new bytes and their parity under the new byte enables. ``u_be`` writes
+       ones under the new byte enables, which ORs them into the stored enables.
+
+``u_be`` is written in full at an allocation and under the new byte enables at a
+merge, so its write mask is the merge flag's only use beside the parity inject. A
+merge neither takes nor applies ``CTRL.PAR_INJECT``. Its bytes are written with
+true parity, and a pending injection waits for the next allocation.
+
+The earliest read of T's word after a merge is at edge *k* + 4. The earliest case
+is a WAITING tail with an empty outstanding mask whose predecessor retires at edge
+*k* + 1. T becomes SNOOPED at *k* + 1, the memory writer skips it in cycle *k* + 1
+while it is in write staging, picks it in cycle *k* + 2 and reads the macros at
+*k* + 4 (DR-3). The skip is a second guard, since a pick in cycle *k* + 1 would
+read at *k* + 3, which is still after the merge write.
+
+Two writes to one word can be staged on consecutive edges: an allocation of T
+then a merge into T, or two merges. The macros write them in accept order, and
+the later write's bytes win where both are enabled.
+
+Changed logic
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Change
+   * - ``sbe_tracker``
+     - For each entry, a merge candidate bit from registers (tail, WAITING or
+       QUEUED, host equal to the head's host), ANDed with the entry's address hit.
+       Their OR is the merge decision, and a 48-to-6 encoder gives T. The head
+       pops on an allocation or a merge, and the read holds on the head take T
+       on a merge. ``LINE_STALL_CYCLES`` counts only the stalls that remain.
+   * - ``sbe_linebuf``
+     - The staging index takes T on a merge, a merge flag register beside the
+       staging registers, the ``u_be`` write mask and the parity inject gated by
+       it.
+   * - ``sbe_regs``
+     - ``PARAMS`` revision 0x02.
+   * - ``sbe``
+     - The merge valid and index from the tracker to the line buffer.
+
+The candidate bit depends only on registers and is ready early in the cycle. Its
+AND with the address hit and the 48-way OR are as deep as the write hit. The
+allocation keeps the base revision's expression (no read stall, no partial hit, a
+free entry) and never waits for the merge hit, so the 20 levels of the allocation
+path are unchanged. Only the pop of the head, write staging and the hold target
+of reads on the head take the merge decision. The new path runs from the hit
+through the merge AND, the OR and the pop decision to the head registers, about
+20 levels as well (DR-33). The candidate bits, the merge OR and the encoder are
+therefore placed in the tracker band beside the write hit, and only the ``u_be``
+mask gates and the staging index select go beside the macro write ports, because
+a round trip from the tracker band to the ECO rows and back costs about 100 ps of
+wire. SLVT is expected on the pop cone. The base revision closes the match loop at
+SS with +66.5 ps.
+
+The specification's estimate was about 150 gates and two flip-flops, and the
+plan's first estimate about 250 to 330 gates. The parts come to about 460 to 500
+cells: the host compare, state decode and hit AND per entry, the OR and the
+encoder, the 64 ``u_be`` mask gates with their buffers, and the selects and
+decision (DR-32). Only one flip-flop is needed, the merge flag in write staging.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Synthesis (record ``eco_synth``)
+     - Base
+     - ECO
+     - Added
+   * - cells
+     - 54,361
+     - 54,913
+     - +552
+   * - registers
+     - 10,202
+     - 10,203
+     - +1
+   * - tracker cells, by unit
+     - 32,343
+     - 32,910
+     - +567
+   * - line buffer cells, by unit
+     - 2,803
+     - 2,876
+     - +73
+
+Almost all of the added cells belong to the tracker and sit in its band, where
+no free sites were reserved, so the moved-cell count is recorded against the limit
+of 400.
+
+Macros, pins, clock tree and power grid are frozen, at most 400 existing cells
+move, and new flip-flops join existing clock leaves and scan chains. The ECO is a
+script on the routed database, proved equivalent to the changed RTL and signed
+off again with the same limits.
+
+ECO build
+~~~~~~~~~
+
+``rtl/`` and ``tb/`` stay the base revision. The ECO's RTL change is
+``eco/rtl.patch`` and its testbench change ``eco/tb.patch``, both unified diffs.
+``make eco-src`` applies every patch in ``eco/`` to a copy under
+``build/sbe_eco/src`` with a ``design.json`` that names the copy, and
+``make eco-synth`` synthesizes it with the base revision's script into
+``build/sbe_eco/synth/sbe.v``. The ECO revision is signed off with
+``signoff/sbe_eco.toml``, which includes the same locked limits.
 
 Verification
 ------------
