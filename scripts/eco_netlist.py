@@ -13,6 +13,7 @@ SCAN_CELL = re.compile(r"^SDFHx\d+_ASAP7_75t_\w+$")
 PLAIN_FLOP = re.compile(r"^DFFHQNx\d+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
+ANONYMOUS = re.compile(r"^_\d+_$")
 
 
 class NetlistError(Exception):
@@ -215,6 +216,15 @@ def main():
             name = patched_flops[key]
             if patched.instances[name]["pins"].get("QN", "").startswith("eco_scan_"):
                 changed.setdefault(name, name)
+
+        # Synthesis numbers its gates afresh in every run, so a gate of the patched netlist can carry the name of an
+        # unrelated base gate. Those names are given a prefix, which keeps every new cell apart from the base's.
+        for name, inst in patched.instances.items():
+            if ANONYMOUS.match(name):
+                new_name = "eco" + name
+                if new_name in base.instances:
+                    raise NetlistError(f"{arguments.base}: {new_name} is taken")
+                changed[name] = new_name
 
         statements = list(patched.statements)
         for name, new_name in changed.items():
