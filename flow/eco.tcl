@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -134,13 +135,14 @@ foreach inst $new_cells {
 set new_cells $kept
 puts "new flops: [llength $new_flops]"
 
-# The netlist update leaves each new cell beside its pins, not on a legal site. Cells are legalized there and not
-# pulled into the ECO rows, because a cone that lies in the tracker band would then cross the band twice on the match
-# loop. Cells between the decision and the write staging find the free sites of the ECO rows.
+# The netlist update leaves each new cell beside its pins, not on a legal site. Cells that feed all 48 entries at
+# once then sit in one heap in the tracker band, which no router clears, so the new cells are spread by the global
+# placer around the locked base before they are legalized. They are not pulled into the ECO rows, because a cone
+# that lies in the tracker band would then cross the band twice on the match loop.
 foreach inst $new_cells { $inst setPlacementStatus PLACED }
 
-# Only new cells may move, so every other cell is locked while the placer runs.
-proc place_new_cells {} {
+# Only new cells may move, so every other cell is locked while the placers run.
+proc with_base_locked {body} {
   set saved {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $::base_cells [$inst getName]]} {
@@ -148,12 +150,17 @@ proc place_new_cells {} {
       $inst setPlacementStatus LOCKED
     }
   }
-  set status [catch {detailed_placement} message]
+  set status [catch {uplevel 1 $body} message]
   foreach {inst placement} $saved { $inst setPlacementStatus $placement }
   if {$status} { error $message }
-  check_placement -verbose
 }
-place_new_cells
+
+set eco_place_density 0.7
+with_base_locked {
+  global_placement -incremental -routability_driven -density $eco_place_density -random_seed 1
+  detailed_placement
+}
+check_placement -verbose
 report_moved "placement"
 
 # clock leaves
@@ -377,8 +384,8 @@ set new_names [dict create]
 foreach inst $new_cells { dict set new_names [$inst getName] 1 }
 hold_others 1
 repair_design
-repair_timing -setup -skip_last_gasp -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin -skip_last_gasp -skip_cell_moves
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
 hold_others 0
 
 # Repair shifts a few held cells by a site to make room, so they go back to their places and the new cells are
@@ -399,7 +406,8 @@ foreach inst [$block getInsts] {
 }
 puts "repair cells: [llength $repair_cells]"
 global_route -start_incremental
-place_new_cells
+with_base_locked { detailed_placement }
+check_placement -verbose
 touch_cells $repair_cells
 destroy_wires
 global_route -end_incremental
@@ -408,14 +416,30 @@ foreach inst $repair_cells { dict set new_names [$inst getName] 1 }
 set new_names [dict keys $new_names]
 
 # detailed route
+set eco_route_iterations 6
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && ![dict exists $base_unrouted [$net getName]]} {
     incr rerouted
   }
 }
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+# The tracker band was already the most crowded part of the base, and the change adds a 48-way OR and encoder there.
+# An incremental route of the touched nets alone did not close in it (about 3,000 violations left after a dozen
+# iterations), so a short incremental try is followed, if it leaves violations, by a route of every signal net
+# but the clock tree's from fresh guides, as the base's own route was made.
+set drc_report $report_dir/eco_route_drc.rpt
+set route_layers [list -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]]
+detailed_route -output_drc $drc_report {*}$route_layers -droute_end_iter $eco_route_iterations -verbose 1
+set full_reroute [expr {[file size $drc_report] > 0}]
+if {$full_reroute} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -congestion_report_file $report_dir/eco_congestion.rpt
+  detailed_route -output_drc $drc_report {*}$route_layers -verbose 1
+}
 report_moved "detailed routing"
 
 # fill
@@ -484,6 +508,7 @@ puts $report "new flops [llength $new_flops]"
 puts $report "new cells in the ECO rows $in_rows"
 puts $report "repair cells [llength $repair_cells]"
 puts $report "nets rerouted $rerouted"
+puts $report "full reroute $full_reroute"
 puts $report "run time [expr {[clock seconds] - $started}] s"
 close $report
 
