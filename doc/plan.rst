@@ -944,6 +944,32 @@ ECO build
 ``build/sbe_eco/synth/sbe.v``. The ECO revision is signed off with
 ``signoff/sbe_eco.toml``, which includes the same locked limits.
 
+``make eco`` builds the ECO layout from the base revision's routed database
+``build/sbe/6_final.odb``. It writes ``6_final.odb``, ``.def``, ``.v`` and
+``.gds`` into ``build/sbe_eco`` under the base's file names, so that sign-off and
+the own checks take either revision by its folder. The stage runs as follows.
+
+1. The patched netlist takes the base's scan flops, scan enables and chain order
+   by register name, and its numbered gates get the prefix ``eco``.
+2. The layout tool's netlist update brings that netlist into the base database.
+   It keeps every cell whose signal it proves unchanged, adds the new gates
+   beside their pins and removes the gates left without loads.
+3. A new flip-flop becomes the scan twin of its cell, joins the nearest leaf net
+   under its own clock gate, and enters the nearest scan chain of its clock after
+   the nearest cell. No clock buffer is added.
+4. The new cells are spread by the global placer and legalized while every base
+   cell is locked. They stay beside their pins rather than in the ECO rows,
+   because most of the change lies in the tracker band.
+5. Setup and hold are repaired with every base cell and every untouched net held,
+   so only new cells are added or sized.
+6. The touched nets are routed incrementally. If that leaves violations, every
+   signal net but the clock tree's is routed again from fresh guides.
+
+``make eco-equivalence`` proves the ECO's routed netlist equal to the patched
+RTL, ``make eco-checks`` runs the own checks of a final layout on the ECO folder,
+and ``make eco-grid-check`` compares the supply wires and vias of M1 to M7 with
+the base's.
+
 Verification
 ------------
 
