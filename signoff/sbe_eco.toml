@@ -92,3 +92,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after the first global placement"
+
+# The ECO is made on the base revision's routed database, so the boundary, the clock tree and the top of the power
+# grid stay as the base has them. The power grid below M8 is held by scripts/eco_power_grid.py.
+[frozen]
+start = "build/sbe/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9"]
+except = ["u_linebuf.stage_merge*"]
+reason = "the merge flag of write staging is the ECO's one new flip-flop, and it joins an existing leaf net of the clk tree, which gains that sink and no cell"
+
+# at most 400 cells of the base may move
+[[goal]]
+figure = "cells_moved"
+max = 400
+
+# the size of the change, recorded
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
