@@ -252,7 +252,7 @@ eco-checks: $(ECO_BUILD_DIR)/6_final.odb
 	for check in clock-check slvt-check floorplan-check scan-check x-check; do \
 		$(ECO_MAKE) $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-grid-check || status=1; \
+	python3 scripts/eco_power_grid.py --base $(BASE_DIR)/6_final.def --eco $(ECO_BUILD_DIR)/6_final.def || status=1; \
 	exit $$status
 
 # continuous integration
