@@ -94,6 +94,16 @@ standard cell and macro area of the final stage.
      - 0
      - 12,501 um2
      - head address registers, placed WNS +67.18 ps, the frozen RTL, SIGNOFF PASS
+   * - ``eco_merge``
+     - ECO netlist of 686bd5b on ``freeze_48``
+     - GDS
+     - +20.08 ps
+     - 0
+     - +12.13 ps
+     - 0
+     - 0
+     - 12,692 um2
+     - functional ECO, 0 cells moved, 2,413 added, signal nets routed again
 
 Records
 -------
@@ -117,6 +127,8 @@ Records
 - ``signoff_first.rst``, ``signoff_second.rst`` and ``signoff_third.rst``: the
   whole sign-off runs on ``route_repair_48``, ``hold_margin_48`` and
   ``freeze_48``.
+- ``eco_merge.rst``: the functional ECO on the routed base, the runs of it that
+  did not route, and its figures against the base.
 
 The congestion map of the macro channels after placement of
 ``signoff_fixes_48`` is ``img/congestion_48.png``, with red for the most used
