@@ -13,6 +13,10 @@ SDC_FUNC := constraints/sbe_func.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
+# The ECO folder is built from the patched copy that make eco-src writes, whichever target names it.
+ifeq ($(BUILD_DIR),$(ECO_BUILD_DIR))
+DESIGN_JSON ?= $(ECO_BUILD_DIR)/src/design.json
+endif
 DESIGN_JSON ?= design.json
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
 RTL_FILES := $(call design_list,["files"])
