@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 DESIGN := sbe
 BUILD_DIR ?= build/$(DESIGN)
+ECO_BUILD_DIR := build/$(DESIGN)_eco
 NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -12,6 +13,10 @@ SDC_FUNC := constraints/sbe_func.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
+# The ECO folder is built from the patched copy that make eco-src writes, whichever target names it.
+ifeq ($(BUILD_DIR),$(ECO_BUILD_DIR))
+DESIGN_JSON ?= $(ECO_BUILD_DIR)/src/design.json
+endif
 DESIGN_JSON ?= design.json
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
 RTL_FILES := $(call design_list,["files"])
@@ -42,8 +47,8 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl) f
 FORCE:
 
 
-.PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench ci-eco
-.PHONY: bench bench-four-state model synth synth-units floorplan place cts route final views views-base views-eco revision-views equivalence early \
+.PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench ci-eco eco-grid-check eco-equivalence eco-checks
+.PHONY: bench bench-four-state model synth synth-units floorplan place cts route final eco views views-base views-eco revision-views equivalence early \
 	ci-flow ci ci-signoff floorplan-check scan-check x-check signoff clean
 
 # testbench
@@ -138,8 +143,11 @@ $(BUILD_DIR)/5_3_detail.odb: $(BUILD_DIR)/5_2_hold.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_3_detail.odb FORCE
 	$(call by_content,$@,flow/route_fix.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_route,route_fix))
 
+# The ECO folder holds the same final files as the base, and the ECO stage makes them from the base's.
+ifneq ($(BUILD_DIR),$(ECO_BUILD_DIR))
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb FORCE
 	$(call by_content,$@,flow/final.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,6_final,final))
+endif
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
@@ -201,11 +209,14 @@ equivalence: $(EQUIVALENCE_DATABASE)
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff-early -j $(NUM_THREADS)
 
-floorplan-check: $(BUILD_DIR)/3_place.odb
-	BUILD_DIR=$(BUILD_DIR) python3 scripts/check_floorplan.py
+# The ECO has no placement stage of its own, so its floorplan is judged on its final DEF.
+FLOORPLAN_STAGE := $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),6_final,3_place)
+
+floorplan-check: $(BUILD_DIR)/$(FLOORPLAN_STAGE).odb
+	BUILD_DIR=$(BUILD_DIR) python3 scripts/check_floorplan.py --def $(BUILD_DIR)/$(FLOORPLAN_STAGE).def
 
 # scan shift through every chain of the final netlist
-SCAN_CHECK_DIR ?= build/dft/scan_shift
+SCAN_CHECK_DIR ?= build/dft/$(notdir $(BUILD_DIR))/scan_shift
 
 scan_check = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) python3 scripts/scan_shift.py --work $(SCAN_CHECK_DIR)
 
@@ -213,7 +224,7 @@ scan-check:
 	$(scan_check)
 
 # control outputs after reset in the four-state simulator
-X_CHECK_DIR ?= build/dft/x_check
+X_CHECK_DIR ?= build/dft/$(notdir $(BUILD_DIR))/x_check
 X_CHECK_FILES ?= $(RTL_FILES)
 
 x_check = scripts/x_check.sh $(X_CHECK_DIR) $(call four_state_rtl,x_check_tb,$(X_CHECK_FILES) $(BENCH_MODELS) scripts/x_check.sv)
@@ -222,7 +233,6 @@ x-check:
 	@$(x_check)
 
 # ECO revision: eco/*.patch applied to a copy of rtl/ and tb/, then the base targets on that copy
-ECO_BUILD_DIR := build/sbe_eco
 ECO_SOURCE_DIR := $(ECO_BUILD_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_SOURCE_DIR)/design.json
@@ -243,6 +253,49 @@ eco-synth: $(ECO_DESIGN)
 
 eco-bench: $(ECO_DESIGN)
 	$(ECO_MAKE) bench
+
+# functional ECO on the routed base: the patched netlist takes the base's scan chains, then the ECO stage places,
+# stitches and routes the change
+BASE_DIR ?= build/$(DESIGN)
+ECO_SYNTH := $(ECO_BUILD_DIR)/synth/$(DESIGN).v
+ECO_NETLIST := $(ECO_BUILD_DIR)/eco/netlist.v
+
+ifneq ($(BUILD_DIR),$(ECO_BUILD_DIR))
+$(ECO_SYNTH): $(ECO_DESIGN) FORCE
+	$(ECO_MAKE) synth
+endif
+
+CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+$(ECO_NETLIST): $(ECO_SYNTH) $(BASE_DIR)/6_final.odb scripts/eco_netlist.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_netlist.py --base $(BASE_DIR)/6_final.v --patched $(ECO_SYNTH) --out $@ \
+		--report $(ECO_BUILD_DIR)/eco/netlist.rpt --lef $(CELL_LEFS)
+
+$(ECO_BUILD_DIR)/6_final.odb: $(ECO_NETLIST) $(BASE_DIR)/6_final.odb FORCE
+	@mkdir -p $(ECO_BUILD_DIR)/logs $(ECO_BUILD_DIR)/reports
+	$(call by_content,$@,flow/eco.tcl $(ECO_NETLIST) $(BASE_DIR)/6_final.odb $(FLOW_SHARED) $(CONSTRAINTS) scripts/picture.tcl scripts/eco_picture.py,$(LAYOUT_VERSION),$(call layout_eco,$(ECO_BUILD_DIR),$(BASE_DIR),$(ECO_NETLIST)))
+
+eco: $(ECO_BUILD_DIR)/6_final.odb
+	@cat $(ECO_BUILD_DIR)/reports/eco_changes.rpt
+
+# the supply wires and vias below M8 are the base's
+eco-grid-check: $(ECO_BUILD_DIR)/6_final.odb
+	python3 scripts/eco_power_grid.py --base $(BASE_DIR)/6_final.def --eco $(ECO_BUILD_DIR)/6_final.def
+
+# the ECO's routed netlist against the patched RTL
+eco-equivalence: $(ECO_BUILD_DIR)/6_final.odb
+	$(ECO_MAKE) equivalence EQUIVALENCE_DATABASE=$(ECO_BUILD_DIR)/6_final.odb
+
+# the own checks of the final layout, on the ECO
+eco-checks: $(ECO_BUILD_DIR)/6_final.odb
+	status=0; \
+	for check in clock-check slvt-check floorplan-check scan-check x-check; do \
+		$(ECO_MAKE) $$check || status=1; \
+	done; \
+	python3 scripts/eco_power_grid.py --base $(BASE_DIR)/6_final.def --eco $(ECO_BUILD_DIR)/6_final.def || status=1; \
+	exit $$status
 
 # continuous integration
 CI_CHECKS ?= lock,design,bench,coverage,mutants

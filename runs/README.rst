@@ -104,6 +104,16 @@ standard cell and macro area of the final stage.
      - 0
      - 12,023 um2
      - hold repaired with the fast corner alone and on extracted routes, macros clocked ahead, 3,674 hold buffers, sign-off setup +47.3 ps and hold +3.5 ps
+   * - ``eco_merge``
+     - ECO netlist of 686bd5b on ``freeze_48``
+     - GDS
+     - +20.08 ps
+     - 0
+     - +12.13 ps
+     - 0
+     - 0
+     - 12,692 um2
+     - functional ECO, 0 cells moved, 2,413 added, signal nets routed again
 
 Records
 -------
@@ -132,6 +142,8 @@ Records
   ``freeze_48``.
 - ``views.rst``: the hand-off views of ``freeze_48``, the clock arrival that
   their SDC carries, and their checks.
+- ``eco_merge.rst``: the functional ECO on the routed base, the runs of it that
+  did not route, and its figures against the base.
 
 The congestion map of the macro channels after placement of
 ``signoff_fixes_48`` is ``img/congestion_48.png``, with red for the most used
