@@ -209,11 +209,13 @@ equivalence: $(EQUIVALENCE_DATABASE)
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff-early -j $(NUM_THREADS)
 
-# The ECO has no placement stage of its own, so its floorplan is judged on its final DEF.
+# The ECO has no placement stage of its own, so its floorplan is judged on its final DEF. The final stage drops the
+# placement's partial blockages, so the channels and the ECO band are those of the base's placement.
 FLOORPLAN_STAGE := $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),6_final,3_place)
+FLOORPLAN_BLOCKAGES = $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),--blockages $(BASE_DIR)/3_place.def)
 
 floorplan-check: $(BUILD_DIR)/$(FLOORPLAN_STAGE).odb
-	BUILD_DIR=$(BUILD_DIR) python3 scripts/check_floorplan.py --def $(BUILD_DIR)/$(FLOORPLAN_STAGE).def
+	BUILD_DIR=$(BUILD_DIR) python3 scripts/check_floorplan.py --def $(BUILD_DIR)/$(FLOORPLAN_STAGE).def $(FLOORPLAN_BLOCKAGES)
 
 # scan shift through every chain of the final netlist
 SCAN_CHECK_DIR ?= build/dft/$(notdir $(BUILD_DIR))/scan_shift

@@ -10,6 +10,8 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 EDGE_OF_PREFIX = {"fab_": "west", "pool_": "east", "host_": "north", "rdp_": "south", "ahb_": "south", "scan_": "south"}
 CORNER_PORTS = ("clk", "rst_n", "hclk", "hresetn")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+# fill and decap cells of a final DEF give way to an ECO, so they leave the band free
+FILL_PREFIXES = ("FILLER", "DECAP")
 MACRO = "fakeregfile_64x64"
 SCAN_CELL = re.compile(r"^SDFHx\d_ASAP7_75t_\w+$")
 PLAIN_FLOP = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
@@ -161,6 +163,7 @@ def main():
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser = argparse.ArgumentParser(description="Check the placed design against the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", default=os.path.join(build_dir, "3_place.def"))
+    parser.add_argument("--blockages", help="DEF whose partial blockages stand for the placement's, for a final DEF that has none")
     parser.add_argument("--settings", default=os.path.join(REPO, "flow", "settings.tcl"))
     parser.add_argument("--netlist", default=os.path.join(build_dir, "synth", "sbe.v"))
     parser.add_argument("--platform", default=platform)
@@ -173,6 +176,8 @@ def main():
         sizes = read_lef_sizes(lefs)
         masters = read_netlist_masters(arguments.netlist)
         design = read_def(arguments.def_file)
+        if arguments.blockages:
+            design["blockages"] = read_def(arguments.blockages)["blockages"]
     except (OSError, InputError, ValueError) as error:
         print(f"FAIL input: {error}")
         return 1
@@ -272,7 +277,7 @@ def main():
     else:
         used = 0.0
         for value in components.values():
-            if value["x"] is None or value["master"] == MACRO:
+            if value["x"] is None or value["master"] == MACRO or value["master"].startswith(FILL_PREFIXES):
                 continue
             cell_width, cell_height = sizes.get(value["master"], (0.0, 0.0))
             overlap_x = min(value["x"] + cell_width, eco_box[2]) - max(value["x"], eco_box[0])
