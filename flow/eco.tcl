@@ -385,7 +385,7 @@ foreach inst $new_cells { dict set new_names [$inst getName] 1 }
 hold_others 1
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin_estimate -skip_last_gasp
 hold_others 0
 
 # Repair shifts a few held cells by a site to make room, so they go back to their places and the new cells are
