@@ -337,7 +337,21 @@ script-tests: views-base
 		echo "== $$test"; BUILD_DIR=$(BUILD_DIR) python3 $$test || status=1; \
 	done; exit $$status
 
-signoff: $(BUILD_DIR)/6_final.odb
+# both revisions, the ECO after the base whose routed database it starts from; each runs even if the other fails
+.PHONY: signoff-base signoff-eco
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-eco: $(ECO_BUILD_DIR)/6_final.odb
+	signoff run signoff/sbe_eco.toml -j $(NUM_THREADS); status=$$?; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+signoff-base: $(BUILD_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS); status=$$?; \
 	for check in $(OWN_CHECKS); do \
 		BUILD_DIR=$(BUILD_DIR) python3 $$check || status=1; \
