@@ -2117,6 +2117,11 @@ module sbe_tb;
     $finish;
   end
 
+  // Each test runs in a process of its own. The simulator compiles every process as one function with
+  // all its tasks inlined, and a single process holding every test took about 18 minutes to compile.
+  event start_workload, start_chain, start_read, start_picker, start_retire, start_order, start_regs,
+        start_core_reset, start_mgmt_reset, start_random, start_model_case;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2125,19 +2130,100 @@ module sbe_tb;
     start_bench();
     read_params();
     case (test_name)
-      "workload":   test_workload();
-      "chain":      test_chain();
-      "read":       test_read();
-      "picker":     test_picker();
-      "retire":     test_retire();
-      "order":      test_order();
-      "regs":       test_regs();
-      "core_reset": test_core_reset();
-      "mgmt_reset": test_mgmt_reset();
-      "random":     test_random();
-      "model_case": test_model_case();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":   -> start_workload;
+      "chain":      -> start_chain;
+      "read":       -> start_read;
+      "picker":     -> start_picker;
+      "retire":     -> start_retire;
+      "order":      -> start_order;
+      "regs":       -> start_regs;
+      "core_reset": -> start_core_reset;
+      "mgmt_reset": -> start_mgmt_reset;
+      "random":     -> start_random;
+      "model_case": -> start_model_case;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        drain();
+        finish_bench();
+      end
     endcase
+  end
+
+  initial begin
+    @(start_workload);
+    test_workload();
+    drain();
+    finish_bench();
+  end
+
+  initial begin
+    @(start_chain);
+    test_chain();
+    drain();
+    finish_bench();
+  end
+
+  initial begin
+    @(start_read);
+    test_read();
+    drain();
+    finish_bench();
+  end
+
+  initial begin
+    @(start_picker);
+    test_picker();
+    drain();
+    finish_bench();
+  end
+
+  initial begin
+    @(start_retire);
+    test_retire();
+    drain();
+    finish_bench();
+  end
+
+  initial begin
+    @(start_order);
+    test_order();
+    drain();
+    finish_bench();
+  end
+
+  initial begin
+    @(start_regs);
+    test_regs();
+    drain();
+    finish_bench();
+  end
+
+  // These two tests fork at their top level. Their calls stay inside a condition, because a fork at
+  // the top of a process can be split from its join in the compiled bench.
+  initial begin
+    @(start_core_reset);
+    if (test_name == "core_reset") test_core_reset();
+    drain();
+    finish_bench();
+  end
+
+  initial begin
+    @(start_mgmt_reset);
+    if (test_name == "mgmt_reset") test_mgmt_reset();
+    drain();
+    finish_bench();
+  end
+
+  initial begin
+    @(start_random);
+    test_random();
+    drain();
+    finish_bench();
+  end
+
+  initial begin
+    @(start_model_case);
+    test_model_case();
     drain();
     finish_bench();
   end
