@@ -43,7 +43,7 @@ FORCE:
 
 .PHONY: clock-check slvt-check script-tests
 .PHONY: bench bench-four-state model synth synth-units floorplan place cts route final views equivalence early \
-	ci-flow ci ci-signoff floorplan-check scan-check x-check signoff clean
+	ci-flow ci floorplan-check scan-check x-check signoff clean
 
 # testbench
 BENCH_DIR := $(BUILD_DIR)/bench
@@ -183,19 +183,56 @@ x-check:
 	@$(x_check)
 
 # continuous integration
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+# The parts run side by side, each with its own output folder and log in build/ci. A part that fails
+# shows the end of its log, the others run on, and make ci fails once all have ended.
+CI_DIR := build/ci
+CI_PARTS := ci-bench ci-mutants ci-layout ci-equivalence ci-early ci-floorplan-check
 
-ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci -j $(NUM_THREADS)
+.PHONY: $(CI_PARTS)
+
+# Threads of each part, 8 in all at any time. The testbench groups run in one sign-off run on one
+# thread, because together they end no later than the layout and its early check.
+CI_BENCH_THREADS ?= 1
+CI_MUTANT_THREADS ?= 3
+CI_LAYOUT_THREADS ?= 3
+CI_EARLY_THREADS ?= 3
+CI_EQUIVALENCE_THREADS ?= 1
+
+CI_BENCH_CHECKS := lock,design,bench,coverage
+
+define ci_part
+@mkdir -p $(CI_DIR); start=$$(date +%s); echo "$@: started"; \
+if ( $(1) ) > $(CI_DIR)/$@.log 2>&1 < /dev/null; then \
+	echo "$@: passed in $$(( $$(date +%s) - start )) s"; \
+else \
+	echo "$@: FAILED after $$(( $$(date +%s) - start )) s, the end of $(CI_DIR)/$@.log follows"; \
+	tail -n 40 $(CI_DIR)/$@.log | sed 's/^/$@| /'; \
+	exit 1; \
+fi
+endef
 
 ci-flow: $(BUILD_DIR)/3_place.odb
 
+ci-bench:
+	$(call ci_part,signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) --out build/signoff-ci-bench -j $(CI_BENCH_THREADS))
+
+ci-mutants:
+	$(call ci_part,signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-ci-mutants -j $(CI_MUTANT_THREADS))
+
+ci-layout:
+	$(call ci_part,$(MAKE) --no-print-directory ci-flow NUM_THREADS=$(CI_LAYOUT_THREADS))
+
+ci-equivalence: ci-layout
+	$(call ci_part,$(MAKE) --no-print-directory equivalence NUM_THREADS=$(CI_EQUIVALENCE_THREADS))
+
+ci-early: ci-layout
+	$(call ci_part,$(MAKE) --no-print-directory early NUM_THREADS=$(CI_EARLY_THREADS))
+
+ci-floorplan-check: ci-layout
+	$(call ci_part,$(MAKE) --no-print-directory floorplan-check)
+
 ci:
-	$(MAKE) ci-signoff
-	$(MAKE) ci-flow
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) floorplan-check
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(CI_PARTS)
 
 # the whole level from a clean build, then sign-off and the own checks
 OWN_CHECKS := $(sort $(wildcard scripts/check_*.py))
@@ -228,4 +265,4 @@ signoff: $(BUILD_DIR)/6_final.odb
 	exit $$status
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff-ci build/signoff-early
+	rm -rf $(BUILD_DIR) $(CI_DIR) build/signoff-ci-* build/signoff-early
