@@ -186,17 +186,15 @@ x-check:
 # The parts run side by side, each with its own output folder and log in build/ci. A part that fails
 # shows the end of its log, the others run on, and make ci fails once all have ended.
 CI_DIR := build/ci
-CI_PARTS := ci-bench ci-mutants ci-layout ci-equivalence ci-early ci-floorplan-check
+CI_PARTS := ci-bench ci-mutants ci-layout ci-placed
 
 .PHONY: $(CI_PARTS)
 
-# Threads of each part, 8 in all at any time. The testbench groups run in one sign-off run on one
-# thread, because together they end no later than the layout and its early check.
+# Threads of each part, 8 in all. The testbench groups share one sign-off run on one thread, and
+# still end before the layout and its checks do.
 CI_BENCH_THREADS ?= 1
 CI_MUTANT_THREADS ?= 3
-CI_LAYOUT_THREADS ?= 3
-CI_EARLY_THREADS ?= 3
-CI_EQUIVALENCE_THREADS ?= 1
+CI_LAYOUT_THREADS ?= 4
 
 CI_BENCH_CHECKS := lock,design,bench,coverage
 
@@ -222,14 +220,9 @@ ci-mutants:
 ci-layout:
 	$(call ci_part,$(MAKE) --no-print-directory ci-flow NUM_THREADS=$(CI_LAYOUT_THREADS))
 
-ci-equivalence: ci-layout
-	$(call ci_part,$(MAKE) --no-print-directory equivalence NUM_THREADS=$(CI_EQUIVALENCE_THREADS))
-
-ci-early: ci-layout
-	$(call ci_part,$(MAKE) --no-print-directory early NUM_THREADS=$(CI_EARLY_THREADS))
-
-ci-floorplan-check: ci-layout
-	$(call ci_part,$(MAKE) --no-print-directory floorplan-check)
+# checks of the placed design, one after another on the layout's threads, each even when an earlier one fails
+ci-placed: ci-layout
+	$(call ci_part,$(MAKE) --no-print-directory -j 1 -k equivalence floorplan-check early NUM_THREADS=$(CI_LAYOUT_THREADS))
 
 ci:
 	@$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(CI_PARTS)
