@@ -753,12 +753,27 @@ Clock tree, scan and power
 from the pin, balancing the gated branches, with clock wires estimated on M5 and
 M6 and strong clock buffers. A hand-built trunk is used only if the insertion
 delay is missed, and then with the gated branches balanced by hand. The macros'
-clock pins hang on the register tree. If hold at the macro inputs (50 ps in the
-macro's Liberty) costs too many delay cells, the macro clock pins are taken from
-an earlier tap. Each write entry, read entry and FIFO slot is behind its own clock
-gate, whose test enable is ``scan_en``. The project's own script reports insertion
+clock pins hang on the register tree through one buffer each, fed three levels
+above the leaves, so that the macros are clocked ahead of their staging
+registers. The macro asks 50 ps of hold at its write pins, where clock to output
+and one inverter give about 40 ps. Fed from the leaf branch, 583 of the 1,350
+write pins of the ten macros missed hold by up to 41 ps. The write paths have
+about 100 ps of setup slack at SS there and about 65 ps with the earlier clock.
+Each write entry, read entry and FIFO slot is behind its own clock gate, whose
+test enable is ``scan_en``. The project's own script reports insertion
 delay from the pin and skew over every register and macro clock pin at each
 corner.
+
+Hold is repaired in sessions that load the fast corner alone, as sign-off times
+hold, after the clock tree, on the global routes and on the extracted routes after
+detailed routing. With both corners loaded, the port budgets would refer to a
+register whose fast latency lies 6.9 ps above the fast mean, and every input path
+would be timed that much longer. The estimates before routing follow the
+extraction rules, and the last repair on the extracted routes takes what they
+miss. The hold margin of each repair is therefore only the difference between the
+layout tool's timer and sign-off's, 0.4 ps on the worst path of record
+``hold_cause_48``, taken as 2 ps. Sign-off's hold uncertainty of 8 ps is in the
+constraints and is not part of the margin.
 
 Full scan uses 16 chains, stitched by location after the first global placement.
 Chains 0 to 14 are on ``clk`` with about 670 flip-flops each, and chain 15 is on
@@ -815,19 +830,18 @@ than the RTL's author. Its twelve runs finish within 40 seconds together.
      - Checks
    * - ``test=workload``
      - distinct lines that every host shares, round trip below ``WRITE_ENTRIES``
-       cycles, prints ``FIGURE lines_per_ns`` (goal 1.0) and gives the activity
-       for power
+       cycles, accept to BISnp at most 5 cycles with a credit in hand, prints
+       ``FIGURE lines_per_ns`` (goal 1.0) and gives the activity for power
    * - ``test=chain``
      - same-line full writes in chains, partial writes behind a full write and
-       behind a chain, mixed traffic on four lines
+       behind a chain, mixed traffic on four lines, then completion of a tail and
+       a same-line full write in neighbouring cycles (DR-2)
    * - ``test=read``
      - write behind a read in flight, read start and same-line write at one edge
        (DR-5), held reads, overlapping reads of one line
    * - ``test=picker``
      - picker traffic of DR-6 and DR-17, accept to BISnp at most 5 cycles with a
        credit in hand, every entry retires
-   * - ``test=retire``
-     - completion of a tail and a same-line full write in neighbouring cycles
    * - ``test=order``
      - pool order per line with pool credit withheld, every entry reused for a
        full and then a partial write
@@ -837,6 +851,13 @@ than the RTL's author. Its twelve runs finish within 40 seconds together.
    * - ``test=core_reset``
      - core reset alone in mid-traffic, read start at the third edge, register
        access after the reset, sustained rate after the engine accepts again
+   * - ``test=reset_sync``
+     - with ``scan_mode`` low, a read start at the second edge after ``rst_n``
+       rises is lost and one at the third is taken. With ``scan_mode`` high,
+       ``rst_n`` asserted in mid-traffic clears the valid, hold and ready outputs
+       from the next edge, and ``CTRL``, ``DBG_SEL``, ``STATUS``, the counters,
+       the region table and every entry read as after reset. A start at the
+       first edge after the release is taken, and traffic runs on.
    * - ``test=mgmt_reset``
      - management reset alone during a read, an AHB write in the first cycle after
        ``hresetn`` rises, reset cutting a write at many points
@@ -846,6 +867,13 @@ than the RTL's author. Its twelve runs finish within 40 seconds together.
      - mixed traffic over a few lines, overlapping regions and withheld credit,
        checked by the scoreboard (``+seed=1`` and ``+seed=2``)
 
+The ``workload`` and ``picker`` runs time accept to BISnp for every write that
+is not stalled and has a credit in hand, from the accept edge to the cycle in
+which its last BISnp is on a port, and print the worst as ``FIGURE
+accept_to_bisnp_max``. In the ``make bench`` run of this revision both gave 3
+cycles, over 3,000 writes in ``workload`` and 532 in ``picker``, against the bound
+of 5.
+
 Sign-off checks the testbench on RTL and netlists, coverage and mutants,
 equivalence, clock-domain crossings, timing in both modes at SS and FF, the port
 budgets, electrical limits, the layout, the power grid with static IR drop, DRC
@@ -853,3 +881,55 @@ and LVS. The project's own scripts cover a scan shift simulation through every
 chain, a four-state simulation in which no control output is unknown after reset,
 clock insertion and skew, the SLVT share, and the starting utilization and
 outline. Flat timing across a hierarchy does not apply to this flat block.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The third whole sign-off run (record ``signoff_third``) left three mutants alive.
+The inverted ``rst_n`` at the scan bypass cell of the reset synchronizer
+(survivor 14) changes the core only while ``scan_mode`` is high, and the
+``reset_sync`` run is written for it. The other two sit on clock gate enables and
+are not tested, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no output can show it
+   * - ``u_ingress.head_valid_q`` stuck at 1 at the enable of
+       ``u_linebuf.g_stage[1].u_gate`` (survivor 12)
+     - The write staging of data macro 1 loads in every cycle instead of only
+       while the head is valid. The macros write only when ``stage_valid`` is
+       set, which follows an allocation, and an allocation needs a valid head, so
+       at every edge that feeds a macro write both gates load the same line. The
+       extra loads change only the macro's write data pins while its write enable
+       is low.
+   * - ``head_valid`` stuck at 1 in the load of ``u_tracker.g_write[8]``
+       (survivor 90)
+     - The address and host registers of entry 8 load while it is the lowest free
+       entry, whether or not the head is valid. The free pointer only ever names
+       a FREE entry, and the match, the snoop address reads and the pool write
+       use an entry's address only while it is allocated, where both versions
+       load the head at the allocation edge. The change reaches the ports only
+       through ``DBG_ADDR`` and the host field of ``DBG_ENTRY`` of a FREE entry,
+       which *Ports, protocols and registers* leaves undefined, so a test would
+       have to fix a value that the specification does not give.
+
+RTL proof
+~~~~~~~~~
+
+Sign-off's RTL proof leaves 7 of its 33,154 compare points to 20,000 random
+cycles (``signoff_third``): ``u_regs.resp_rdata[8]`` to ``[13]`` and ``[17]``.
+These bits carry the ``STATUS`` fields of write entries in use (bits 8 to 13) and
+read entries valid (bit 17), which ``sbe_tracker`` forms as a sum of 48 and of 16
+single valid bits. Synthesis builds each sum as a carry-save tree of full adders,
+while the RTL reads as a chain of additions, and the two share no inner signals
+for the proof to pair. The registers are kept under their RTL names and the read
+mux has no don't-care, so neither merging nor the mux is the cause. Synthesis
+builds the same tree with its most provable setting, so no synthesis setting
+removes it. The project's own equivalence check (``make equivalence``) proves the
+whole block equal to the RTL, these registers included, with the synthesis
+stages as hints. Keeping a count of entries and reads in registers, updated at
+allocation, retire, start and done, would give points that the proof pairs
+directly, but it needs an RTL change.

@@ -6,6 +6,7 @@ module sbe_tb_scoreboard
   input  logic                    rst_n,
   input  logic                    hclk,
   input  logic                    hresetn,
+  input  logic                    scan_mode,
   input  int                      cycle,
   input  int                      entries,
   input  logic                    check_latency,
@@ -64,6 +65,8 @@ module sbe_tb_scoreboard
   output int                      line_stalls,
   output int                      chained,
   output int                      full_stalls,
+  output int                      latency_max,
+  output int                      latency_count,
   output int                      snoops_to_host [HOSTS],
   output logic [31:0]             entry_expect [64],
   output logic [31:0]             entry_expect_mask [64],
@@ -83,6 +86,8 @@ module sbe_tb_scoreboard
   int count_line_stalls;
   int count_chained;
   int count_full_stalls;
+  int count_latency_max;
+  int count_latency;
   int count_snoops [HOSTS];
 
   typedef struct {
@@ -93,6 +98,7 @@ module sbe_tb_scoreboard
     int               tag;
     int               accept_edge;
     int               out_edge;
+    int               last_snoop_edge;
     int               pool_edge;
     bit               poison;
     bit               latency_check;
@@ -139,6 +145,7 @@ module sbe_tb_scoreboard
   int      pool_writes_since_reset;
   bit      judging;
   int      reset_edges;
+  int      release_edges;
 
   // shadow of the region table and control, from the AHB port
   logic [ADDR_W-1:0] region_base [REGIONS];
@@ -250,6 +257,8 @@ module sbe_tb_scoreboard
     count_line_stalls = 0;
     count_chained = 0;
     count_full_stalls = 0;
+    count_latency_max = 0;
+    count_latency = 0;
     foreach (count_snoops[h]) count_snoops[h] = 0;
     errors = count_errors;
     accepted = count_accepted;
@@ -264,6 +273,8 @@ module sbe_tb_scoreboard
     line_stalls = count_line_stalls;
     chained = count_chained;
     full_stalls = count_full_stalls;
+    latency_max = count_latency_max;
+    latency_count = count_latency;
     snoops_to_host = count_snoops;
     foreach (expect_value[e]) begin
       expect_value[e] = '0;
@@ -272,6 +283,7 @@ module sbe_tb_scoreboard
     end
     judging = 0;
     reset_edges = 0;
+    release_edges = 2;
     ahb_pending = 0;
     enable_cleared = 0;
     clear_core_state();
@@ -315,6 +327,7 @@ module sbe_tb_scoreboard
                      host, index, addr));
     end
     writes[index].snoop_mask[host] = 1'b1;
+    writes[index].last_snoop_edge = cycle;
     if (writes[index].out_edge < 0) begin
       writes[index].out_edge = cycle;
     end
@@ -454,6 +467,7 @@ module sbe_tb_scoreboard
     w.tag = -1;
     w.accept_edge = cycle;
     w.out_edge = -1;
+    w.last_snoop_edge = -1;
     w.pool_edge = -1;
     w.poison = inject_pending;
     w.credit_short = 0;
@@ -622,6 +636,7 @@ module sbe_tb_scoreboard
   endtask
 
   // latency bound from accept to BISnp
+  // a BISnp sampled at edge e was on the port in cycle e - 1, which is counted from the accept edge
   task automatic check_latencies();
     foreach (live_list[i]) begin
       automatic int index = live_list[i];
@@ -631,7 +646,14 @@ module sbe_tb_scoreboard
             writes[index].credit_short = 1;
           end
         end
-        if (cycle >= writes[index].accept_edge + 6 && !writes[index].credit_short) begin
+        if (!writes[index].credit_short && writes[index].snoop_mask == writes[index].expect_mask) begin
+          automatic int latency = writes[index].last_snoop_edge - 1 - writes[index].accept_edge;
+          count_latency++;
+          if (latency > count_latency_max) begin
+            count_latency_max = latency;
+          end
+          writes[index].latency_check = 0;
+        end else if (cycle >= writes[index].accept_edge + 6 && !writes[index].credit_short) begin
           if (writes[index].snoop_mask != writes[index].expect_mask) begin
             fail($sformatf("write %0d to line %h accepted at edge %0d: BISnp to hosts %b not sent within 5 cycles",
                            index, writes[index].line.addr, writes[index].accept_edge,
@@ -687,6 +709,8 @@ module sbe_tb_scoreboard
   endtask
 
   // core clock
+  // Without scan_mode the core leaves reset at the third edge after rst_n rises, so inputs sampled at
+  // the first two are not taken. The read path still counts a start there as its own.
   always @(posedge clk) begin
     if (!rst_n) begin
       if (fab_wr_ready) begin
@@ -696,8 +720,20 @@ module sbe_tb_scoreboard
       if (reset_edges >= 2) begin
         judging = 1;
       end
+      release_edges = 0;
       clear_core_state();
+    end else if (judging && !scan_mode && release_edges < 2) begin
+      release_edges++;
+      if (fab_wr_valid && fab_wr_ready) begin
+        fail("a line was accepted while the core is still in reset");
+      end
+      clear_core_state();
+      if (rdp_start_valid) begin
+        reads[rdp_start_id].active = 1;
+        reads[rdp_start_id].start_edge = cycle;
+      end
     end else if (judging) begin
+      release_edges = 2;
       if ($isunknown({fab_wr_ready, host_bisnp_valid, pool_wr_valid, rdp_hold})) begin
         fail("a control output is unknown after reset");
       end
@@ -773,6 +809,8 @@ module sbe_tb_scoreboard
     line_stalls <= count_line_stalls;
     chained <= count_chained;
     full_stalls <= count_full_stalls;
+    latency_max <= count_latency_max;
+    latency_count <= count_latency;
     snoops_to_host <= count_snoops;
     entry_expect <= expect_value;
     entry_expect_mask <= expect_mask;
