@@ -132,6 +132,13 @@ reads as before, in Verilator and in the four-state simulator
 (``make bench-four-state``), and an unknown test name still fails. No test,
 check or assertion changed.
 
+The merge of main at ba1b9a2 folds the retire test into the chain run and adds
+``reset_sync``. The chain process runs both tests in turn and ``reset_sync``
+has a process of its own. The bench then compiles in 96 s on four jobs with
+the sign-off's options, the twelve runs pass, and the four-state simulator
+prints the same counts as with main's dispatch. The CI runs below were made
+before that merge.
+
 Commits 694907f and 4702494 run the parts of ``make ci`` side by side under
 ``make -k``, each with its own sign-off output folder and a log in ``build/ci``.
 A part that fails prints the last 40 lines of its log, the other parts run on,
