@@ -40,6 +40,10 @@ one-minute load average at the start and end of the run.
      - 4702494
      - ``.ci/run`` from a fresh clone with an empty HOME
      - 14.6 to 11.7, up to 26
+   * - ``ci_final``
+     - 7e866db, after the merge of main
+     - ``.ci/run`` from a fresh clone with an empty HOME
+     - 8.2 to 14.5
    * - ``bench_before``
      - 59dcbd6
      - ``signoff run --only design,bench -j 8``
@@ -137,7 +141,11 @@ The merge of main at ba1b9a2 folds the retire test into the chain run and adds
 has a process of its own. The bench then compiles in 96 s on four jobs with
 the sign-off's options, the twelve runs pass, and the four-state simulator
 prints the same counts as with main's dispatch. The CI runs below were made
-before that merge.
+before that merge, except ``ci_final``. It passed in 679 s (3,968 s CPU) with
+parts of 579 s (``ci-bench``), 675 s (``ci-mutants``), 80 s (``ci-layout``) and
+563 s (``ci-placed``). Its mutant check caught 37, judged 11 as hung, proved 2
+equivalent and left 2 survivors (12 and 90). The hung ones are the long failing
+runs named below, and their logs are empty.
 
 Commits 694907f and 4702494 run the parts of ``make ci`` side by side under
 ``make -k``, each with its own sign-off output folder and a log in ``build/ci``.
