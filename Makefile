@@ -49,7 +49,7 @@ FORCE:
 
 .PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench ci-eco eco-grid-check eco-equivalence eco-checks
 .PHONY: bench bench-four-state model synth synth-units floorplan place cts route final eco views views-base views-eco revision-views equivalence early \
-	ci-flow ci ci-signoff floorplan-check scan-check x-check signoff clean
+	ci-flow ci floorplan-check scan-check x-check signoff clean
 
 # testbench
 BENCH_DIR := $(BUILD_DIR)/bench
@@ -300,24 +300,54 @@ eco-checks: $(ECO_BUILD_DIR)/6_final.odb
 	exit $$status
 
 # continuous integration
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+# The parts run side by side, each with its own output folder and log in build/ci. A part that fails
+# shows the end of its log, the others run on, and make ci fails once all have ended.
+CI_DIR := build/ci
+CI_PARTS := ci-bench ci-mutants ci-eco ci-layout ci-placed
 
-ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci -j $(NUM_THREADS)
+.PHONY: $(CI_PARTS)
+
+# Threads of each part, 9 in all. The testbench groups of each revision share one sign-off run on one thread,
+# and still end before the layout and its checks do.
+CI_BENCH_THREADS ?= 1
+CI_ECO_THREADS ?= 1
+CI_MUTANT_THREADS ?= 3
+CI_LAYOUT_THREADS ?= 4
+
+CI_BENCH_CHECKS := lock,design,bench,coverage
+
+define ci_part
+@mkdir -p $(CI_DIR); start=$$(date +%s); echo "$@: started"; \
+if ( $(1) ) > $(CI_DIR)/$@.log 2>&1 < /dev/null; then \
+	echo "$@: passed in $$(( $$(date +%s) - start )) s"; \
+else \
+	echo "$@: FAILED after $$(( $$(date +%s) - start )) s, the end of $(CI_DIR)/$@.log follows"; \
+	tail -n 40 $(CI_DIR)/$@.log | sed 's/^/$@| /'; \
+	exit 1; \
+fi
+endef
 
 ci-flow: $(BUILD_DIR)/3_place.odb
 
+ci-bench:
+	$(call ci_part,signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) --out build/signoff-ci-bench -j $(CI_BENCH_THREADS))
+
+ci-mutants:
+	$(call ci_part,signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-ci-mutants -j $(CI_MUTANT_THREADS))
+
 # the ECO revision's lock, design and testbench checks on the patched copy
-ci-eco: $(ECO_DESIGN)
-	signoff run signoff/sbe_eco.toml --only lock,design,bench --out build/signoff-ci-eco -j $(NUM_THREADS)
+ci-eco:
+	$(call ci_part,$(MAKE) --no-print-directory eco-src && signoff run signoff/sbe_eco.toml --only lock,design,bench --out build/signoff-ci-eco -j $(CI_ECO_THREADS))
+
+ci-layout:
+	$(call ci_part,$(MAKE) --no-print-directory ci-flow NUM_THREADS=$(CI_LAYOUT_THREADS))
+
+# checks of the placed design, one after another on the layout's threads, each even when an earlier one fails
+ci-placed: ci-layout
+	$(call ci_part,$(MAKE) --no-print-directory -j 1 -k equivalence floorplan-check early NUM_THREADS=$(CI_LAYOUT_THREADS))
 
 ci:
-	$(MAKE) ci-signoff
-	$(MAKE) ci-eco
-	$(MAKE) ci-flow
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) floorplan-check
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(CI_PARTS)
 
 # the whole level from a clean build, then sign-off and the own checks
 OWN_CHECKS := $(sort $(wildcard scripts/check_*.py))
@@ -364,4 +394,4 @@ signoff-base: $(BUILD_DIR)/6_final.odb
 	exit $$status
 
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR) build/signoff-ci build/signoff-ci-eco build/signoff-early
+	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR) $(CI_DIR) build/signoff-ci-* build/signoff-early
