@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 DESIGN := sbe
 BUILD_DIR ?= build/$(DESIGN)
+ECO_BUILD_DIR := build/$(DESIGN)_eco
 NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -12,6 +13,10 @@ SDC_FUNC := constraints/sbe_func.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
+# The ECO folder is built from the patched copy that make eco-src writes, whichever target names it.
+ifeq ($(BUILD_DIR),$(ECO_BUILD_DIR))
+DESIGN_JSON ?= $(ECO_BUILD_DIR)/src/design.json
+endif
 DESIGN_JSON ?= design.json
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
 RTL_FILES := $(call design_list,["files"])
@@ -42,9 +47,9 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl) f
 FORCE:
 
 
-.PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench ci-eco
-.PHONY: bench bench-four-state model synth synth-units floorplan place cts route final views equivalence early \
-	ci-flow ci ci-signoff floorplan-check scan-check x-check signoff clean
+.PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench ci-eco eco-grid-check eco-equivalence eco-checks
+.PHONY: bench bench-four-state model synth synth-units floorplan place cts route final eco views views-base views-eco revision-views equivalence early \
+	ci-flow ci floorplan-check scan-check x-check signoff clean
 
 # testbench
 BENCH_DIR := $(BUILD_DIR)/bench
@@ -138,8 +143,11 @@ $(BUILD_DIR)/5_3_detail.odb: $(BUILD_DIR)/5_2_hold.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_3_detail.odb FORCE
 	$(call by_content,$@,flow/route_fix.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_route,route_fix))
 
+# The ECO folder holds the same final files as the base, and the ECO stage makes them from the base's.
+ifneq ($(BUILD_DIR),$(ECO_BUILD_DIR))
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb FORCE
 	$(call by_content,$@,flow/final.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,6_final,final))
+endif
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
@@ -147,15 +155,41 @@ cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb
 
-# hand-off views, one session a corner
-VIEWS_DIR := $(BUILD_DIR)/views
+# hand-off views of one revision, from the routed database in REVISION_DIR
+REVISION_DIR ?= $(BUILD_DIR)
+ECO_DIR := build/$(DESIGN)_eco
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_THREADS := $(shell echo $$(( $(NUM_THREADS) < 4 ? $(NUM_THREADS) : 4 )))
+VIEW_INPUTS := flow/views.tcl flow/settings.tcl $(CONSTRAINTS) $(wildcard scripts/views_*.py) scripts/check_views.py
+VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
 
-views: $(BUILD_DIR)/6_final.odb
-	@mkdir -p $(VIEWS_DIR)
-	$(foreach corner,$(VIEW_CORNERS),$(call layout_views,$(corner)) && ) true
-	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(CONSTRAINTS) $(VIEWS_DIR)/
+views_of = rm -rf $(1)/views && mkdir -p $(1)/views $(1)/logs $(1)/reports && \
+	$(foreach corner,$(VIEW_CORNERS),$(call layout_views,$(1),$(corner)) && ) \
+	cp $(1)/6_final.gds $(1)/views/$(DESIGN).gds && \
+	NUM_THREADS=$(VIEW_THREADS) python3 scripts/views_sdc.py --views $(1)/views && \
+	NUM_THREADS=$(VIEW_THREADS) python3 scripts/check_views.py --build $(1) | tee $(1)/reports/views_check.rpt && \
+	(cd $(1)/views && sha256sum $(VIEW_FILES) > $(DESIGN).manifest)
+
+revision-views:
+	@[ -f $(REVISION_DIR)/6_final.odb ] || { echo "revision-views: $(REVISION_DIR)/6_final.odb is not built"; exit 1; }
+	$(call by_content,$(REVISION_DIR)/views/$(DESIGN).manifest,$(REVISION_DIR)/6_final.odb $(REVISION_DIR)/6_final.gds $(VIEW_INPUTS),$(LAYOUT_VERSION),$(call views_of,$(REVISION_DIR)))
+
+views-base: $(BUILD_DIR)/6_final.odb
+	@$(MAKE) --no-print-directory revision-views REVISION_DIR=$(BUILD_DIR)
+
+# the ECO's database comes from make eco, which views does not run
+views-eco:
+	@[ -f $(ECO_DIR)/6_final.odb ] || { echo "views-eco: $(ECO_DIR)/6_final.odb is not built, run make eco first"; exit 1; }
+	@$(MAKE) --no-print-directory revision-views REVISION_DIR=$(ECO_DIR)
+
+views: views-base
+	@if [ -f $(ECO_DIR)/6_final.odb ]; then \
+		$(MAKE) --no-print-directory views-eco; \
+	else \
+		echo "views: $(ECO_DIR)/6_final.odb is not built, so only the base revision's views were made (make eco, then make views-eco)"; \
+	fi
 
 # equivalence of the last netlist of the CI flow with the RTL
 EQUIVALENCE_DIR := $(BUILD_DIR)/equivalence
@@ -175,11 +209,16 @@ equivalence: $(EQUIVALENCE_DATABASE)
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff-early -j $(NUM_THREADS)
 
-floorplan-check: $(BUILD_DIR)/3_place.odb
-	BUILD_DIR=$(BUILD_DIR) python3 scripts/check_floorplan.py
+# The ECO has no placement stage of its own, so its floorplan is judged on its final DEF. The final stage drops the
+# placement's partial blockages, so the channels and the ECO band are those of the base's placement.
+FLOORPLAN_STAGE := $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),6_final,3_place)
+FLOORPLAN_BLOCKAGES = $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),--blockages $(BASE_DIR)/3_place.def)
+
+floorplan-check: $(BUILD_DIR)/$(FLOORPLAN_STAGE).odb
+	BUILD_DIR=$(BUILD_DIR) python3 scripts/check_floorplan.py --def $(BUILD_DIR)/$(FLOORPLAN_STAGE).def $(FLOORPLAN_BLOCKAGES)
 
 # scan shift through every chain of the final netlist
-SCAN_CHECK_DIR ?= build/dft/scan_shift
+SCAN_CHECK_DIR ?= build/dft/$(notdir $(BUILD_DIR))/scan_shift
 
 scan_check = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) python3 scripts/scan_shift.py --work $(SCAN_CHECK_DIR)
 
@@ -187,7 +226,7 @@ scan-check:
 	$(scan_check)
 
 # control outputs after reset in the four-state simulator
-X_CHECK_DIR ?= build/dft/x_check
+X_CHECK_DIR ?= build/dft/$(notdir $(BUILD_DIR))/x_check
 X_CHECK_FILES ?= $(RTL_FILES)
 
 x_check = scripts/x_check.sh $(X_CHECK_DIR) $(call four_state_rtl,x_check_tb,$(X_CHECK_FILES) $(BENCH_MODELS) scripts/x_check.sv)
@@ -196,7 +235,6 @@ x-check:
 	@$(x_check)
 
 # ECO revision: eco/*.patch applied to a copy of rtl/ and tb/, then the base targets on that copy
-ECO_BUILD_DIR := build/sbe_eco
 ECO_SOURCE_DIR := $(ECO_BUILD_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_SOURCE_DIR)/design.json
@@ -218,25 +256,98 @@ eco-synth: $(ECO_DESIGN)
 eco-bench: $(ECO_DESIGN)
 	$(ECO_MAKE) bench
 
-# continuous integration
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+# functional ECO on the routed base: the patched netlist takes the base's scan chains, then the ECO stage places,
+# stitches and routes the change
+BASE_DIR ?= build/$(DESIGN)
+ECO_SYNTH := $(ECO_BUILD_DIR)/synth/$(DESIGN).v
+ECO_NETLIST := $(ECO_BUILD_DIR)/eco/netlist.v
 
-ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci -j $(NUM_THREADS)
+ifneq ($(BUILD_DIR),$(ECO_BUILD_DIR))
+$(ECO_SYNTH): $(ECO_DESIGN) FORCE
+	$(ECO_MAKE) synth
+endif
+
+CELL_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+$(ECO_NETLIST): $(ECO_SYNTH) $(BASE_DIR)/6_final.odb scripts/eco_netlist.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_netlist.py --base $(BASE_DIR)/6_final.v --patched $(ECO_SYNTH) --out $@ \
+		--report $(ECO_BUILD_DIR)/eco/netlist.rpt --lef $(CELL_LEFS)
+
+$(ECO_BUILD_DIR)/6_final.odb: $(ECO_NETLIST) $(BASE_DIR)/6_final.odb FORCE
+	@mkdir -p $(ECO_BUILD_DIR)/logs $(ECO_BUILD_DIR)/reports
+	$(call by_content,$@,flow/eco.tcl $(ECO_NETLIST) $(BASE_DIR)/6_final.odb $(FLOW_SHARED) $(CONSTRAINTS) scripts/picture.tcl scripts/eco_picture.py,$(LAYOUT_VERSION),$(call layout_eco,$(ECO_BUILD_DIR),$(BASE_DIR),$(ECO_NETLIST)))
+
+eco: $(ECO_BUILD_DIR)/6_final.odb
+	@cat $(ECO_BUILD_DIR)/reports/eco_changes.rpt
+
+# the supply wires and vias below M8 are the base's
+eco-grid-check: $(ECO_BUILD_DIR)/6_final.odb
+	python3 scripts/eco_power_grid.py --base $(BASE_DIR)/6_final.def --eco $(ECO_BUILD_DIR)/6_final.def
+
+# the ECO's routed netlist against the patched RTL
+eco-equivalence: $(ECO_BUILD_DIR)/6_final.odb
+	$(ECO_MAKE) equivalence EQUIVALENCE_DATABASE=$(ECO_BUILD_DIR)/6_final.odb
+
+# the own checks of the final layout, on the ECO
+eco-checks: $(ECO_BUILD_DIR)/6_final.odb
+	status=0; \
+	for check in clock-check slvt-check floorplan-check scan-check x-check; do \
+		$(ECO_MAKE) $$check || status=1; \
+	done; \
+	python3 scripts/eco_power_grid.py --base $(BASE_DIR)/6_final.def --eco $(ECO_BUILD_DIR)/6_final.def || status=1; \
+	exit $$status
+
+# continuous integration
+# The parts run side by side, each with its own output folder and log in build/ci. A part that fails
+# shows the end of its log, the others run on, and make ci fails once all have ended.
+CI_DIR := build/ci
+CI_PARTS := ci-bench ci-mutants ci-eco ci-layout ci-placed
+
+.PHONY: $(CI_PARTS)
+
+# Threads of each part, 9 in all. The testbench groups of each revision share one sign-off run on one thread,
+# and still end before the layout and its checks do.
+CI_BENCH_THREADS ?= 1
+CI_ECO_THREADS ?= 1
+CI_MUTANT_THREADS ?= 3
+CI_LAYOUT_THREADS ?= 4
+
+CI_BENCH_CHECKS := lock,design,bench,coverage
+
+define ci_part
+@mkdir -p $(CI_DIR); start=$$(date +%s); echo "$@: started"; \
+if ( $(1) ) > $(CI_DIR)/$@.log 2>&1 < /dev/null; then \
+	echo "$@: passed in $$(( $$(date +%s) - start )) s"; \
+else \
+	echo "$@: FAILED after $$(( $$(date +%s) - start )) s, the end of $(CI_DIR)/$@.log follows"; \
+	tail -n 40 $(CI_DIR)/$@.log | sed 's/^/$@| /'; \
+	exit 1; \
+fi
+endef
 
 ci-flow: $(BUILD_DIR)/3_place.odb
 
+ci-bench:
+	$(call ci_part,signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) --out build/signoff-ci-bench -j $(CI_BENCH_THREADS))
+
+ci-mutants:
+	$(call ci_part,signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-ci-mutants -j $(CI_MUTANT_THREADS))
+
 # the ECO revision's lock, design and testbench checks on the patched copy
-ci-eco: $(ECO_DESIGN)
-	signoff run signoff/sbe_eco.toml --only lock,design,bench --out build/signoff-ci-eco -j $(NUM_THREADS)
+ci-eco:
+	$(call ci_part,$(MAKE) --no-print-directory eco-src && signoff run signoff/sbe_eco.toml --only lock,design,bench --out build/signoff-ci-eco -j $(CI_ECO_THREADS))
+
+ci-layout:
+	$(call ci_part,$(MAKE) --no-print-directory ci-flow NUM_THREADS=$(CI_LAYOUT_THREADS))
+
+# checks of the placed design, one after another on the layout's threads, each even when an earlier one fails
+ci-placed: ci-layout
+	$(call ci_part,$(MAKE) --no-print-directory -j 1 -k equivalence floorplan-check early NUM_THREADS=$(CI_LAYOUT_THREADS))
 
 ci:
-	$(MAKE) ci-signoff
-	$(MAKE) ci-eco
-	$(MAKE) ci-flow
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) floorplan-check
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(CI_PARTS)
 
 # the whole level from a clean build, then sign-off and the own checks
 OWN_CHECKS := $(sort $(wildcard scripts/check_*.py))
@@ -251,12 +362,26 @@ slvt-check: $(BUILD_DIR)/6_final.odb
 # each own check is seen to fail on a broken input
 SCRIPT_TESTS := $(sort $(wildcard tests/test_*.py))
 
-script-tests: $(BUILD_DIR)/6_final.odb
+script-tests: views-base
 	@status=0; for test in $(SCRIPT_TESTS); do \
 		echo "== $$test"; BUILD_DIR=$(BUILD_DIR) python3 $$test || status=1; \
 	done; exit $$status
 
-signoff: $(BUILD_DIR)/6_final.odb
+# both revisions, the ECO after the base whose routed database it starts from; each runs even if the other fails
+.PHONY: signoff-base signoff-eco
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-eco: $(ECO_BUILD_DIR)/6_final.odb
+	signoff run signoff/sbe_eco.toml -j $(NUM_THREADS); status=$$?; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+signoff-base: $(BUILD_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS); status=$$?; \
 	for check in $(OWN_CHECKS); do \
 		BUILD_DIR=$(BUILD_DIR) python3 $$check || status=1; \
@@ -269,4 +394,4 @@ signoff: $(BUILD_DIR)/6_final.odb
 	exit $$status
 
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR) build/signoff-ci build/signoff-ci-eco build/signoff-early
+	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR) $(CI_DIR) build/signoff-ci-* build/signoff-early

@@ -909,13 +909,39 @@ wire. SLVT is expected on the pop cone. The base revision closes the match loop 
 SS with +66.5 ps.
 
 The specification's estimate was about 150 gates and two flip-flops, and the
-plan's first estimate about 250 to 330 gates. A count of the parts gives about
-460 to 500 cells: the host compare, state decode and hit AND per entry (about
-290), the OR and the encoder (about 70), the 64 ``u_be`` mask gates with their
-buffers, and the selects and decision (about 30). Only one flip-flop is needed,
-the merge flag in write staging (DR-32). About 340 of these cells sit in the
-tracker band, where no free sites were reserved, so the moved-cell count is
-recorded against the limit of 400.
+plan's first estimate about 250 to 330 gates. The parts come to about 460 to 500
+cells: the host compare, state decode and hit AND per entry, the OR and the
+encoder, the 64 ``u_be`` mask gates with their buffers, and the selects and
+decision (DR-32). Only one flip-flop is needed, the merge flag in write staging.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Synthesis (record ``eco_synth``)
+     - Base
+     - ECO
+     - Added
+   * - cells
+     - 54,361
+     - 54,913
+     - +552
+   * - registers
+     - 10,202
+     - 10,203
+     - +1
+   * - tracker cells, by unit
+     - 32,343
+     - 32,910
+     - +567
+   * - line buffer cells, by unit
+     - 2,803
+     - 2,876
+     - +73
+
+Almost all of the added cells belong to the tracker and sit in its band, where
+no free sites were reserved, so the moved-cell count is recorded against the limit
+of 400.
 
 Macros, pins, clock tree and power grid are frozen, at most 400 existing cells
 move, and new flip-flops join existing clock leaves and scan chains. The ECO is a
@@ -932,6 +958,32 @@ ECO build
 ``make eco-synth`` synthesizes it with the base revision's script into
 ``build/sbe_eco/synth/sbe.v``. The ECO revision is signed off with
 ``signoff/sbe_eco.toml``, which includes the same locked limits.
+
+``make eco`` builds the ECO layout from the base revision's routed database
+``build/sbe/6_final.odb``. It writes ``6_final.odb``, ``.def``, ``.v`` and
+``.gds`` into ``build/sbe_eco`` under the base's file names, so that sign-off and
+the own checks take either revision by its folder. The stage runs as follows.
+
+1. The patched netlist takes the base's scan flops, scan enables and chain order
+   by register name, and its numbered gates get the prefix ``eco``.
+2. The layout tool's netlist update brings that netlist into the base database.
+   It keeps every cell whose signal it proves unchanged, adds the new gates
+   beside their pins and removes the gates left without loads.
+3. A new flip-flop becomes the scan twin of its cell, joins the nearest leaf net
+   under its own clock gate, and enters the nearest scan chain of its clock after
+   the nearest cell. No clock buffer is added.
+4. The new cells are spread by the global placer and legalized while every base
+   cell is locked. They stay beside their pins rather than in the ECO rows,
+   because most of the change lies in the tracker band.
+5. Setup and hold are repaired with every base cell and every untouched net held,
+   so only new cells are added or sized.
+6. The touched nets are routed incrementally. If that leaves violations, every
+   signal net but the clock tree's is routed again from fresh guides.
+
+``make eco-equivalence`` proves the ECO's routed netlist equal to the patched
+RTL, ``make eco-checks`` runs the own checks of a final layout on the ECO folder,
+and ``make eco-grid-check`` compares the supply wires and vias of M1 to M7 with
+the base's.
 
 Verification
 ------------

@@ -74,7 +74,7 @@ index 81d3ad1..2f44270 100644
    localparam int HOST_DEPTH = 16;
    localparam int POOL_DEPTH = 16;
 diff --git a/tb/sbe_tb.sv b/tb/sbe_tb.sv
-index fc6f2bd..fb79d2c 100644
+index da4a9f7..a32495c 100644
 --- a/tb/sbe_tb.sv
 +++ b/tb/sbe_tb.sv
 @@ -220,6 +220,9 @@ module sbe_tb;
@@ -751,17 +751,39 @@ index fc6f2bd..fb79d2c 100644
    // watchdog
    int watchdog_edges = 200000;
  
-@@ -2298,7 +2867,9 @@ module sbe_tb;
-         test_chain();
-         drain();
-         test_retire();
-+        test_merge();
-       end
-+      "merge":      test_merge();
-       "read":       test_read();
-       "picker":     test_picker();
-       "order":      test_order();
-@@ -2323,8 +2894,8 @@ module sbe_tb;
+@@ -2288,7 +2857,7 @@ module sbe_tb;
+   // Each test runs in a process of its own. The simulator compiles every process as one function with
+   // all its tasks inlined, and a single process holding every test took about 18 minutes to compile.
+   event start_workload, start_chain, start_read, start_picker, start_order, start_regs, start_core_reset,
+-        start_reset_sync, start_mgmt_reset, start_random, start_model_case;
++        start_reset_sync, start_mgmt_reset, start_random, start_model_case, start_merge;
+ 
+   initial begin
+     void'($value$plusargs("test=%s", test_name));
+@@ -2300,6 +2869,7 @@ module sbe_tb;
+     case (test_name)
+       "workload":   -> start_workload;
+       "chain":      -> start_chain;
++      "merge":      -> start_merge;
+       "read":       -> start_read;
+       "picker":     -> start_picker;
+       "order":      -> start_order;
+@@ -2330,6 +2900,14 @@ module sbe_tb;
+     drain();
+     test_retire();
+     drain();
++    -> start_merge;
++  end
++
++  // the merge cases follow the chain run's own cases, in a process of their own
++  initial begin
++    @(start_merge);
++    test_merge();
++    drain();
+     finish_bench();
+   end
+ 
+@@ -2407,8 +2985,8 @@ module sbe_tb;
        $display("accept to BISnp: %0d writes measured", sb_latency_count);
        $display("FIGURE accept_to_bisnp_max %0d", sb_latency_max);
      end

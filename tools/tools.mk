@@ -17,9 +17,10 @@ export LAYOUT_HOOKS
 layout_stage = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) \
 	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(BUILD_DIR)/logs/$(1).log flow/$(2).tcl > /dev/null \
 	|| { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
-layout_views = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) \
-	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(BUILD_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null \
-	|| { tail -n 30 $(BUILD_DIR)/logs/views_$(1).log; exit 1; }
+# $(call layout_views,FOLDER,CORNER) writes one corner of the views of the layout in FOLDER
+layout_views = BUILD_DIR=$(1) NUM_THREADS=$(VIEW_THREADS) SDC_FUNC=$(SDC_FUNC) VIEWS_DIR=$(1)/views VIEW_CORNER=$(2) \
+	laypnr -exit -no_init -no_splash -threads $(VIEW_THREADS) -log $(1)/logs/views_$(2).log flow/views.tcl > /dev/null \
+	|| { tail -n 30 $(1)/logs/views_$(2).log; exit 1; }
 layout_check = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) DATABASE=$(2) \
 	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(BUILD_DIR)/logs/$(1).log $(3) > /dev/null \
 	|| { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
@@ -52,3 +53,9 @@ CI_TOOLS := gatesyn laypnr eqcheck signoff verilator
 .PHONY: tools-present
 tools-present:
 	@for tool in $(CI_TOOLS); do command -v $$tool > /dev/null || { echo "missing on PATH: $$tool"; exit 1; }; done
+
+# functional ECO: flow/eco.tcl takes the patched netlist in through the netlist update of layout/update_netlist.tcl
+layout_eco = BUILD_DIR=$(1) BASE_DIR=$(2) ECO_NETLIST=$(3) NETLIST_UPDATE=tools/layout/update_netlist.tcl \
+	NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) \
+	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(1)/logs/6_final.log flow/eco.tcl > /dev/null \
+	|| { tail -n 30 $(1)/logs/6_final.log; exit 1; }
