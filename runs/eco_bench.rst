@@ -1,11 +1,11 @@
 ECO testbench (eco_bench)
 =========================
 
-The ECO testbench (``eco/tb.patch`` at commit 8324ad4) and the ECO RTL
-(``eco/rtl.patch`` at commit 686bd5b) were applied to a copy of ``rtl/``, ``tb/``
-and ``design.json`` in the way ``make eco-src`` does it, and the twelve runs of the
-copy were run in the four-state simulator, each on one thread. The same patched
-bench, with its expected revision set to 1, was run on the base RTL.
+The ECO testbench (``eco/tb.patch`` at commit da70205) and the ECO RTL
+(``eco/rtl.patch`` at commit 686bd5b) were applied to ``build/sbe_eco/src`` by
+``make eco-src``, and ``make BUILD_DIR=build/sbe_eco bench-four-state`` ran the
+copy's twelve runs in the four-state simulator. The same patched bench, with its
+expected revision set to 1, was run on the base RTL in the same simulator.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +104,8 @@ The sign-off command's function checks (``signoff run signoff/sbe_eco.toml
 --only bench,coverage,mutants -j 4``, started at commit facca91) ended the bench
 check with ERROR, because the Verilator build of the bench had not finished after
 60 minutes while the machine ran at a load of 13 to 21 on 15 cores. The same
-check on the ECO RTL with the base bench timed out the same way. Coverage and
-mutants had not reported when this record was written, so the ECO revision's
-coverage and surviving mutants are not known.
+check on the ECO RTL with the base bench timed out the same way. That bench still
+held every test in one process, which took the longest to compile. The run was
+stopped during the coverage build once its sources were out of date, so the ECO
+revision's coverage and surviving mutants are not known, and the function checks
+must be run again on the current patch.
