@@ -5,13 +5,16 @@ The ECO testbench (``eco/tb.patch`` at commit da70205) and the ECO RTL
 (``eco/rtl.patch`` at commit 686bd5b) were applied to ``build/sbe_eco/src`` by
 ``make eco-src``, and ``make BUILD_DIR=build/sbe_eco bench-four-state`` ran the
 copy's twelve runs in the four-state simulator. The same patched bench, with its
-expected revision set to 1, was run on the base RTL in the same simulator.
+expected revision set to 1, was run on the base RTL in the same simulator. The
+base Makefile's ``bench`` target then built the same copy in Verilator and ran
+the twelve runs, which passed with the same figures and merge counts in 5.9 s
+together.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - ECO RTL
+     - ECO RTL, both simulators
      - Base RTL, revision 1
      - Merges
      - Figures
