@@ -100,6 +100,40 @@ full at a merge, and bit 4 or bit 5 of the merge target held low. Before the
 sweep of every entry was added, the last two passed. The patched bench with
 revision 2 fails on the base RTL, and with revision 1 on the ECO RTL.
 
+Sign-off function checks
+------------------------
+
+``signoff run signoff/sbe_eco.toml --only bench,coverage,mutants -j 4`` on the
+patch at da70205 (output ``build/signoff-eco-function-2``) gave SIGNOFF PARTIAL
+with all three groups passed::
+
+    PASS  bench        16 of 16 items passed, 244 s
+    PASS  coverage     3 of 3 items passed, 252 s
+    PASS  mutants      2 of 2 items passed, 735 s
+    figures: bench_lines_per_ns=1 bench_cycles=3018 bench_accept_to_bisnp_max=3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - lines, branches
+     - 99.85%, 99.59%
+     - 90%
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 26 of 30, 14 of 20
+
+Two mutants survive, and both are survivors of the base revision too. Survivor 12
+holds the write staging clock gate's enable (``head_valid_q``) at 1, so the
+staging registers load in cycles without a head, and ``stage_valid`` still keeps
+the macros from writing. Survivor 91 holds ``head_valid`` at 1 in the load
+enable of entry 8's address register, so a free entry loads an address with no
+head. The interface leaves the address of a free entry undefined, and the entry
+loads its own address when it is allocated. Neither changes a port or a
+specified register value, so no test can catch them and none was added.
+
 Not run or not passed
 ---------------------
 
@@ -109,6 +143,7 @@ check with ERROR, because the Verilator build of the bench had not finished afte
 60 minutes while the machine ran at a load of 13 to 21 on 15 cores. The same
 check on the ECO RTL with the base bench timed out the same way. That bench still
 held every test in one process, which took the longest to compile. The run was
-stopped during the coverage build once its sources were out of date, so the ECO
-revision's coverage and surviving mutants are not known, and the function checks
-must be run again on the current patch.
+stopped during the coverage build once its sources were out of date, and the
+function checks were run again on the current patch, as above. Gate-level
+simulation, the other sign-off groups and the Murphi models were not run for this
+record.
