@@ -26,6 +26,22 @@ without_partial_blockages {
   check_placement -verbose
 }
 
+# Setup repair after the clock tree rebuffered rst_n and left the AND gate of fab_wr_ready at the pin, which
+# sign-off fails. Every input net that reaches only buffers is therefore held from here on.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} { continue }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+  }
+  if {$buffered} { $net setDoNotTouch 1 }
+}
+
 # reports
 estimate_parasitics -placement
 check_unconstrained $report_dir/place_unconstrained.rpt
