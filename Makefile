@@ -161,7 +161,7 @@ ECO_DIR := build/$(DESIGN)_eco
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_THREADS := $(shell echo $$(( $(NUM_THREADS) < 4 ? $(NUM_THREADS) : 4 )))
-VIEW_INPUTS := flow/views.tcl flow/settings.tcl $(CONSTRAINTS) $(wildcard scripts/views_*.py) scripts/check_views.py
+VIEW_INPUTS := flow/views.tcl flow/settings.tcl $(CONSTRAINTS) $(wildcard scripts/views_*.py) scripts/check_views.py scripts/final_hold.tcl
 VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
 
@@ -169,6 +169,8 @@ views_of = rm -rf $(1)/views && mkdir -p $(1)/views $(1)/logs $(1)/reports && \
 	$(foreach corner,$(VIEW_CORNERS),$(call layout_views,$(1),$(corner)) && ) \
 	cp $(1)/6_final.gds $(1)/views/$(DESIGN).gds && \
 	NUM_THREADS=$(VIEW_THREADS) python3 scripts/views_sdc.py --views $(1)/views && \
+	BUILD_DIR=$(1) NUM_THREADS=$(VIEW_THREADS) SDC_FUNC=$(SDC_FUNC) DATABASE=$(1)/6_final.odb laypnr -exit -no_init -no_splash \
+		-threads $(VIEW_THREADS) -log $(1)/logs/final_hold.log scripts/final_hold.tcl > /dev/null && \
 	NUM_THREADS=$(VIEW_THREADS) python3 scripts/check_views.py --build $(1) | tee $(1)/reports/views_check.rpt && \
 	(cd $(1)/views && sha256sum $(VIEW_FILES) > $(DESIGN).manifest)
 

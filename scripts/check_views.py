@@ -116,6 +116,7 @@ def main():
     parser.add_argument("--reference", help="folder of the project's figures, default: VIEWS/arrival")
     parser.add_argument("--sdc", help="judge this file in place of the delivered one, for one mode and corner")
     parser.add_argument("--final-report", help="default: BUILD/reports/final_timing.rpt")
+    parser.add_argument("--hold-report", help="default: BUILD/reports/final_hold_FF.rpt")
     parser.add_argument("--skip", default="", help="liberty, lef, timing or final, left out while working on one part")
     parser.add_argument("--jobs", type=int, default=min(4, int(os.environ.get("NUM_THREADS", "4"))))
     args = parser.parse_args()
@@ -201,8 +202,11 @@ def main():
     # The layout tool's own timing of the written SPEF must give the final report's figures. OpenSTA on the
     # delivered views reads the same SPEF but was seen up to 1.2 ps from the layout tool, so it gets 2 ps.
     if "final" not in skip and "func" in modes and {"SS", "FF"} <= set(corners):
+        # The final report times both corners in one session, where the port budgets refer to another register
+        # than with the fast corner alone, so its hold figure comes from a session of the fast corner.
         path = args.final_report or os.path.join(args.build, "reports", "final_timing.rpt")
         layout = worst_slacks(path)
+        layout["min"] = worst_slacks(args.hold_report or os.path.join(args.build, "reports", "final_hold_FF.rpt")).get("min")
         written = {"max": worst_slacks(os.path.join(args.build, "reports", "views_SS.rpt")).get("max"),
                    "min": worst_slacks(os.path.join(args.build, "reports", "views_FF.rpt")).get("min")}
         delivered = {"max": timed["delivered_func_SS"][0].get("setup"), "min": timed["delivered_func_FF"][0].get("hold")}
