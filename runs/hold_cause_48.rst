@@ -167,6 +167,15 @@ Open
 The scan-in hops are the largest class left. Their buffers cover the skew
 between neighbours of a chain that sit on different leaves. A chain order that
 follows the clock leaves after the tree would remove most of them, and was not
-tried. The input-port buffers serve the budget itself: a minimum input delay of 0
-at the mean arrival, 8 ps of hold uncertainty and registers up to 17 ps later
-than the mean in the gated FIFO slots.
+tried.
+
+The input-port buffers rest on a fault of the flow found after this run. The
+port budgets refer to the register nearest the mean clock arrival, and the layout
+tool picks it when the constraints are read. The hold sessions read them before
+any parasitics, so the pick is made on a tree without wires. Timed so, the final
+layout misses hold at FF by 20.1 ps on input paths into the FIFO slots, where a
+session that reads the constraints after a SPEF, as the views check does, finds
++2.7 ps without input drivers and sign-off +3.4 ps. The hold repairs before
+routing therefore padded input paths that sign-off finds long enough. Reading
+the constraints again after the parasitics in those sessions may remove many
+of the 696 input-port buffers, and was not tried.
