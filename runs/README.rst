@@ -104,7 +104,7 @@ standard cell and macro area of the final stage.
      - 0
      - 12,023 um2
      - hold repaired with the fast corner alone and on extracted routes, macros clocked ahead, 3,674 hold buffers, sign-off setup +47.3 ps and hold +3.5 ps
-   * - ``eco_merge``
+   * - ``eco_merge`` (first)
      - ECO netlist of 686bd5b on ``freeze_48``
      - GDS
      - +20.08 ps
@@ -114,6 +114,36 @@ standard cell and macro area of the final stage.
      - 0
      - 12,692 um2
      - functional ECO, 0 cells moved, 2,413 added, signal nets routed again
+   * - ``make_signoff_clean``
+     - commit ce48775, from a clean checkout
+     - GDS
+     - +40.26 ps
+     - 0
+     - +3.10 ps
+     - 0
+     - 0
+     - 12,023 um2
+     - the layout of ``hold_cause_48`` to the byte, SIGNOFF FAIL on the ``rst_n`` port buffer and the record
+   * - ``signoff_fourth``
+     - RTL a089eb5, flow 2bfe2bd
+     - GDS
+     - +59.24 ps
+     - 0
+     - +3.33 ps
+     - 0
+     - 0
+     - 12,007 um2
+     - input nets held after placement, 3,735 hold buffers, the final base layout
+   * - ``eco_merge`` (final)
+     - ECO netlist of 080ce0e on ``signoff_fourth``
+     - GDS
+     - +8.09 ps
+     - 0
+     - +2.58 ps
+     - 0
+     - 0
+     - 12,199 um2
+     - functional ECO, 0 cells moved, 2,398 added, 302 removed, signal nets routed again, the final ECO layout
 
 Records
 -------
@@ -142,8 +172,17 @@ Records
   ``freeze_48``.
 - ``views.rst``: the hand-off views of ``freeze_48``, the clock arrival that
   their SDC carries, and their checks.
+- ``eco_synth.rst``: the size of the ECO in synthesis against the base.
+- ``eco_bench.rst``: the ECO testbench patch and its runs.
 - ``eco_merge.rst``: the functional ECO on the routed base, the runs of it that
   did not route, and its figures against the base.
+- ``ci_time.rst``: where CI spent its time, and the parts that now run side by
+  side.
+- ``make_signoff_clean.rst``: ``make signoff`` as one command from a clean
+  checkout, and the two sign-off failures it found.
+- ``drc_windows.rst``: four further draws of the DRC windows and their markers.
+- ``signoff_fourth.rst`` and ``signoff_eco.rst``: the whole sign-off runs on the
+  final base and ECO layouts.
 
 The congestion map of the macro channels after placement of
 ``signoff_fixes_48`` is ``img/congestion_48.png``, with red for the most used

@@ -1,13 +1,14 @@
 Functional ECO layout
 =====================
 
-This run takes the ECO revision (``eco/rtl.patch`` of commit 686bd5b, synthesized
-by ``make eco-synth`` as in record ``eco_synth``) into the routed database of
-``freeze_48`` with ``make eco`` at commit 6adbb10, on 4 threads. The ECO stage
-took 570 s, and the whole target with GDS and pictures 12 minutes. The layout was
-judged with ``signoff run signoff/sbe_eco.toml --only
-frozen,placement,routing,slack`` and the project's own checks. Paths that touch
-the macros rest on their typical-only Liberty, so their figures are estimates.
+The final run takes the ECO revision (``eco/rtl.patch``, synthesized by ``make
+eco-synth`` as in record ``eco_synth``) into the routed database of the final
+base layout, ``signoff_fourth``, with ``make eco`` at commit 2bfe2bd on 4
+threads. The ECO stage took 438 s, and the whole target with synthesis, GDS and
+pictures 9 minutes 42 seconds. The layout was judged by a whole sign-off run
+(record ``signoff_eco``) and the project's own checks. A first run of the same
+stage on ``freeze_48`` found the routing faults below. Paths that touch the
+macros rest on their typical-only Liberty, so their figures are estimates.
 
 .. image:: img/eco_merge.png
    :width: 500
@@ -15,8 +16,8 @@ the macros rest on their typical-only Liberty, so their figures are estimates.
 The picture shows the ECO rows (blue frame) between the tracker band and the
 first macro column, with the cells that the ECO added in red. The merge
 candidates, the 48-way OR and the encoder sit in the tracker band beside the
-write hit, as the specification places them, and only 18 added cells landed in
-the ECO rows.
+write hit, as the specification places them, and 23 added cells landed in the
+ECO rows.
 
 Netlist update
 --------------
@@ -24,21 +25,21 @@ Netlist update
 The patched netlist first took the base's scan flops and chains. The layout
 tool's netlist update then reported::
 
-   [INFO ECO-0020] Of 43632 inputs of registers, blocks and output ports 86 get another signal.
-     1253 gates of the new netlist come, 0 signals are mended by a few gates, 380 inputs of gates
-     move. The solver proved 10852 nets equal and gave up on 0.
-   [INFO ECO-0023] Of 74326 cells 353 go and 1868 come; 325 pins of cells that stay change nets;
-     4438 nets have other pins.
+   [INFO ECO-0020] Of 43632 inputs of registers, blocks and output ports 88 get another signal.
+     1223 gates of the new netlist come, 0 signals are mended by a few gates, 316 inputs of gates
+     move. The solver proved 10818 nets equal and gave up on 0.
+   [INFO ECO-0023] Of 69137 cells 302 go and 1809 come; 310 pins of cells that stay change nets;
+     4324 nets have other pins.
 
-The one new flip-flop, the merge flag ``u_linebuf.stage_merge``, became an
-``SDFHx2``, joined the leaf net ``clknet_leaf_3__010892_`` under the write
-staging clock gate and entered chain 10 after ``u_linebuf.g_stage[2].data_q[43]``.
-Chain 10 is now 672 cells long and shifts without inversion.
+The one new flip-flop, the merge flag ``u_linebuf.stage_merge``, joined the leaf
+net ``clknet_leaf_1__010892_`` under the write staging clock gate, with no new
+clock buffer, and entered scan chain 9 after
+``u_ingress.g_slot[0].data_q[164]``.
 
 Cause and fix
 -------------
 
-Four earlier runs of the same netlist failed.
+On the database of ``freeze_48``, four earlier runs of the same netlist failed.
 
 1. Synthesis numbers its gates afresh in every run, and seven new gates took the
    names of removed base gates. The stage took them for base cells and left them
@@ -55,10 +56,10 @@ Four earlier runs of the same netlist failed.
 4. With both, the incremental route of the touched nets still held about 3,000
    violations after a dozen iterations in the same place.
 
-The stage now stops the incremental route after six iterations (6,975
-violations left in this run) and routes every signal net but the clock tree's
-from fresh guides, as the base's own route stage does. That route ended with 0
-violations after 6 iterations. The clock nets keep their wires, apart from the
+The stage now stops the incremental route after six iterations and routes every
+signal net but the clock tree's from fresh guides, as the base's own route stage
+does. That route ended with 0 violations, on ``freeze_48`` and on the final base
+alike. The clock nets keep their wires, apart from the
 leaf that gained the new flop.
 
 Results
@@ -73,44 +74,44 @@ corners in one session. The worst figures come from sign-off.
    :header-rows: 1
 
    * - Figure
-     - Base (``freeze_48``)
+     - Base (``signoff_fourth``)
      - ECO (this run)
    * - match stage, setup at SS
-     - +55.4 ps
-     - +20.1 ps
+     - +80.2 ps
+     - +8.1 ps
    * - match stage, hold at FF
-     - +14.6 ps
-     - +14.0 ps
+     - +16.6 ps
+     - +15.2 ps
    * - write staging, setup at SS
-     - +70.3 ps
-     - +52.9 ps
+     - +64.5 ps
+     - +100.7 ps
    * - write staging, hold at FF
-     - +10.7 ps
-     - +12.1 ps
+     - +7.1 ps
+     - +7.2 ps
    * - sign-off setup, ``func`` at SS
-     - +66.5 ps (``signoff_third``)
-     - +39.8 ps
+     - +65.6 ps
+     - +19.2 ps
    * - sign-off hold, ``func`` and ``shift`` at FF
-     - +8.7 ps (``signoff_third``)
-     - +10.0 ps
+     - +3.4 ps
+     - +2.4 ps
    * - sign-off setup, ``shift`` at SS
-     - +7.64 ns (``signoff_third``)
-     - +7.64 ns
+     - +7.65 ns
+     - +7.65 ns
    * - router violations
      - 0
      - 0
-   * - placed cells, SLVT share
-     - 70,083, 1.7%
-     - 72,143, 3.3%
+   * - placed cells without fill and taps, cell area
+     - 64,894, 12,007 um2
+     - 66,990, 12,199 um2
 
-The worst setup path now runs from ``u_ingress.head_addr_q[15]`` to
-``u_ingress.head_addr_q[30]``, through the address hits, the merge OR and the pop
-of the head::
+The match stage gave up most of its slack to the merge OR and the pop of the
+head. The worst setup path at SS in sign-off runs from
+``u_tracker.start_addr_q[38]`` to ``u_tracker.g_read[2].held_q``, the read start
+compare against the head and the write entries, whose hold on the head now
+takes the merge target.
 
-   setup/func/SS : 0.039832 ns, u_ingress.head_addr_q[15]$_DFFE_PP_/QN to u_ingress.head_addr_q[30]$_DFFE_PP_/D
-   hold/func/FF : 0.010015 ns, u_linebuf.stage_be[53]$_DFF_P_/QN to u_linebuf.u_data6.u_ram/wmask_in[45]
-
-Sign-off's frozen check counts the change against the base's final DEF.
+The stage's report of the change, which sign-off's frozen check confirms against
+the base's final DEF:
 
 .. list-table::
    :header-rows: 1
@@ -120,20 +121,17 @@ Sign-off's frozen check counts the change against the base's final DEF.
    * - cells moved (at most 400)
      - 0
    * - cells added
-     - 2,413, of which 854 from repair
+     - 2,398, of which 865 from repair
    * - cells removed
-     - 353
+     - 302
    * - cells resized
      - 0
-   * - nets rerouted
-     - 36,085
+   * - nets without wires after the update
+     - 4,925
+   * - nets routed again
+     - every signal net but the clock tree's
    * - new flip-flops
      - 1
-
-The frozen check passed all 8 items: ports, pins, pin order, outline, clock tree
-(the merge flag allowed under ``except``), M8 and M9. Placement, routing (6 of
-6) and slack (42 of 42) passed, and the run ended SIGNOFF PARTIAL because the
-other groups were left out.
 
 Own checks
 ----------
@@ -142,46 +140,46 @@ Own checks
    :header-rows: 1
 
    * - Check
-     - Base (``freeze_48``)
+     - Base (``signoff_fourth``)
      - ECO (this run)
    * - clock insertion and skew at SS
-     - 228.6 ps, 53.7 ps
-     - 230.1 ps, 53.5 ps
+     - 219.9 ps, 64.6 ps
+     - 223.5 ps, 67.7 ps
    * - clock insertion and skew at FF
-     - 151.8 ps, 37.8 ps
-     - 153.8 ps, 38.3 ps
+     - 154.0 ps, 53.1 ps
+     - 156.9 ps, 55.4 ps
    * - SLVT share
-     - 1.7%
-     - 3.3% (2,406 of 72,143)
+     - 2.5% (1,613 of 64,894)
+     - 4.3% (2,869 of 66,990)
+   * - floorplan check
+     - 17 of 17, ECO band 49.1% free
+     - 17 of 17, ECO band 46.0% free
    * - scan shift
-     - 16 chains pass
+     - 16 chains pass, 10,200 scan cells
      - 16 chains pass, 10,201 scan cells
-   * - four-state reset check, patched RTL
-     - pass
+   * - four-state reset check
      - pass, 8 control outputs known
+     - pass on the patched RTL, 8 control outputs known
    * - supply wires and vias on M1 to M7
      - not applicable
      - equal to the base (79,687 elements)
-   * - equivalence of the routed netlist with the patched RTL
+   * - equivalence of the routed netlist with the RTL
      - equivalent
-     - equivalent
+     - equivalent to the patched RTL
 
-The checks ran with ``make eco-checks``, ``make eco-grid-check`` and ``make
-eco-equivalence``.
+The checks ran with ``make eco-checks`` and ``make eco-equivalence``. The
+floorplan check judges the ECO's final DEF with the partial blockages of the
+base's placement, which the final stage removes, and counts fill and decap cells
+as free.
 
 Failed or unchecked
 -------------------
 
-- The floorplan check passes 15 of its 17 items on the ECO's final DEF. The two
-  items on partial blockages fail, because the final stage removes every partial
-  blockage before it writes the DEF, in the base too. Measured by hand on the
-  final DEFs, fill and decap cells aside, the ECO rows are 44.5% free in the base
-  and 44.3% free after the ECO.
-- The ECO rows hold only 18 of the added cells. The rest sit beside their pins
+- The ECO rows hold only 23 of the added cells. The rest sit beside their pins
   in the tracker band, where no free sites were reserved.
-- The route of the touched nets alone did not close, so half of the signal nets
-  were rewired.
+- The route of the touched nets alone did not close, so every signal net but
+  the clock tree's was routed again. Sign-off's frozen check holds the clock
+  tree, M8 and M9, and the own check holds the supply wires below M8, but the
+  signal wires of the base are not kept.
 - The router's pin access stop (``DRT-1231``) that an ECO route can meet was not
   seen, because this router finds its pin access as it routes.
-- The whole sign-off of the ECO revision (testbench, equivalence, DRC, LVS, power
-  and the other groups) was not run here.
