@@ -152,21 +152,31 @@ clock arrival given in `Port budgets`_.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - ``clk``, base revision
+   * - ``clk``
      - SS
      - FF
      - Limit
-   * - insertion delay, pin to the latest register
-     - 228.6 ps
-     - 151.8 ps
+   * - insertion delay, pin to the latest register, base
+     - 219.9 ps
+     - 154.0 ps
      - 350 ps
-   * - skew over every register and macro clock pin
-     - 53.7 ps
-     - 37.8 ps
+   * - insertion delay, ECO
+     - 223.5 ps
+     - 156.9 ps
+     - 350 ps
+   * - skew over every register and macro clock pin, base
+     - 64.6 ps
+     - 53.1 ps
+     - 80 ps
+   * - skew, ECO
+     - 67.7 ps
+     - 55.4 ps
      - 80 ps
 
-These figures are from ``make clock-check`` on the layout of record
-``freeze_48``, without the derates for variation.
+These figures are from ``make clock-check`` on the final layouts of records
+``signoff_fourth`` and ``eco_merge``, without the derates for variation. The
+macros are clocked ahead of their staging registers by design and are the
+earliest clock pins, so they set the skew.
 
 ``hclk`` is asynchronous to ``clk``. The two meet only in the register bridge,
 through two-flop synchronizers, and the top must not time paths between them.
@@ -257,32 +267,32 @@ no driving cell is set.
      - ``hclk`` early
      - ``hclk`` late
    * - SS
-     - 185.3
-     - 169.6
-     - 201.1
-     - 52.0
-     - 47.7
-     - 56.4
+     - 192.4
+     - 176.5
+     - 208.2
+     - 53.3
+     - 48.9
+     - 57.7
    * - TT
-     - 146.4
-     - 135.2
-     - 157.6
-     - 42.8
-     - 39.3
-     - 46.2
+     - 153.0
+     - 142.0
+     - 164.1
+     - 43.8
+     - 40.3
+     - 47.2
    * - FF
-     - 126.5
-     - 116.5
-     - 136.5
-     - 38.0
-     - 35.0
-     - 40.9
+     - 132.9
+     - 122.6
+     - 143.2
+     - 38.8
+     - 35.8
+     - 41.9
 
-The figures are in ps, from the base revision's views of the layout of record
-``freeze_48`` (``runs/views.rst``), timed by OpenSTA on the delivered netlist and
-SPEF. They are the same in ``func`` and ``shift``, because both modes see the
+The figures are in ps, from the base revision's views of the final layout of
+record ``signoff_fourth``, timed by OpenSTA on the delivered netlist and SPEF.
+The ECO revision's views carry their own figures in the same form. They are the same in ``func`` and ``shift``, because both modes see the
 same tree. Sign-off extracts the layout again with its own rules and reads a mean
-of 194 ps at SS, about 9 ps above the delivered figure. The delivered SDC and
+of 202 ps at SS, about 9 ps above the delivered figure. The delivered SDC and
 SPEF agree with each other, which is what the top's timing needs.
 
 In ``shift`` the delivered constraints hold ``scan_en`` at 1 on the scan
@@ -302,14 +312,15 @@ stacks. The top connects its grid to every M9 strap.
 The specification allows a static IR drop of 3% of 0.7 V, 21 mV, on each rail,
 with each macro counted at 2 mW. The drops of the block and of the top's grid
 above it add, so the limit is shared between the two levels. Sign-off measured
-the block from its M9 pins at 1.06% on ``VDD`` and 1.04% on ``VSS`` (record
-``signoff_third``). The top's grid must therefore deliver the supply to the
-block's M9 pins with at most 1.94% (13.6 mV) of drop on ``VDD`` and 1.96%
-(13.7 mV) on ``VSS`` under the block's load.
+the base from its M9 pins at 1.12% on ``VDD`` and 1.48% on ``VSS`` (record
+``signoff_fourth``), and the ECO at 1.12% and 1.49% (record ``signoff_eco``).
+Under the block's load, the top's grid must therefore deliver the supply to the
+block's M9 pins with at most 1.88% (13.2 mV) of drop on ``VDD`` and 1.51%
+(10.6 mV) on ``VSS``, taking the larger drop of the two revisions.
 
-Sign-off's power on the sustained workload run at TT is 99.0 mW, of which the
-macros' Liberty gives 75.6 mW. The drop figures count the macros at 2 mW each,
-as the specification asks, not at their Liberty power.
+Sign-off's power on the sustained workload run at TT is 97.9 mW for the base,
+of which the macros' Liberty gives 75.6 mW, and 98.1 mW for the ECO. The drop
+figures count the macros at 2 mW each, as the specification asks, not at their Liberty power.
 
 Estimates
 ---------
@@ -317,8 +328,7 @@ Estimates
 The ``fakeregfile_64x64`` macro has a typical view only. Every corner times it
 with that view and twice the cell derate (10%), so every figure that rests on a
 path into or out of a macro is an estimate. These are the setup and hold slack of
-the macro paths inside the block (the worst hold path at FF ends at a macro's
-write mask pin) and the power and IR drop figures above.
+the macro paths inside the block and the power and IR drop figures above.
 
 Scan
 ----
@@ -394,18 +404,19 @@ with the same pins, views and placement.
      - 0x02
    * - cells added
      - none
-     - to be filled from the ECO's run: about 150 to 330 gates and two
-       flip-flops on the match path beside the macro write ports, the flip-flops
-       on existing clock leaves and scan chains
+     - 552 cells and one flip-flop in synthesis (record ``eco_synth``). In the
+       layout 2,398 cells added, 865 of them by repair, and 302 removed, most in
+       the tracker band (record ``eco_merge``). The flip-flop sits on an existing
+       clock leaf and scan chain 9.
    * - existing cells moved
      - none
-     - to be filled from the ECO's run (at most 400)
+     - 0 (at most 400)
    * - build folder of the views
      - ``build/sbe/views``
      - ``build/sbe_eco/views``
-   * - timing, clock arrival, IR drop and power
-     - as given above
-     - to be filled from the ECO's run and its views
+   * - sign-off setup at SS and hold at FF
+     - +65.6 ps, +3.4 ps
+     - +19.2 ps, +2.4 ps
 
 The outline, the pins, the macros, the clock tree and the power grid are frozen
 for the ECO, so `Placement`_, `Pins`_ and the supply straps in `Power`_ hold for

@@ -129,7 +129,7 @@ the base's final DEF:
    * - nets without wires after the update
      - 4,925
    * - nets routed again
-     - every signal net but the clock tree's
+     - every signal net but the clock tree's, 38,333 by sign-off's count
    * - new flip-flops
      - 1
 
