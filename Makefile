@@ -171,7 +171,8 @@ views_of = rm -rf $(1)/views && mkdir -p $(1)/views $(1)/logs $(1)/reports && \
 	NUM_THREADS=$(VIEW_THREADS) python3 scripts/views_sdc.py --views $(1)/views && \
 	BUILD_DIR=$(1) NUM_THREADS=$(VIEW_THREADS) SDC_FUNC=$(SDC_FUNC) DATABASE=$(1)/6_final.odb laypnr -exit -no_init -no_splash \
 		-threads $(VIEW_THREADS) -log $(1)/logs/final_hold.log scripts/final_hold.tcl > /dev/null && \
-	NUM_THREADS=$(VIEW_THREADS) python3 scripts/check_views.py --build $(1) | tee $(1)/reports/views_check.rpt && \
+	NUM_THREADS=$(VIEW_THREADS) python3 scripts/check_views.py --build $(1) \
+		--final-report $(1)/reports/$(if $(filter $(ECO_DIR),$(1)),eco_timing,final_timing).rpt | tee $(1)/reports/views_check.rpt && \
 	(cd $(1)/views && sha256sum $(VIEW_FILES) > $(DESIGN).manifest)
 
 revision-views:
@@ -317,6 +318,7 @@ CI_MUTANT_THREADS ?= 3
 CI_LAYOUT_THREADS ?= 4
 
 CI_BENCH_CHECKS := lock,design,bench,coverage
+CI_ECO_CHECKS := lock,design,bench
 
 define ci_part
 @mkdir -p $(CI_DIR); start=$$(date +%s); echo "$@: started"; \
@@ -339,7 +341,7 @@ ci-mutants:
 
 # the ECO revision's lock, design and testbench checks on the patched copy
 ci-eco:
-	$(call ci_part,$(MAKE) --no-print-directory eco-src && signoff run signoff/sbe_eco.toml --only lock,design,bench --out build/signoff-ci-eco -j $(CI_ECO_THREADS))
+	$(call ci_part,$(MAKE) --no-print-directory eco-src && signoff run signoff/sbe_eco.toml --only $(CI_ECO_CHECKS) --out build/signoff-ci-eco -j $(CI_ECO_THREADS))
 
 ci-layout:
 	$(call ci_part,$(MAKE) --no-print-directory ci-flow NUM_THREADS=$(CI_LAYOUT_THREADS))
