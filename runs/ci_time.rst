@@ -227,3 +227,29 @@ timing sessions at once, but the parts would then need more than 8 threads.
 A further part, such as the lock, design and bench checks of the ECO revision on
 a patched copy, joins by adding its target to ``CI_PARTS`` with its own thread
 count. On one thread it would raise the total to 9 of the 15 cores.
+
+With the ECO part
+-----------------
+
+Commit dc4ec26 adds ``ci-eco``, the lock, design and bench checks of the ECO
+revision on its patched copy, on one thread, so the parts take 9 threads.
+``.ci/run`` from a fresh clone with an empty HOME passed in 786 s, with 4,370 s
+of CPU, at a load of 12 to 14 from other jobs (``ci_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+   * - ``ci-layout``, synthesis to placement on 4 threads
+     - 141 s
+   * - ``ci-eco``, lock, design and bench of the ECO revision
+     - 401 s
+   * - ``ci-placed``, equivalence, floorplan check and early check
+     - 640 s after ``ci-layout``
+   * - ``ci-bench``, lock, design, bench and coverage of the base
+     - 647 s
+   * - ``ci-mutants``
+     - 761 s
+   * - whole CI
+     - 786 s
