@@ -1,5 +1,52 @@
-Hand-off views of the base revision
-===================================
+Hand-off views
+==============
+
+Views of the final layouts
+--------------------------
+
+``make views`` wrote the views of both revisions from their final layouts, the
+base of record ``signoff_fourth`` at commit e2ea951 and the ECO of record
+``eco_merge`` at commit dc4ec26, on two threads beside other jobs. The base
+check passed all 13 items. The ECO's check passed 12 of 13 and failed one:
+
+.. code-block:: text
+
+   PASS  the views sessions against the final report build/sbe_eco/reports/eco_timing.rpt:
+         setup at SS 8.09 against 8.09, hold at FF 2.581 against 2.581 ps (within 0.1 ps)
+   FAIL  OpenSTA on the views against the final report build/sbe_eco/reports/eco_timing.rpt:
+         setup at SS 10.16498 against 8.09, hold at FF 2.638112 against 2.581 ps (within 2.0 ps)
+
+OpenSTA reads the ECO's delivered netlist and SPEF 2.07 ps better at SS than the
+layout tool does, where the base showed 0.06 ps and ``freeze_48`` up to 1.13 ps.
+The difference between the two timers was not traced, and the check stays
+failed, so ``make views-eco`` ends with an error after writing every view. Both
+readings lie below sign-off's +19.2 ps (record ``signoff_eco``). Since the views
+are compared with the final report, the base's hold figure now comes from a
+session of the fast corner alone (``scripts/final_hold.tcl``), because the final
+report times both corners at once and picks another reference register for the
+port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ps
+     - Base
+     - ECO
+   * - worst setup at SS, delivered SDC in OpenSTA
+     - +59.3
+     - +10.2
+   * - worst hold at FF, delivered SDC in OpenSTA
+     - +2.7
+     - +2.6
+   * - ``clk`` mean arrival at SS, TT, FF
+     - 192.4, 153.0, 132.9
+     - 193.6, 154.0, 133.8
+   * - ``hclk`` mean arrival at SS, TT, FF
+     - 53.3, 43.8, 38.8
+     - 53.4, 43.8, 38.9
+
+The first build of the views, on ``freeze_48``, follows.
+
 
 The views were written by ``make revision-views REVISION_DIR=build/sbe`` from the
 routed database of record ``freeze_48``, the layout that the third whole sign-off
