@@ -14,8 +14,8 @@ synthesize_by_unit = SYNTH_UNITS=1 NUM_THREADS=$(NUM_THREADS) gatesyn $(SYNTH_SC
 LAYOUT_VERSION := $(shell laypnr --version)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
-layout_stage = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) \
-	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(BUILD_DIR)/logs/$(1).log flow/$(2).tcl > /dev/null \
+layout_stage = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(LAYOUT_THREADS) SDC_FUNC=$(SDC_FUNC) \
+	laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(BUILD_DIR)/logs/$(1).log flow/$(2).tcl > /dev/null \
 	|| { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 # $(call layout_views,FOLDER,CORNER) writes one corner of the views of the layout in FOLDER
 layout_views = BUILD_DIR=$(1) NUM_THREADS=$(VIEW_THREADS) SDC_FUNC=$(SDC_FUNC) VIEWS_DIR=$(1)/views VIEW_CORNER=$(2) \
@@ -56,6 +56,6 @@ tools-present:
 
 # functional ECO: flow/eco.tcl takes the patched netlist in through the netlist update of layout/update_netlist.tcl
 layout_eco = BUILD_DIR=$(1) BASE_DIR=$(2) ECO_NETLIST=$(3) NETLIST_UPDATE=tools/layout/update_netlist.tcl \
-	NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) \
-	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(1)/logs/6_final.log flow/eco.tcl > /dev/null \
+	NUM_THREADS=$(ECO_THREADS) SDC_FUNC=$(SDC_FUNC) \
+	laypnr -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(1)/logs/6_final.log flow/eco.tcl > /dev/null \
 	|| { tail -n 30 $(1)/logs/6_final.log; exit 1; }
