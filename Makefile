@@ -6,6 +6,10 @@ DESIGN := sbe
 BUILD_DIR ?= build/$(DESIGN)
 ECO_BUILD_DIR := build/$(DESIGN)_eco
 NUM_THREADS ?= 8
+# The routed result depends on the router's thread count, so the layout stages run on a fixed count
+# that is part of each stage's stamp: the base's stages on 8 and the ECO stage on 4.
+LAYOUT_THREADS ?= 8
+ECO_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -120,33 +124,33 @@ synth-units:
 # layout stages, each reading the previous database
 $(BUILD_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) FORCE
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	$(call by_content,$@,flow/floorplan.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,2_floorplan,floorplan))
+	$(call by_content,$@,flow/floorplan.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,2_floorplan,floorplan))
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call by_content,$@,flow/place.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,3_place,place))
+	$(call by_content,$@,flow/place.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,3_place,place))
 
 $(BUILD_DIR)/4_1_tree.odb: $(BUILD_DIR)/3_place.odb FORCE
-	$(call by_content,$@,flow/cts.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,4_1_tree,cts))
+	$(call by_content,$@,flow/cts.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,4_1_tree,cts))
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_tree.odb FORCE
-	$(call by_content,$@,flow/cts_hold.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,4_cts,cts_hold))
+	$(call by_content,$@,flow/cts_hold.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,4_cts,cts_hold))
 
 $(BUILD_DIR)/5_1_global.odb: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call by_content,$@,flow/route.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_1_global,route))
+	$(call by_content,$@,flow/route.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,5_1_global,route))
 
 $(BUILD_DIR)/5_2_hold.odb: $(BUILD_DIR)/5_1_global.odb FORCE
-	$(call by_content,$@,flow/route_hold.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_2_hold,route_hold))
+	$(call by_content,$@,flow/route_hold.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,5_2_hold,route_hold))
 
 $(BUILD_DIR)/5_3_detail.odb: $(BUILD_DIR)/5_2_hold.odb FORCE
-	$(call by_content,$@,flow/route_detail.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_3_detail,route_detail))
+	$(call by_content,$@,flow/route_detail.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,5_3_detail,route_detail))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_3_detail.odb FORCE
-	$(call by_content,$@,flow/route_fix.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,5_route,route_fix))
+	$(call by_content,$@,flow/route_fix.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,5_route,route_fix))
 
 # The ECO folder holds the same final files as the base, and the ECO stage makes them from the base's.
 ifneq ($(BUILD_DIR),$(ECO_BUILD_DIR))
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb FORCE
-	$(call by_content,$@,flow/final.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION),$(call layout_stage,6_final,final))
+	$(call by_content,$@,flow/final.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,6_final,final))
 endif
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -280,7 +284,7 @@ $(ECO_NETLIST): $(ECO_SYNTH) $(BASE_DIR)/6_final.odb scripts/eco_netlist.py
 
 $(ECO_BUILD_DIR)/6_final.odb: $(ECO_NETLIST) $(BASE_DIR)/6_final.odb FORCE
 	@mkdir -p $(ECO_BUILD_DIR)/logs $(ECO_BUILD_DIR)/reports
-	$(call by_content,$@,flow/eco.tcl $(ECO_NETLIST) $(BASE_DIR)/6_final.odb $(FLOW_SHARED) $(CONSTRAINTS) scripts/picture.tcl scripts/eco_picture.py,$(LAYOUT_VERSION),$(call layout_eco,$(ECO_BUILD_DIR),$(BASE_DIR),$(ECO_NETLIST)))
+	$(call by_content,$@,flow/eco.tcl $(ECO_NETLIST) $(BASE_DIR)/6_final.odb $(FLOW_SHARED) $(CONSTRAINTS) scripts/picture.tcl scripts/eco_picture.py,$(LAYOUT_VERSION) threads $(ECO_THREADS),$(call layout_eco,$(ECO_BUILD_DIR),$(BASE_DIR),$(ECO_NETLIST)))
 
 eco: $(ECO_BUILD_DIR)/6_final.odb
 	@cat $(ECO_BUILD_DIR)/reports/eco_changes.rpt
@@ -344,11 +348,11 @@ ci-eco:
 	$(call ci_part,$(MAKE) --no-print-directory eco-src && signoff run signoff/sbe_eco.toml --only $(CI_ECO_CHECKS) --out build/signoff-ci-eco -j $(CI_ECO_THREADS))
 
 ci-layout:
-	$(call ci_part,$(MAKE) --no-print-directory ci-flow NUM_THREADS=$(CI_LAYOUT_THREADS))
+	$(call ci_part,$(MAKE) --no-print-directory ci-flow NUM_THREADS=$(CI_LAYOUT_THREADS) LAYOUT_THREADS=$(CI_LAYOUT_THREADS))
 
 # checks of the placed design, one after another on the layout's threads, each even when an earlier one fails
 ci-placed: ci-layout
-	$(call ci_part,$(MAKE) --no-print-directory -j 1 -k equivalence floorplan-check early NUM_THREADS=$(CI_LAYOUT_THREADS))
+	$(call ci_part,$(MAKE) --no-print-directory -j 1 -k equivalence floorplan-check early NUM_THREADS=$(CI_LAYOUT_THREADS) LAYOUT_THREADS=$(CI_LAYOUT_THREADS))
 
 ci:
 	@$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(CI_PARTS)
@@ -371,14 +375,24 @@ script-tests: views-base
 		echo "== $$test"; BUILD_DIR=$(BUILD_DIR) python3 $$test || status=1; \
 	done; exit $$status
 
-# both revisions, the ECO after the base whose routed database it starts from; each runs even if the other fails
-.PHONY: signoff-base signoff-eco
+# Both revisions: the base's layout first, since the ECO starts from its routed database; then the base's
+# sign-off beside the ECO's layout and sign-off, each part with its own log in build/signoff-logs. Each part
+# runs even if the other fails, and make signoff fails if either does.
+SIGNOFF_THREADS ?= 6
+SIGNOFF_LOGS := build/signoff-logs
 
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
+signoff: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+	echo "signoff: base revision in $(SIGNOFF_LOGS)/base.log, ECO revision in $(SIGNOFF_LOGS)/eco.log"; \
+	$(MAKE) --no-print-directory signoff-base NUM_THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/base.log 2>&1 < /dev/null & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco NUM_THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/eco.log 2>&1 < /dev/null; eco=$$?; \
+	wait $$base; base=$$?; \
+	for part in base eco; do \
+		echo "== $$part revision, the end of $(SIGNOFF_LOGS)/$$part.log"; tail -n 60 $(SIGNOFF_LOGS)/$$part.log; \
+		grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/$$part.log | sed "s/^/$$part: /"; \
+	done; \
+	echo "signoff: base exit $$base, ECO exit $$eco, $$(( $$(date +%s) - start )) s"; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
 
 signoff-eco: $(ECO_BUILD_DIR)/6_final.odb
 	signoff run signoff/sbe_eco.toml -j $(NUM_THREADS); status=$$?; \
