@@ -135,7 +135,9 @@ any of these:
   sessions time the written SPEF, differ by more than 0.1 ps from the final
   report of the layout (``reports/final_timing.rpt`` in the revision's build
   folder), or by more than 2 ps as OpenSTA times the delivered views. The two
-  timers differ by about 1 ps on this layout.
+  timers differ in their delay calculation on the same parasitics: by 0.06 ps
+  on the base and by 2.07 ps on the ECO revision, whose check fails on this
+  item (``runs/views.rst``).
 
 The record of the base revision's views, with sizes and the results of these
 checks, is in ``runs/views.rst``.
@@ -294,6 +296,15 @@ The ECO revision's views carry their own figures in the same form. They are the 
 same tree. Sign-off extracts the layout again with its own rules and reads a mean
 of 202 ps at SS, about 9 ps above the delivered figure. The delivered SDC and
 SPEF agree with each other, which is what the top's timing needs.
+
+The block's hold margin is small: after the 8 ps hold uncertainty, its worst
+hold slack at FF is +3.4 ps for the base (record ``signoff_fourth``) and +2.4 ps
+for the ECO (record ``signoff_eco``), both in ``func`` and ``shift``. A top whose
+clock reaches ``clk`` with another slew, or whose flat timing reads the block's
+wires beside its own, can see hold inside the block a few ps worse than the
+block alone. The top should therefore time hold flat at FF with the delivered
+netlist and SPEF, not only against the Liberty model, and repair any miss at its
+own side of the ports.
 
 In ``shift`` the delivered constraints hold ``scan_en`` at 1 on the scan
 flip-flops and at 0 on the clock gates, rather than at 1 on the port. OpenSTA

@@ -18,8 +18,19 @@ check passed all 13 items. The ECO's check passed 12 of 13 and failed one:
 
 OpenSTA reads the ECO's delivered netlist and SPEF 2.07 ps better at SS than the
 layout tool does, where the base showed 0.06 ps and ``freeze_48`` up to 1.13 ps.
-The difference between the two timers was not traced, and the check stays
-failed, so ``make views-eco`` ends with an error after writing every view. Both
+The check stays failed, so ``make views-eco`` ends with an error after writing
+every view. Its cause was traced afterwards: the same script (the kit's SS
+Liberty, the technology and cell LEFs, the delivered ``sbe.v``, ``sbe_SS.spef``
+and ``sbe_func_SS.sdc``) gives a worst setup slack of +10.165 ps in OpenSTA
+3.1.0, +10.165 ps in OpenROAD, and +8.090 ps in the layout tool. On the worst
+path of OpenSTA (``u_tracker.start_addr_q[38]`` to
+``u_tracker.g_read[2].held_q``) the layout tool reads +9.885 ps; the cells,
+loads and wire delays agree, and the slews on the RC nets differ by up to
+0.1 ps a stage (15.580 against 15.597 ps at the root buffer's output), which
+adds up to 0.28 ps on that path and to 2.07 ps on the layout tool's own worst
+path. The difference lies in the two timers' delay calculation on the same
+parasitics, not in the delivered files. The allowance of 2 ps came from the
+largest gap seen before (1.2 ps) and is not widened after this failure. Both
 readings lie below sign-off's +19.2 ps (record ``signoff_eco``). Since the views
 are compared with the final report, the base's hold figure now comes from a
 session of the fast corner alone (``scripts/final_hold.tcl``), because the final
