@@ -358,7 +358,8 @@ ci:
 	@$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(CI_PARTS)
 
 # the whole level from a clean build, then sign-off and the own checks
-OWN_CHECKS := $(sort $(wildcard scripts/check_*.py))
+# The views check runs where the views are written (make views), since it reads them.
+OWN_CHECKS := $(filter-out scripts/check_views.py,$(sort $(wildcard scripts/check_*.py)))
 
 # clock insertion and skew from the pin, and the SLVT share, on the final layout
 clock-check: $(BUILD_DIR)/6_final.odb
@@ -408,6 +409,7 @@ signoff-base: $(BUILD_DIR)/6_final.odb
 	BUILD_DIR=$(BUILD_DIR) python3 scripts/slvt_share.py || status=1; \
 	$(scan_check) || status=1; \
 	$(x_check) || status=1; \
+	$(MAKE) --no-print-directory views-base || status=1; \
 	$(MAKE) --no-print-directory script-tests || status=1; \
 	exit $$status
 
