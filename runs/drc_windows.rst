@@ -45,3 +45,35 @@ largest groups are the same in every draw: V5.M6.AUX.2, V7.M8.AUX.2, M8.W.2,
 V2.M3.AUX.2, M4.S.5, M1.S.2 and LIG.S.4-5. Seed 2 shows 11 markers of GATE.S.1
 on the final layout, which the earlier layout did not have in that draw. They lie
 in a stock rule and were not traced.
+
+ECO layout
+----------
+
+Seeds 1 and 2 ran again on the ECO revision's final layout (record
+``eco_merge``), each with its own output folder (``signoff run
+signoff/sbe_eco.toml --only drc --seed N --out build/signoff-eco-drc-seedN -j 1``),
+beside the ``make signoff`` runs of record ``make_signoff_both``. Both passed: 0
+markers in judged rules, and the GDS equal to the database in wires and cells.
+The windows, read from the clips as above, match the base's draws but for two or
+three windows a seed whose smallest clip lies on another grid square. With the
+whole run's draw, the ECO layout has now had three draws of 50 windows. Seeds 3
+and 4 were not run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Seed
+     - Windows (column,row)
+     - Markers in stock rules, ECO layout
+   * - 1
+     - 0,11 1,8 1,9 2,2 2,5 2,8 2,12 3,0 3,2 3,6 4,2 4,3 4,5 4,7 4,8 4,10 4,11 5,3 5,4 5,5 5,6 5,7 5,8 5,10 6,4 6,5 6,7 6,8 6,12 7,0 7,1 7,9 8,4 8,8 8,11 9,7 10,1 11,0 11,1 12,0 12,2 12,4 13,10 14,7 14,9 17,3 17,11 18,3 18,5 18,12
+     - 49,125 in 16 rules: V5.M6.AUX.2 23708, V7.M8.AUX.2 5620, M4.S.5 4932, M8.W.2 3850, V2.M3.AUX.2 3814, M1.S.2 2251, M5.S.5 2146, LIG.S.4-5 2003, V6.M7.AUX.2 602, LIG.LISD.S.7 80, V0.S.1 63, M8.S.8 31, M4.S.3 10, M4.S.4 10, V1.S.4 3, LIG.SDT.S.8 2
+   * - 2
+     - 0,6 0,7 1,2 1,4 1,5 2,0 2,5 2,6 2,10 2,11 3,10 3,11 3,12 4,5 4,6 4,7 4,8 4,10 4,11 5,2 5,5 5,6 5,7 5,8 6,3 6,7 6,10 7,5 7,11 8,1 8,7 8,11 9,4 9,5 9,7 11,2 11,3 11,4 12,7 13,1 14,10 14,12 15,10 16,7 16,10 16,11 16,12 17,11 17,12 18,2
+     - 45,731 in 15 rules: V5.M6.AUX.2 20838, V7.M8.AUX.2 4969, M4.S.5 4772, M8.W.2 3980, V2.M3.AUX.2 3922, M1.S.2 2549, LIG.S.4-5 2243, M5.S.5 1972, V6.M7.AUX.2 344, LIG.LISD.S.7 48, V0.S.1 34, M8.S.8 31, GATE.S.1 11, M4.S.3 9, M4.S.4 9
+
+The ECO layout shows 4,123 and 4,268 more stock markers than the base in the
+same draws, most of them V5.M6.AUX.2 (+2,624 and +2,706), M4.S.5, M5.S.5 and
+LIG.LISD.S.7, where the rerouted signal nets and the new cells lie. They are in
+stock rules, and were not traced further.
