@@ -1,0 +1,164 @@
+make signoff of both revisions from a clean checkout
+====================================================
+
+Each run is ``make signoff`` as one command, with the Makefile's default
+settings, in a fresh clone whose ``build/`` was a link to a new, empty folder
+under ``/var/cache``. The target synthesizes the frozen RTL and runs the layout
+stages to the base's GDS on 8 threads, then runs two parts side by side, each
+with its log in ``build/signoff-logs``: the base's sign-off (``-j 6``) and own
+checks, and the ECO revision's patched copy, synthesis, ECO stage on 4 threads,
+sign-off (``-j 6``) and own checks. Other jobs shared the machine during both
+runs, with a load of 14 to 23 on its 15 cores at times.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Base
+     - ECO
+     - Own checks
+     - make exit
+     - Wall time
+   * - 3fe2aca
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - base: views check FAIL (run before the views were written); all others pass
+     - 2
+     - 1 h 12 min 13 s
+   * - c68dbbe
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - all pass on both, script tests pass
+     - 0
+     - 1 h 19 min 24 s
+
+At 3fe2aca the layout thread counts were pinned in the stage stamps: earlier,
+``make signoff NUM_THREADS=8`` would have run the ECO stage on 8 threads, which
+is not the layout that was signed off on 4. Both runs rebuilt the layouts of
+records ``signoff_fourth`` and ``eco_merge`` to the byte: the base's
+``6_final.def`` and netlist and the ECO's ``6_final.def`` equal those of the
+final layouts, and every figure in ``runs/signoff.csv`` came out within 0.1% of
+its recorded value (16 figures for each revision). The layouts are therefore
+those of ``img/signoff_fourth.png`` and ``img/eco_merge.png``.
+
+.. image:: img/eco_merge.png
+   :width: 400
+
+The first run failed one own check of the base. ``scripts/check_views.py`` ran
+among the layout checks, ahead of ``make views-base``, which writes the views it
+reads, so it found no views. Later in the same run the views were written and
+the same check passed all 13 items. At c68dbbe the views check runs only where
+the views are written, and ``signoff-base`` builds the base's views before the
+script tests. The ECO's views come from ``make views``, whose ECO check still
+fails one item (``runs/views.rst``).
+
+Timeline of the second run
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+   * - start
+     - 08:59:51
+   * - base synthesis
+     - 09:00:16
+   * - base layout stages to GDS
+     - 09:06:14
+   * - ECO synthesis
+     - 09:07:03
+   * - ECO stage (521 s)
+     - 09:17:57
+   * - base sign-off
+     - 10:04:01
+   * - ECO sign-off
+     - 10:10:30
+   * - ECO own checks
+     - 10:14:10
+   * - base own checks, views and script tests, end of make
+     - 10:19:16
+
+The largest process held 9.8 GB. A release run of the ECO revision that ran
+beside the first run's parts and this one was stopped by the kernel's
+out-of-memory killer at 09:23, with four sign-off runs and two DRC draws on the
+machine; it is not counted. The release runs of record ``release_1_0`` ran after
+this one, two at a time.
+
+Verdicts
+--------
+
+Base, ``build/signoff-logs/base.log``::
+
+   PASS  slack        42 of 42 items passed, 1667 s
+   PASS  drc          3 of 3 items passed, 3008 s
+   PASS  mutants      2 of 2 items passed, 3261 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ECO, ``build/signoff-logs/eco.log``::
+
+   PASS  frozen       8 of 8 items passed, 631 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  goals        4 of 4 items passed, 0 s
+           note: cells_added = 2398, with no bound
+           note: cells_removed = 302, with no bound
+           note: cells_resized = 0, with no bound
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sbe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - setup at SS, ``func``
+     - +65.6 ps
+     - +19.2 ps
+   * - hold at FF, ``func`` and ``shift``
+     - +3.4 ps
+     - +2.4 ps
+   * - setup at SS, ``shift``
+     - +7.65 ns
+     - +7.65 ns
+   * - port skew
+     - 10.2 ps
+     - 10.5 ps
+   * - static IR drop, VSS (the larger rail)
+     - 1.48%
+     - 1.49%
+   * - power on the workload run at TT
+     - 97.9 mW
+     - 98.1 mW
+   * - placed cells
+     - 64,894
+     - 66,990
+   * - existing cells moved by the ECO
+     - not applicable
+     - 0
+   * - cells added, removed and resized by the ECO
+     - not applicable
+     - 2,398, 302, 0
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+Own checks, second run (excerpts)::
+
+   base: PASS slow: insertion 219.9 ps (limit 350), skew 64.6 ps (limit 80)
+   base: PASS fast: insertion 154.0 ps (limit 350), skew 53.1 ps (limit 80)
+   base: PASS SLVT share: 1613 of 64894 cells, 2.5 % (limit 32 %)
+   base: scan shift: PASS, x check: PASS, views check: 13 passed, 0 failed
+   ECO:  PASS slow: insertion 223.5 ps (limit 350), skew 67.7 ps (limit 80)
+   ECO:  PASS fast: insertion 156.9 ps (limit 350), skew 55.4 ps (limit 80)
+   ECO:  PASS SLVT share: 2869 of 66990 cells, 4.3 % (limit 32 %)
+   ECO:  scan shift: PASS (chain 9 of 672 cells), x check: PASS
+   ECO:  PASS power grid on M1 to M7: 79687 elements in the base, 0 missing and 0 added in the ECO
