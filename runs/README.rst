@@ -144,6 +144,16 @@ standard cell and macro area of the final stage.
      - 0
      - 12,199 um2
      - functional ECO, 0 cells moved, 2,398 added, 302 removed, signal nets routed again, the final ECO layout
+   * - ``make_signoff_both``
+     - commits 3fe2aca and c68dbbe, from clean checkouts
+     - GDS, both revisions
+     - +59.24 ps, +8.09 ps
+     - 0
+     - +3.33 ps, +2.58 ps
+     - 0
+     - 0
+     - 12,007 um2, 12,199 um2
+     - the layouts of ``signoff_fourth`` and ``eco_merge`` to the byte, SIGNOFF PASS on both, make exit 0 at c68dbbe
 
 Records
 -------
@@ -183,6 +193,8 @@ Records
 - ``drc_windows.rst``: four further draws of the DRC windows and their markers.
 - ``signoff_fourth.rst`` and ``signoff_eco.rst``: the whole sign-off runs on the
   final base and ECO layouts.
+- ``make_signoff_both.rst``: ``make signoff`` of both revisions as one command
+  from clean checkouts.
 
 The congestion map of the macro channels after placement of
 ``signoff_fixes_48`` is ``img/congestion_48.png``, with red for the most used
