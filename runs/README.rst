@@ -195,6 +195,7 @@ Records
   final base and ECO layouts.
 - ``make_signoff_both.rst``: ``make signoff`` of both revisions as one command
   from clean checkouts.
+- ``release_1_0.rst``: ``signoff run --release`` on both revisions at c68dbbe.
 
 The congestion map of the macro channels after placement of
 ``signoff_fixes_48`` is ``img/congestion_48.png``, with red for the most used
