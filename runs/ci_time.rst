@@ -253,3 +253,29 @@ of CPU, at a load of 12 to 14 from other jobs (``ci_eco``):
      - 761 s
    * - whole CI
      - 786 s
+
+At release 1.0
+--------------
+
+``.ci/run`` from a fresh clone of commit 5f29285 with an empty HOME passed in
+566 s, with 3,510 s of CPU, on a machine with no other job. The layout part now
+passes its thread count as ``LAYOUT_THREADS``, which the layout stages follow
+since the thread counts were pinned (commit 3fe2aca).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+   * - ``ci-layout``, synthesis to placement on 4 threads
+     - 77 s
+   * - ``ci-eco``, lock, design and bench of the ECO revision
+     - 253 s
+   * - ``ci-bench``, lock, design, bench and coverage of the base
+     - 450 s
+   * - ``ci-placed``, equivalence, floorplan check and early check
+     - 454 s after ``ci-layout``
+   * - ``ci-mutants``
+     - 562 s
+   * - whole CI
+     - 566 s
