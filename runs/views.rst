@@ -93,6 +93,15 @@ delivered SDC.
      - 6.5 to 7.0 kB each
      - ``scripts/views_sdc.py``
 
+Each Liberty model is written in a session with only its own corner loaded, and
+from the constraints without a driving cell on the inputs. The fast model
+therefore carries the fast corner's delays: the clock-to-output arc of
+``host_bisnp_valid[0]`` from ``clk`` rises in 356.7 ps at SS, 264.9 ps at TT and
+214.8 ps at FF at the first point of its table (views of the c68dbbe layout in
+record ``make_signoff_both``). With several corners loaded in one session, a
+fast model can carry the slow clock-to-output, which would hide hold misses at
+the top.
+
 Clock arrival in the SDC
 ------------------------
 
