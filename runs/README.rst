@@ -145,7 +145,7 @@ standard cell and macro area of the final stage.
      - 12,199 um2
      - functional ECO, 0 cells moved, 2,398 added, 302 removed, signal nets routed again, the final ECO layout
    * - ``make_signoff_both``
-     - commits 3fe2aca and c68dbbe, from clean checkouts
+     - commits 3fe2aca, c68dbbe and 7409569 (the last on a replacement machine), from clean checkouts
      - GDS, both revisions
      - +59.24 ps, +8.09 ps
      - 0

@@ -34,6 +34,12 @@ Runs
      - all pass on both, script tests pass
      - 0
      - 1 h 19 min 24 s
+   * - 7409569
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - all pass on both, script tests pass
+     - 0
+     - 1 h 25 min 11 s
 
 At 3fe2aca the layout thread counts were pinned in the stage stamps: earlier,
 ``make signoff NUM_THREADS=8`` would have run the ECO stage on 8 threads, which
@@ -54,6 +60,36 @@ the same check passed all 13 items. At c68dbbe the views check runs only where
 the views are written, and ``signoff-base`` builds the base's views before the
 script tests. The ECO's views come from ``make views``, whose ECO check still
 fails one item (``runs/views.rst``).
+
+On a replacement machine
+------------------------
+
+The third run went on a new machine, in a checkout with a clean working tree
+whose ``build/`` was a link to a new, empty folder under an empty
+``/var/cache``, so nothing came from an earlier build. Commit 7409569 differs from c68dbbe only in
+``README.rst``, ``tools/README.rst`` and ``runs/``. ``make signoff`` ran as one
+command with the Makefile's defaults, beside two seeded DRC draws on the base
+layout (``-j 2`` each) from 11:57 on, and exited 0 after 1 h 25 min 11 s, with a
+largest process of 9.5 GB. Both sign-off runs list no check as not run.
+
+Every one of the 32 figures that ``runs/signoff.csv`` records for the two
+revisions came out equal to its recorded value at the precision recorded there:
+setup +65.63 ps and +19.16 ps at SS, hold +3.443 ps and +2.426 ps at FF, 54,351
+and 54,903 cells after synthesis, cell area 9,543.25 and 9,735.23 um2, wire
+length 682,207 and 714,215 um, power 97.86 and 98.13 mW. The layouts are those
+of release 1.0. Their hashes, for a later rebuild to compare against:
+
+.. code-block:: text
+
+   2c55de5bdb0cad9e92b444c1e71ec4f914f09b93b6b83788a049ef2e26d2e20b  sbe/synth/sbe.v
+   4d3fd8680be763209473bd813d71d69c543ff5a38fe14c8e4d19d126fefdaa52  sbe/6_final.def
+   4be13b337f89624c673f21bde8ba474a9c748b9ec8907e38b7aca419611d34bb  sbe/6_final.gds
+   847f503fe85dccd6a75172ce0e9898e04add1459dfd18eeb613fc1d18e46ec1d  sbe_eco/synth/sbe.v
+   a69df175fe1ea044d2d8ff82d702bef4bd9a3bff3672d9bcc97ab64ff13fdb9a  sbe_eco/6_final.def
+   f947ae499be9e657b8537bcc29a3bf59c17df4ded41898150a13ecc6661f326b  sbe_eco/6_final.gds
+
+The own checks gave the same lines as in the second run below, word for word
+but for the scan check's run time (205 s and 211 s).
 
 Timeline of the second run
 --------------------------
