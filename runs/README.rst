@@ -154,6 +154,16 @@ standard cell and macro area of the final stage.
      - 0
      - 12,007 um2, 12,199 um2
      - the layouts of ``signoff_fourth`` and ``eco_merge`` to the byte, SIGNOFF PASS on both, make exit 0 at c68dbbe
+   * - ``hold_margin_top``
+     - commit 7409569 with hold repair margins of 6 ps, not committed
+     - GDS, both revisions
+     - +50.20 ps
+     - 0
+     - +3.29 ps
+     - not read
+     - 0
+     - 12,031 um2
+     - sign-off hold +2.2 ps and setup +55.9 ps on the base, both worse than the release; not adopted
 
 Records
 -------
@@ -196,6 +206,8 @@ Records
 - ``make_signoff_both.rst``: ``make signoff`` of both revisions as one command
   from clean checkouts.
 - ``release_1_0.rst``: ``signoff run --release`` on both revisions at c68dbbe.
+- ``hold_margin_top.rst``: hold repair margins of 6 ps, tried for the switch
+  top's flat timing and not adopted.
 
 The congestion map of the macro channels after placement of
 ``signoff_fixes_48`` is ``img/congestion_48.png``, with red for the most used
