@@ -279,3 +279,29 @@ since the thread counts were pinned (commit 3fe2aca).
      - 562 s
    * - whole CI
      - 566 s
+
+On a replacement machine
+------------------------
+
+``.ci/run`` from a fresh clone of commit d55a16f, with an empty HOME and only
+``PATH`` and ``PYTHON_EXE`` in the environment, passed in 852 s on the new
+machine of record ``make_signoff_both``. Four seeded DRC draws (``-j 2`` each)
+shared the machine throughout, so the parts took longer than in the run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+   * - ``ci-layout``, synthesis to placement on 4 threads
+     - 179 s
+   * - ``ci-eco``, lock, design and bench of the ECO revision
+     - 431 s
+   * - ``ci-placed``, equivalence, floorplan check and early check
+     - 670 s after ``ci-layout``
+   * - ``ci-bench``, lock, design, bench and coverage of the base
+     - 719 s
+   * - ``ci-mutants``
+     - 795 s
+   * - whole CI
+     - 852 s
