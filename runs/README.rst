@@ -200,7 +200,8 @@ Records
   side.
 - ``make_signoff_clean.rst``: ``make signoff`` as one command from a clean
   checkout, and the two sign-off failures it found.
-- ``drc_windows.rst``: four further draws of the DRC windows and their markers.
+- ``drc_windows.rst``: seeded draws of the DRC windows on both layouts and their
+  markers, with the windows drawn so far.
 - ``signoff_fourth.rst`` and ``signoff_eco.rst``: the whole sign-off runs on the
   final base and ECO layouts.
 - ``make_signoff_both.rst``: ``make signoff`` of both revisions as one command

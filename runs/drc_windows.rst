@@ -56,8 +56,8 @@ beside the ``make signoff`` runs of record ``make_signoff_both``. Both passed: 0
 markers in judged rules, and the GDS equal to the database in wires and cells.
 The windows, read from the clips as above, match the base's draws but for two or
 three windows a seed whose smallest clip lies on another grid square. With the
-whole run's draw, the ECO layout has now had three draws of 50 windows. Seeds 3
-and 4 were not run on it.
+whole run's draw, the ECO layout had then had three draws of 50 windows; the
+draws of the section below added six more.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,94 @@ The ECO layout shows 4,123 and 4,268 more stock markers than the base in the
 same draws, most of them V5.M6.AUX.2 (+2,624 and +2,706), M4.S.5, M5.S.5 and
 LIG.LISD.S.7, where the rerouted signal nets and the new cells lie. They are in
 stock rules, and were not traced further.
+
+Further draws on a replacement machine
+--------------------------------------
+
+On the new machine of record ``make_signoff_both``, whose ``make signoff``
+rebuilt both layouts to the byte, seeds 5 to 8 ran on the base layout and seeds
+3 to 8 on the ECO layout, each with its own output folder and on 2 threads
+(``signoff run signoff/sbe.toml --only drc --seed N --out
+build/signoff-drc-seedN -j 2``, and ``signoff/sbe_eco.toml`` with
+``build/signoff-eco-drc-seedN``). Each took 44 to 47 minutes. Every one passed:
+0 markers in judged rules, and the GDS equal to the database in wires and cells.
+
+The tables below come from ``scripts/drc_windows.py``, which reads a run's
+output folder: the window clips for their place and ``violations.txt`` for the
+markers by rule, whose sum equals the count in sign-off's note for every run
+here. It places a window by the edges of the clip's layer extents, each of which
+lies about 0.6 um outside the window's grid square, and takes the square most
+edges agree on. The first tables above came from the smallest clip of each
+window instead, which can fall on a neighbouring square where a macro, which has
+no layout of its own, fills most of the window; their lists may be one square
+off for two or three windows a seed. The script stops on a marker line it cannot
+read, and was seen to do so on a line of four fields. The whole run's draw is
+that of the ``make signoff`` run on the same machine.
+
+Base layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Seed
+     - Windows (column,row)
+     - Markers in stock rules
+   * - 5
+     - 0,9 1,4 1,6 1,10 1,11 2,3 2,9 2,10 3,1 3,2 4,0 4,2 4,6 4,7 4,9 4,10 5,1 5,5 5,7 5,8 5,9 5,10 5,11 6,1 6,2 6,7 6,8 6,9 6,10 7,3 7,4 8,2 8,3 8,9 8,10 9,2 9,3 9,7 10,1 10,6 10,10 11,5 12,0 12,8 13,11 14,6 14,12 15,10 15,12 18,7
+     - 41,826 in 13 rules: V5.M6.AUX.2 19305, V7.M8.AUX.2 4472, M8.W.2 3830, V2.M3.AUX.2 3830, M4.S.5 3806, M1.S.2 2417, LIG.S.4-5 2206, M5.S.5 1665, V6.M7.AUX.2 214, V0.S.1 40, M4.S.3 15, M8.S.8 15, M4.S.4 11
+   * - 6
+     - 0,6 1,4 1,9 1,10 2,1 2,2 2,4 2,5 2,6 2,8 2,10 3,12 4,2 4,3 4,6 4,7 4,8 4,9 4,10 4,11 5,4 5,9 5,10 6,3 6,4 6,12 7,7 7,9 7,10 7,12 8,2 8,7 8,8 8,9 8,11 9,0 9,7 10,2 10,10 10,12 11,6 11,10 12,10 12,11 13,1 14,8 15,2 16,2 16,10 18,6
+     - 43,206 in 15 rules: V5.M6.AUX.2 19531, V7.M8.AUX.2 4313, M8.W.2 4158, V2.M3.AUX.2 4068, M4.S.5 3929, M1.S.2 2774, LIG.S.4-5 2487, M5.S.5 1747, V6.M7.AUX.2 72, V0.S.1 58, LIG.LISD.S.7 24, M4.S.3 15, GATE.S.1 11, M4.S.4 11, M8.S.8 8
+   * - 7
+     - 0,5 0,8 1,6 1,11 2,1 2,5 2,7 2,10 2,11 2,12 3,2 3,4 3,9 3,11 4,4 4,6 4,7 5,7 5,8 5,10 5,12 6,1 6,6 6,7 6,8 6,9 7,2 7,7 7,8 7,11 8,3 8,8 8,9 8,10 8,11 9,9 9,10 9,12 10,6 10,10 11,2 11,5 12,1 12,10 13,8 14,2 14,5 14,6 14,10 15,0
+     - 45,624 in 15 rules: V5.M6.AUX.2 21082, V7.M8.AUX.2 4930, M4.S.5 4329, M8.W.2 4142, V2.M3.AUX.2 4114, M1.S.2 2518, LIG.S.4-5 2207, M5.S.5 1909, V6.M7.AUX.2 272, LIG.LISD.S.7 32, V0.S.1 28, M8.S.8 22, M4.S.3 16, M4.S.4 12, GATE.S.1 11
+   * - 8
+     - 1,2 1,4 1,9 1,10 1,11 1,12 2,4 2,6 2,8 2,10 3,4 3,11 3,12 4,2 4,9 4,10 4,11 4,12 6,3 6,6 6,8 6,9 7,1 7,6 7,8 7,10 7,11 8,0 8,6 8,10 9,4 9,5 9,6 9,7 9,9 9,10 9,11 10,1 10,2 10,9 10,10 11,2 12,1 13,11 14,12 15,0 15,2 15,9 17,8 18,11
+     - 42,999 in 15 rules: V5.M6.AUX.2 19378, V7.M8.AUX.2 5629, M8.W.2 3812, V2.M3.AUX.2 3784, M4.S.5 3517, M1.S.2 2483, LIG.S.4-5 2203, M5.S.5 1498, V6.M7.AUX.2 615, V0.S.1 29, M8.S.8 24, GATE.S.1 11, LIG.LISD.S.7 8, M4.S.3 4, M4.S.4 4
+   * - whole run
+     - 2,4 2,6 2,7 2,8 2,12 3,1 3,3 3,6 3,7 3,9 3,10 4,2 4,3 4,4 4,5 4,7 4,8 4,9 4,10 4,11 5,6 5,7 5,9 5,10 5,11 6,0 6,4 6,6 6,10 6,12 7,2 7,3 7,10 8,3 8,5 8,10 8,11 9,3 9,10 10,11 12,2 12,6 13,1 14,10 14,12 15,11 16,0 16,2 17,10 17,11
+     - 43,861 in 15 rules: V5.M6.AUX.2 20161, M8.W.2 4246, V7.M8.AUX.2 4230, V2.M3.AUX.2 4190, M4.S.5 4144, M1.S.2 2588, LIG.S.4-5 2350, M5.S.5 1851, V0.S.1 44, LIG.LISD.S.7 20, M4.S.3 14, M4.S.4 14, V6.M7.AUX.2 4, V1.S.4 3, LIG.SDT.S.8 2
+
+ECO layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Seed
+     - Windows (column,row)
+     - Markers in stock rules
+   * - 3
+     - 1,2 1,5 1,9 1,10 2,1 2,4 2,5 2,6 2,8 2,11 3,1 3,4 3,5 3,9 4,5 4,11 4,12 5,0 5,3 5,4 5,6 5,9 5,10 5,12 6,6 7,2 7,5 8,0 8,1 8,8 8,9 8,12 9,2 9,4 9,5 9,11 9,12 10,1 10,9 12,7 12,11 14,4 14,10 14,12 16,2 16,6 16,9 16,10 18,3 18,11
+     - 44,786 in 14 rules: V5.M6.AUX.2 20117, V7.M8.AUX.2 5460, M8.W.2 4002, M4.S.5 3991, V2.M3.AUX.2 3912, M1.S.2 2643, LIG.S.4-5 2314, M5.S.5 1710, V6.M7.AUX.2 501, LIG.LISD.S.7 68, M8.S.8 32, V0.S.1 28, M4.S.3 5, M4.S.4 3
+   * - 4
+     - 0,5 1,9 1,10 1,11 2,0 2,5 2,7 2,9 3,11 4,2 4,4 4,6 4,8 4,9 4,10 4,11 5,1 5,5 5,10 5,11 5,12 6,4 6,7 6,8 6,9 6,11 7,1 7,5 8,1 8,4 8,5 8,7 8,8 9,6 9,8 9,9 9,10 10,10 12,11 13,8 14,0 14,1 14,3 14,7 14,10 15,1 16,10 17,2 17,4 18,2
+     - 47,044 in 14 rules: V5.M6.AUX.2 22348, V7.M8.AUX.2 5196, M4.S.5 4831, M8.W.2 3882, V2.M3.AUX.2 3852, M1.S.2 2226, M5.S.5 2043, LIG.S.4-5 2042, V6.M7.AUX.2 443, LIG.LISD.S.7 72, V0.S.1 57, M8.S.8 32, M4.S.3 11, M4.S.4 9
+   * - 5
+     - 0,9 1,4 1,6 1,10 1,11 2,3 2,9 2,10 3,1 3,2 4,0 4,2 4,6 4,7 4,9 4,10 5,1 5,5 5,7 5,8 5,9 5,10 5,11 6,1 6,2 6,7 6,8 6,9 6,10 7,3 7,4 8,2 8,3 8,9 8,10 9,2 9,3 9,7 10,1 10,6 10,10 11,5 12,0 12,8 13,11 14,6 14,12 15,10 15,12 18,7
+     - 45,404 in 14 rules: V5.M6.AUX.2 21566, M4.S.5 4691, V7.M8.AUX.2 4472, M8.W.2 3830, V2.M3.AUX.2 3830, M1.S.2 2417, LIG.S.4-5 2206, M5.S.5 2072, V6.M7.AUX.2 214, V0.S.1 47, LIG.LISD.S.7 28, M8.S.8 15, M4.S.3 9, M4.S.4 7
+   * - 6
+     - 0,6 1,4 1,9 1,10 2,1 2,2 2,4 2,5 2,6 2,8 2,10 3,12 4,2 4,3 4,6 4,7 4,8 4,9 4,10 4,11 5,4 5,9 5,10 6,3 6,4 6,12 7,7 7,9 7,10 7,12 8,2 8,7 8,8 8,9 8,11 9,0 9,7 10,2 10,10 10,12 11,6 11,10 12,10 12,11 13,1 14,8 15,2 16,2 16,10 18,6
+     - 46,980 in 15 rules: V5.M6.AUX.2 21784, M4.S.5 4933, V7.M8.AUX.2 4313, M8.W.2 4158, V2.M3.AUX.2 4068, M1.S.2 2774, LIG.S.4-5 2487, M5.S.5 2200, LIG.LISD.S.7 80, V0.S.1 72, V6.M7.AUX.2 72, GATE.S.1 11, M4.S.3 10, M4.S.4 10, M8.S.8 8
+   * - 7
+     - 0,5 0,8 1,6 1,11 2,1 2,5 2,7 2,10 2,11 3,2 3,4 3,9 3,11 4,1 4,4 4,6 4,7 5,7 5,8 5,10 5,12 6,1 6,6 6,7 6,8 6,9 7,2 7,7 7,8 7,11 8,3 8,8 8,9 8,10 8,11 9,9 9,10 9,12 10,6 10,10 11,2 11,5 12,1 12,10 13,8 14,2 14,5 14,6 14,10 15,0
+     - 48,555 in 15 rules: V5.M6.AUX.2 22852, M4.S.5 5198, V7.M8.AUX.2 4916, M8.W.2 4128, V2.M3.AUX.2 4100, M1.S.2 2510, M5.S.5 2216, LIG.S.4-5 2209, V6.M7.AUX.2 272, LIG.LISD.S.7 60, V0.S.1 35, M8.S.8 22, M4.S.3 14, M4.S.4 12, GATE.S.1 11
+   * - 8
+     - 1,2 1,4 1,9 1,10 1,11 1,12 2,4 2,6 2,8 2,10 3,4 3,9 3,11 3,12 4,1 4,2 4,9 4,10 4,11 4,12 5,5 6,3 6,6 6,8 6,9 6,11 7,1 7,6 7,10 7,11 8,0 8,6 8,10 9,4 9,5 9,6 9,9 9,10 9,11 10,1 10,2 10,9 10,10 11,2 13,11 14,12 15,0 15,2 15,9 18,11
+     - 46,509 in 15 rules: V5.M6.AUX.2 21576, V7.M8.AUX.2 5155, M4.S.5 4904, M8.W.2 3812, V2.M3.AUX.2 3784, M1.S.2 2480, LIG.S.4-5 2200, M5.S.5 2038, V6.M7.AUX.2 457, V0.S.1 34, LIG.LISD.S.7 24, M8.S.8 16, GATE.S.1 11, M4.S.3 9, M4.S.4 9
+   * - whole run
+     - 2,4 2,6 2,7 2,8 2,12 3,1 3,3 3,6 3,7 3,9 3,10 4,2 4,3 4,4 4,5 4,7 4,8 4,9 4,10 4,11 5,3 5,6 5,7 5,9 5,10 5,11 6,0 6,4 6,6 6,10 6,12 7,2 7,3 7,10 8,3 8,5 8,10 8,11 9,3 9,10 10,11 12,2 12,6 13,1 14,10 14,12 15,11 16,2 17,10 17,11
+     - 48,850 in 15 rules: V5.M6.AUX.2 23258, M4.S.5 5457, M8.W.2 4232, V7.M8.AUX.2 4230, V2.M3.AUX.2 4204, M1.S.2 2623, LIG.S.4-5 2381, M5.S.5 2324, LIG.LISD.S.7 52, V0.S.1 52, M4.S.3 14, M4.S.4 14, V6.M7.AUX.2 4, V1.S.4 3, LIG.SDT.S.8 2
+
+One seed draws nearly the same windows on both layouts: seeds 5 and 6 the same
+50, seed 7 all but one, seed 8 all but four, and the whole run all but one. The
+ECO layout shows 2,931 to 3,774 more stock markers than the base in the same
+seeds, as in the first ECO draws above.
+
+Coverage: with these draws the base layout has had 185 of its 247 windows drawn
+at least once and the ECO layout 184, in nine draws of 50 each, with the first
+tables' seeds counted by their lists. The draws favour the logic: of the
+62 base windows never drawn, 49 lie in columns 10 to 18, where the macros fill
+most of the area, and 11 in columns 0 and 1 along the west edge. The windows
+never drawn on either layout were not checked.
