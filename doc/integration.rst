@@ -304,12 +304,13 @@ clock reaches ``clk`` with another slew, or whose flat timing reads the block's
 wires beside its own, can see hold inside the block a few ps worse than the
 block alone. The top should therefore time hold flat at FF with the delivered
 netlist and SPEF, not only against the Liberty model, and repair any miss on a
-port path at its own side of the ports. The endpoints nearest the limit lie
-inside the block: timed alone at FF after extraction, 27 endpoints of the base
-and 30 of the ECO have less than 6 ps, nearly all of them scan-in pins of the
-next flip-flop on a chain. A miss there cannot be mended at the top; it needs a
-delay cell at that pin in the block's routed database, as an ECO round of the
-block. Larger hold margins in the block's own repairs did not raise the worst
+port path at its own side of the ports. Timed alone at FF after extraction, 27
+endpoints of the base and 30 of the ECO have less than 6 ps. Eight of each are
+AHB input paths (``ahb_hwdata`` and ``ahb_haddr`` into the register bridge and
+the AHB slave), which the top can pad at its side. The rest, 19 and 22, lie
+inside the block, on scan-in pins of the next flip-flop on a chain. A miss there
+cannot be mended at the top; it needs a delay cell at that pin in the block's
+routed database, as an ECO round of the block. Larger hold margins in the block's own repairs did not raise the worst
 slack (record ``hold_margin_top``).
 
 In ``shift`` the delivered constraints hold ``scan_en`` at 1 on the scan
