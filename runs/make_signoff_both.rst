@@ -70,7 +70,8 @@ whose ``build/`` was a link to a new, empty folder under an empty
 ``README.rst``, ``tools/README.rst`` and ``runs/``. ``make signoff`` ran as one
 command with the Makefile's defaults, beside two seeded DRC draws on the base
 layout (``-j 2`` each) from 11:57 on, and exited 0 after 1 h 25 min 11 s, with a
-largest process of 9.5 GB. Both sign-off runs list no check as not run.
+largest process of 9.5 GB. Both sign-off runs list no check as not run, and
+their reports give the sign-off command's version as 1.6d.
 
 Every one of the 32 figures that ``runs/signoff.csv`` records for the two
 revisions came out equal to its recorded value at the precision recorded there:
