@@ -82,11 +82,11 @@ Further draws on a replacement machine
 --------------------------------------
 
 On the new machine of record ``make_signoff_both``, whose ``make signoff``
-rebuilt both layouts to the byte, seeds 5 to 8 ran on the base layout and seeds
-3 to 8 on the ECO layout, each with its own output folder and on 2 threads
+rebuilt both layouts to the byte, seeds 5 to 11 ran on the base layout and seeds
+3 to 11 on the ECO layout, each with its own output folder and on 2 threads
 (``signoff run signoff/sbe.toml --only drc --seed N --out
 build/signoff-drc-seedN -j 2``, and ``signoff/sbe_eco.toml`` with
-``build/signoff-eco-drc-seedN``). Each took 44 to 47 minutes. Every one passed:
+``build/signoff-eco-drc-seedN``). Each took 42 to 47 minutes. Every one passed:
 0 markers in judged rules, and the GDS equal to the database in wires and cells.
 
 The tables below come from ``scripts/drc_windows.py``, which reads a run's
@@ -122,6 +122,15 @@ Base layout:
    * - 8
      - 1,2 1,4 1,9 1,10 1,11 1,12 2,4 2,6 2,8 2,10 3,4 3,11 3,12 4,2 4,9 4,10 4,11 4,12 6,3 6,6 6,8 6,9 7,1 7,6 7,8 7,10 7,11 8,0 8,6 8,10 9,4 9,5 9,6 9,7 9,9 9,10 9,11 10,1 10,2 10,9 10,10 11,2 12,1 13,11 14,12 15,0 15,2 15,9 17,8 18,11
      - 42,999 in 15 rules: V5.M6.AUX.2 19378, V7.M8.AUX.2 5629, M8.W.2 3812, V2.M3.AUX.2 3784, M4.S.5 3517, M1.S.2 2483, LIG.S.4-5 2203, M5.S.5 1498, V6.M7.AUX.2 615, V0.S.1 29, M8.S.8 24, GATE.S.1 11, LIG.LISD.S.7 8, M4.S.3 4, M4.S.4 4
+   * - 9
+     - 0,8 1,7 2,1 2,8 2,9 2,12 3,8 3,10 4,0 4,4 4,5 4,6 4,7 5,4 5,5 5,7 5,11 5,12 6,1 6,2 6,3 6,7 6,10 7,0 7,1 7,2 7,4 7,8 7,9 7,10 7,11 7,12 8,6 8,12 9,1 9,4 9,12 11,2 12,1 12,9 13,11 14,1 14,2 15,3 15,10 16,1 16,12 17,3 17,6 18,8
+     - 43,213 in 15 rules: V5.M6.AUX.2 19062, V7.M8.AUX.2 5578, M8.W.2 4000, V2.M3.AUX.2 3908, M4.S.5 3628, M1.S.2 2578, LIG.S.4-5 2319, M5.S.5 1453, V6.M7.AUX.2 546, LIG.LISD.S.7 64, V0.S.1 28, M8.S.8 24, GATE.S.1 11, M4.S.3 7, M4.S.4 7
+   * - 10
+     - 0,5 0,8 1,4 1,8 1,11 2,1 2,4 2,5 2,6 2,7 2,9 2,10 3,0 3,5 3,10 3,11 4,3 4,6 4,7 4,11 5,4 6,2 6,5 6,7 6,8 6,9 6,11 6,12 7,3 7,7 7,10 8,8 9,1 9,3 9,5 9,7 9,8 9,10 10,8 11,0 11,2 11,9 12,0 12,1 13,8 13,9 14,0 14,12 17,11 17,12
+     - 43,803 in 14 rules: V5.M6.AUX.2 19714, V7.M8.AUX.2 5722, M8.W.2 3938, V2.M3.AUX.2 3910, M4.S.5 3760, M1.S.2 2365, LIG.S.4-5 2111, M5.S.5 1610, V6.M7.AUX.2 604, M8.S.8 31, V0.S.1 13, GATE.S.1 11, M4.S.3 7, M4.S.4 7
+   * - 11
+     - 0,6 1,6 1,8 1,9 1,11 2,2 2,7 2,8 2,9 3,7 3,9 3,10 3,11 3,12 4,0 4,3 4,4 4,6 4,7 4,8 4,11 5,11 6,0 6,4 6,7 6,8 6,9 6,11 7,1 7,4 7,5 7,10 8,3 8,5 8,9 8,11 8,12 9,3 9,8 9,10 11,6 11,10 13,10 14,1 14,2 16,11 17,6 17,8 17,11 18,4
+     - 44,047 in 15 rules: V5.M6.AUX.2 20154, V7.M8.AUX.2 4585, M4.S.5 4221, M8.W.2 4170, V2.M3.AUX.2 4108, M1.S.2 2458, LIG.S.4-5 2241, M5.S.5 1786, V6.M7.AUX.2 159, LIG.LISD.S.7 64, V0.S.1 54, M4.S.3 16, M4.S.4 12, GATE.S.1 11, M8.S.8 8
    * - whole run
      - 2,4 2,6 2,7 2,8 2,12 3,1 3,3 3,6 3,7 3,9 3,10 4,2 4,3 4,4 4,5 4,7 4,8 4,9 4,10 4,11 5,6 5,7 5,9 5,10 5,11 6,0 6,4 6,6 6,10 6,12 7,2 7,3 7,10 8,3 8,5 8,10 8,11 9,3 9,10 10,11 12,2 12,6 13,1 14,10 14,12 15,11 16,0 16,2 17,10 17,11
      - 43,861 in 15 rules: V5.M6.AUX.2 20161, M8.W.2 4246, V7.M8.AUX.2 4230, V2.M3.AUX.2 4190, M4.S.5 4144, M1.S.2 2588, LIG.S.4-5 2350, M5.S.5 1851, V0.S.1 44, LIG.LISD.S.7 20, M4.S.3 14, M4.S.4 14, V6.M7.AUX.2 4, V1.S.4 3, LIG.SDT.S.8 2
@@ -153,18 +162,27 @@ ECO layout:
    * - 8
      - 1,2 1,4 1,9 1,10 1,11 1,12 2,4 2,6 2,8 2,10 3,4 3,9 3,11 3,12 4,1 4,2 4,9 4,10 4,11 4,12 5,5 6,3 6,6 6,8 6,9 6,11 7,1 7,6 7,10 7,11 8,0 8,6 8,10 9,4 9,5 9,6 9,9 9,10 9,11 10,1 10,2 10,9 10,10 11,2 13,11 14,12 15,0 15,2 15,9 18,11
      - 46,509 in 15 rules: V5.M6.AUX.2 21576, V7.M8.AUX.2 5155, M4.S.5 4904, M8.W.2 3812, V2.M3.AUX.2 3784, M1.S.2 2480, LIG.S.4-5 2200, M5.S.5 2038, V6.M7.AUX.2 457, V0.S.1 34, LIG.LISD.S.7 24, M8.S.8 16, GATE.S.1 11, M4.S.3 9, M4.S.4 9
+   * - 9
+     - 0,8 1,7 2,1 2,8 2,9 2,12 3,3 3,8 3,10 4,0 4,4 4,5 4,6 4,7 5,4 5,5 5,7 5,11 5,12 6,1 6,2 6,3 6,7 6,10 7,0 7,1 7,2 7,4 7,8 7,9 7,10 7,11 7,12 8,6 8,12 9,1 9,4 9,12 11,2 12,1 12,9 13,11 14,1 14,2 15,3 16,1 16,12 17,3 17,6 18,8
+     - 46,974 in 15 rules: V5.M6.AUX.2 21354, V7.M8.AUX.2 5622, M4.S.5 4441, M8.W.2 4044, V2.M3.AUX.2 3952, M1.S.2 2620, LIG.S.4-5 2361, M5.S.5 1810, V6.M7.AUX.2 546, LIG.LISD.S.7 124, V0.S.1 43, M8.S.8 24, M4.S.3 12, GATE.S.1 11, M4.S.4 10
+   * - 10
+     - 0,5 0,8 1,4 1,8 1,11 2,1 2,4 2,5 2,6 2,7 2,9 2,10 3,0 3,5 3,10 3,11 4,3 4,6 4,11 5,4 5,7 6,2 6,5 6,7 6,9 6,11 6,12 7,3 7,7 7,10 8,8 9,1 9,3 9,5 9,7 9,8 9,10 10,8 10,10 11,0 11,2 11,9 12,0 12,1 13,8 13,9 14,0 14,12 17,11 17,12
+     - 46,792 in 15 rules: V5.M6.AUX.2 21446, V7.M8.AUX.2 5712, M4.S.5 4652, M8.W.2 3928, V2.M3.AUX.2 3900, M1.S.2 2401, LIG.S.4-5 2156, M5.S.5 1860, V6.M7.AUX.2 604, LIG.LISD.S.7 56, M8.S.8 31, V0.S.1 21, GATE.S.1 11, M4.S.3 7, M4.S.4 7
+   * - 11
+     - 1,6 1,8 1,9 1,11 2,2 2,7 2,8 2,9 3,7 3,9 3,10 3,11 3,12 4,0 4,3 4,4 4,6 4,7 4,8 4,11 5,3 5,7 5,11 6,0 6,4 6,7 6,8 6,9 6,11 7,1 7,4 7,5 7,10 8,3 8,5 8,11 8,12 9,3 9,8 9,10 11,6 11,10 13,10 14,1 14,2 16,11 17,6 17,8 17,11 18,4
+     - 48,263 in 15 rules: V5.M6.AUX.2 22863, M4.S.5 5447, V7.M8.AUX.2 4551, M8.W.2 4136, V2.M3.AUX.2 4074, M1.S.2 2432, LIG.S.4-5 2208, M5.S.5 2183, V6.M7.AUX.2 159, LIG.LISD.S.7 92, V0.S.1 61, M4.S.3 21, M4.S.4 17, GATE.S.1 11, M8.S.8 8
    * - whole run
      - 2,4 2,6 2,7 2,8 2,12 3,1 3,3 3,6 3,7 3,9 3,10 4,2 4,3 4,4 4,5 4,7 4,8 4,9 4,10 4,11 5,3 5,6 5,7 5,9 5,10 5,11 6,0 6,4 6,6 6,10 6,12 7,2 7,3 7,10 8,3 8,5 8,10 8,11 9,3 9,10 10,11 12,2 12,6 13,1 14,10 14,12 15,11 16,2 17,10 17,11
      - 48,850 in 15 rules: V5.M6.AUX.2 23258, M4.S.5 5457, M8.W.2 4232, V7.M8.AUX.2 4230, V2.M3.AUX.2 4204, M1.S.2 2623, LIG.S.4-5 2381, M5.S.5 2324, LIG.LISD.S.7 52, V0.S.1 52, M4.S.3 14, M4.S.4 14, V6.M7.AUX.2 4, V1.S.4 3, LIG.SDT.S.8 2
 
 One seed draws nearly the same windows on both layouts: seeds 5 and 6 the same
-50, seed 7 all but one, seed 8 all but four, and the whole run all but one. The
-ECO layout shows 2,931 to 3,774 more stock markers than the base in the same
-seeds, as in the first ECO draws above.
+50, seeds 7 and 9 and the whole run all but one, seeds 10 and 11 all but two,
+and seed 8 all but four. The ECO layout shows 2,931 to 4,216 more stock markers
+than the base in the same seeds, as in the first ECO draws above.
 
-Coverage: with these draws the base layout has had 185 of its 247 windows drawn
-at least once and the ECO layout 184, in nine draws of 50 each, with the first
-tables' seeds counted by their lists. The draws favour the logic: of the
-62 base windows never drawn, 49 lie in columns 10 to 18, where the macros fill
-most of the area, and 11 in columns 0 and 1 along the west edge. The windows
-never drawn on either layout were not checked.
+Coverage: with these draws each layout has had twelve draws of 50 windows, with
+the first tables' seeds counted by their lists. 195 of the base's 247 windows
+and 197 of the ECO layout's were drawn at least once. The draws favour the
+logic: of the 52 base windows never drawn, 41 lie in columns 10 to 18, where the
+macros fill most of the area, and 10 in columns 0 and 1 along the west edge; of
+the ECO layout's 50, 40 and 10. The windows never drawn were not checked.
