@@ -59,3 +59,29 @@ An earlier release run of the ECO revision, in the clean checkout of commit
 3fe2aca, was stopped by the kernel's out-of-memory killer while four sign-off
 runs shared the machine; a release run of the base was stopped by hand at the
 same time to free memory. Neither is counted.
+
+Again on a replacement machine
+------------------------------
+
+The same two commands ran again on the new machine of record
+``make_signoff_both``, on the layouts that its ``make signoff`` rebuilt, in the
+checkout of commit 4a587f9, whose inputs to sign-off are those of c68dbbe. The
+two runs went side by side, each on 6 threads, with nothing else on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Wall time
+   * - base (``sbe``)
+     - SIGNOFF PASS sbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - 1 h 6 min 49 s
+   * - ECO (``sbe_eco``)
+     - SIGNOFF PASS sbe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     - 1 h 5 min 13 s
+
+Both reports mark the run as a release, list no check as not run and give the
+sign-off command's version as 1.6d. Their inputs (29 and 30 files) have the same
+hashes as those of that ``make signoff`` run, and every figure is the same but
+the RTL simulation's time. The largest process held 9.9 GB.
