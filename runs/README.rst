@@ -206,7 +206,8 @@ Records
   final base and ECO layouts.
 - ``make_signoff_both.rst``: ``make signoff`` of both revisions as one command
   from clean checkouts.
-- ``release_1_0.rst``: ``signoff run --release`` on both revisions at c68dbbe.
+- ``release_1_0.rst``: ``signoff run --release`` on both revisions at c68dbbe,
+  and again on a replacement machine.
 - ``hold_margin_top.rst``: hold repair margins of 6 ps, tried for the switch
   top's flat timing and not adopted.
 
