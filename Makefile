@@ -46,7 +46,7 @@ else \
 fi
 endef
 
-STAGES := floorplan place cts cts_hold route route_hold route_detail route_fix final
+STAGES := floorplan place cts cts_hold route route_hold route_detail route_fix route_pins final
 FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl) flow/eco%,$(shell find flow -type f 2>/dev/null | sort)) $(LAYOUT_HOOKS)
 FORCE:
 
@@ -144,8 +144,11 @@ $(BUILD_DIR)/5_2_hold.odb: $(BUILD_DIR)/5_1_global.odb FORCE
 $(BUILD_DIR)/5_3_detail.odb: $(BUILD_DIR)/5_2_hold.odb FORCE
 	$(call by_content,$@,flow/route_detail.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,5_3_detail,route_detail))
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_3_detail.odb FORCE
-	$(call by_content,$@,flow/route_fix.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,5_route,route_fix))
+$(BUILD_DIR)/5_4_fix.odb: $(BUILD_DIR)/5_3_detail.odb FORCE
+	$(call by_content,$@,flow/route_fix.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,5_4_fix,route_fix))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_4_fix.odb FORCE
+	$(call by_content,$@,flow/route_pins.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,5_route,route_pins))
 
 # The ECO folder holds the same final files as the base, and the ECO stage makes them from the base's.
 ifneq ($(BUILD_DIR),$(ECO_BUILD_DIR))

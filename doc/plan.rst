@@ -777,6 +777,18 @@ layout tool's timer and sign-off's, 0.4 ps on the worst path of record
 ``hold_cause_48``, taken as 2 ps. Sign-off's hold uncertainty of 8 ps is in the
 constraints and is not part of the margin.
 
+A switch top that times the block flat reads hold inside it 4 to 6 ps worse than
+the block's own timing does. After the last repair, a routing stage of its own
+(``flow/route_pins.tcl``) therefore puts one delay cell (``BUFx2``, LVT) before
+each endpoint pin whose hold slack at FF is still under 2 + 6 = 8 ps, places the
+new cells with every other cell locked, and routes only the nets whose pins
+changed, in rounds until none is left. The cell adds about 12 ps at FF and 25
+ps at SS, so a pin keeps no cell if its setup slack at SS is under 50 ps.
+That stage loads both corners and reads the constraints after each round's
+parasitics, so that the port budgets refer to the mean clock arrival over the
+extracted wires; hold on the AHB input paths then reads within 0.2 ps of the
+fast-corner-only session. The ECO stage ends with the same step.
+
 Full scan uses 16 chains, stitched by location after the first global placement.
 Chains 0 to 14 are on ``clk`` with about 670 flip-flops each, and chain 15 is on
 ``hclk`` with about 140. A load takes about 7 us at 100 MHz. The reset
@@ -979,6 +991,8 @@ the own checks take either revision by its folder. The stage runs as follows.
    so only new cells are added or sized.
 6. The touched nets are routed incrementally. If that leaves violations, every
    signal net but the clock tree's is routed again from fresh guides.
+7. Each endpoint pin still under 8 ps of hold at FF gets a delay cell, as in the
+   base's last routing stage, with every base cell locked.
 
 ``make eco-equivalence`` proves the ECO's routed netlist equal to the patched
 RTL, ``make eco-checks`` runs the own checks of a final layout on the ECO folder,

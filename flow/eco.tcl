@@ -442,6 +442,12 @@ if {$full_reroute} {
 }
 report_moved "detailed routing"
 
+# delay cells for the top's hold margin, as in the base's route_pins stage
+source [file join $flow_dir hold_pins.tcl]
+set hold_pin_count [hold_pins_repair eco_pins $hold_margin_top $hold_pin_setup_guard $hold_pin_cell $hold_pin_rounds \
+  $report_dir/eco_pins.rpt]
+report_moved "the hold pin cells"
+
 # fill
 filler_placement $fill_cells
 check_placement -verbose
@@ -507,6 +513,7 @@ puts $report "cells moved $moved"
 puts $report "new flops [llength $new_flops]"
 puts $report "new cells in the ECO rows $in_rows"
 puts $report "repair cells [llength $repair_cells]"
+puts $report "hold pin cells $hold_pin_count"
 puts $report "nets rerouted $rerouted"
 puts $report "full reroute $full_reroute"
 puts $report "run time [expr {[clock seconds] - $started}] s"

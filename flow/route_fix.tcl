@@ -29,4 +29,4 @@ report_worst_slack -min >> $report_dir/route_fix.rpt
 report_tns -min >> $report_dir/route_fix.rpt
 report_checks -path_delay min -group_path_count 3 >> $report_dir/route_fix.rpt
 
-write_stage 5_route
+write_stage 5_4_fix

@@ -106,6 +106,13 @@ set cts_max_skew 60
 set hold_corners {fast}
 set hold_margin_estimate 2
 set hold_margin_extracted 2
+# A switch top that times the block flat reads hold inside it 4 to 6 ps worse than the block's own timing does, so
+# after the repairs each endpoint still under 2 + 6 ps gets a delay cell of its own on extracted routes, unless its
+# setup slack at the slow corner is under the guard (a BUFx2 adds about 25 ps there, and 12 ps at the fast one).
+set hold_margin_top 8
+set hold_pin_cell BUFx2_ASAP7_75t_L
+set hold_pin_setup_guard 50
+set hold_pin_rounds 3
 
 # routing
 set route_adjustment 0.25

@@ -33,12 +33,13 @@ def read_sizes(paths):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Picture of the ECO rows with the cells that the ECO added.")
+    parser = argparse.ArgumentParser(description="Picture of an area of a layout with the cells that a change added.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--cells", required=True, help="file with one added cell name a line")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--area", nargs=4, type=float, required=True, help="x0 y0 x1 y1 in um")
-    parser.add_argument("--rows", nargs=4, type=float, required=True, help="the ECO rows, x0 y0 x1 y1 in um")
+    parser.add_argument("--rows", nargs=4, type=float, help="the ECO rows, x0 y0 x1 y1 in um, framed if given")
+    parser.add_argument("--grow", type=float, default=0.0, help="um by which each added cell is drawn larger")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200)
     arguments = parser.parse_args()
@@ -76,8 +77,10 @@ def main():
             name = name.replace("\\", "")
             kind = "new" if name in added else ("macro" if height > 5 else "cell")
             found += kind == "new"
-            top.shapes(layers[kind]).insert(db.DBox(left, bottom, left + width, bottom + height))
-    top.shapes(layers["rows"]).insert(db.DBox(*arguments.rows))
+            grow = arguments.grow if kind == "new" else 0.0
+            top.shapes(layers[kind]).insert(db.DBox(left - grow, bottom - grow, left + width + grow, bottom + height + grow))
+    if arguments.rows:
+        top.shapes(layers["rows"]).insert(db.DBox(*arguments.rows))
 
     view = lay.LayoutView()
     view.show_layout(layout, False)
