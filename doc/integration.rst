@@ -136,8 +136,9 @@ any of these:
   report of the layout (``reports/final_timing.rpt`` in the revision's build
   folder), or by more than 2 ps as OpenSTA times the delivered views. The two
   timers differ in their delay calculation on the same parasitics: by 0.06 ps
-  on the base and by 2.07 ps on the ECO revision, whose check fails on this
-  item (``runs/views.rst``).
+  on the base and by 0.92 ps on the ECO revision of record ``hold_pins``, and
+  by 2.07 ps on the ECO of release 1.0, whose check failed on this item
+  (``runs/views.rst``).
 
 The record of the base revision's views, with sizes and the results of these
 checks, is in ``runs/views.rst``.
@@ -163,20 +164,20 @@ clock arrival given in `Port budgets`_.
      - 154.0 ps
      - 350 ps
    * - insertion delay, ECO
-     - 223.5 ps
-     - 156.9 ps
+     - 223.1 ps
+     - 156.6 ps
      - 350 ps
    * - skew over every register and macro clock pin, base
      - 64.6 ps
      - 53.1 ps
      - 80 ps
    * - skew, ECO
-     - 67.7 ps
-     - 55.4 ps
+     - 67.0 ps
+     - 54.9 ps
      - 80 ps
 
-These figures are from ``make clock-check`` on the final layouts of records
-``signoff_fourth`` and ``eco_merge``, without the derates for variation. The
+These figures are from ``make clock-check`` on the final layouts of record
+``hold_pins``, without the derates for variation. The
 macros are clocked ahead of their staging registers by design and are the
 earliest clock pins, so they set the skew.
 
@@ -270,8 +271,8 @@ no driving cell is set.
      - ``hclk`` late
    * - SS
      - 192.4
-     - 176.5
-     - 208.2
+     - 178.0
+     - 206.7
      - 53.3
      - 48.9
      - 57.7
@@ -284,34 +285,32 @@ no driving cell is set.
      - 47.2
    * - FF
      - 132.9
-     - 122.6
-     - 143.2
+     - 122.8
+     - 142.9
      - 38.8
      - 35.8
      - 41.9
 
 The figures are in ps, from the base revision's views of the final layout of
-record ``signoff_fourth``, timed by OpenSTA on the delivered netlist and SPEF.
+record ``hold_pins``, timed by OpenSTA on the delivered netlist and SPEF.
 The ECO revision's views carry their own figures in the same form. They are the same in ``func`` and ``shift``, because both modes see the
 same tree. Sign-off extracts the layout again with its own rules and reads a mean
 of 202 ps at SS, about 9 ps above the delivered figure. The delivered SDC and
 SPEF agree with each other, which is what the top's timing needs.
 
-The block's hold margin is small: after the 8 ps hold uncertainty, its worst
-hold slack at FF is +3.4 ps for the base (record ``signoff_fourth``) and +2.4 ps
-for the ECO (record ``signoff_eco``), both in ``func`` and ``shift``. A top whose
-clock reaches ``clk`` with another slew, or whose flat timing reads the block's
-wires beside its own, can see hold inside the block a few ps worse than the
-block alone. The top should therefore time hold flat at FF with the delivered
-netlist and SPEF, not only against the Liberty model, and repair any miss on a
-port path at its own side of the ports. Timed alone at FF after extraction, 27
-endpoints of the base and 30 of the ECO have less than 6 ps. Eight of each are
-AHB input paths (``ahb_hwdata`` and ``ahb_haddr`` into the register bridge and
-the AHB slave), which the top can pad at its side. The rest, 19 and 22, lie
-inside the block, on scan-in pins of the next flip-flop on a chain. A miss there
-cannot be mended at the top; it needs a delay cell at that pin in the block's
-routed database, as an ECO round of the block. Larger hold margins in the block's own repairs did not raise the worst
-slack (record ``hold_margin_top``).
+The block keeps a hold margin for the top: after the 8 ps hold uncertainty, its
+worst hold slack at FF is +6.7 ps for the base and +6.6 ps for the ECO (record
+``hold_pins``), both in ``func`` and ``shift``. The layout gives each endpoint
+whose hold slack at FF is still under 8 ps after extraction a delay cell of its
+own, so that a top whose clock reaches ``clk`` with another slew, or whose flat
+timing reads the block's wires beside its own, can read hold inside the block up
+to about 6 ps worse than the block alone and still meet it. The top should
+still time hold flat at FF with the delivered netlist and SPEF, not only against
+the Liberty model, and repair any miss on a port path at its own side of the
+ports. A miss inside the block, on a scan-in pin or a register's data pin,
+cannot be mended at the top; it needs another delay cell in the block's routed
+database. In release 1.0 the margin was +3.4 and +2.4 ps; larger margins in the
+block's own hold repairs did not raise it (record ``hold_margin_top``).
 
 In ``shift`` the delivered constraints hold ``scan_en`` at 1 on the scan
 flip-flops and at 0 on the clock gates, rather than at 1 on the port. OpenSTA
@@ -330,14 +329,14 @@ stacks. The top connects its grid to every M9 strap.
 The specification allows a static IR drop of 3% of 0.7 V, 21 mV, on each rail,
 with each macro counted at 2 mW. The drops of the block and of the top's grid
 above it add, so the limit is shared between the two levels. Sign-off measured
-the base from its M9 pins at 1.12% on ``VDD`` and 1.48% on ``VSS`` (record
-``signoff_fourth``), and the ECO at 1.12% and 1.49% (record ``signoff_eco``).
-Under the block's load, the top's grid must therefore deliver the supply to the
-block's M9 pins with at most 1.88% (13.2 mV) of drop on ``VDD`` and 1.51%
-(10.6 mV) on ``VSS``, taking the larger drop of the two revisions.
+the base from its M9 pins at 1.12% on ``VDD`` and 1.48% on ``VSS``, and the
+ECO at 1.12% and 1.48% (record ``hold_pins``). Under the block's load, the
+top's grid must therefore deliver the supply to the block's M9 pins with at most
+1.88% (13.2 mV) of drop on ``VDD`` and 1.52% (10.6 mV) on ``VSS``, taking the
+larger drop of the two revisions.
 
 Sign-off's power on the sustained workload run at TT is 97.9 mW for the base,
-of which the macros' Liberty gives 75.6 mW, and 98.1 mW for the ECO. The drop
+of which the macros' Liberty gives 75.6 mW, and 98.2 mW for the ECO. The drop
 figures count the macros at 2 mW each, as the specification asks, not at their Liberty power.
 
 Estimates
@@ -423,9 +422,10 @@ with the same pins, views and placement.
    * - cells added
      - none
      - 552 cells and one flip-flop in synthesis (record ``eco_synth``). In the
-       layout 2,398 cells added, 865 of them by repair, and 302 removed, most in
-       the tracker band (record ``eco_merge``). The flip-flop sits on an existing
-       clock leaf and scan chain 9.
+       layout 2,362 cells added, 833 of them by repair and 17 delay cells for
+       hold, and 302 removed, most in the tracker band (records ``eco_merge``
+       and ``hold_pins``). The flip-flop sits on an existing clock leaf and scan
+       chain 9.
    * - existing cells moved
      - none
      - 0 (at most 400)
@@ -433,8 +433,8 @@ with the same pins, views and placement.
      - ``build/sbe/views``
      - ``build/sbe_eco/views``
    * - sign-off setup at SS and hold at FF
-     - +65.6 ps, +3.4 ps
-     - +19.2 ps, +2.4 ps
+     - +65.6 ps, +6.7 ps
+     - +19.4 ps, +6.6 ps
 
 The outline, the pins, the macros, the clock tree and the power grid are frozen
 for the ECO, so `Placement`_, `Pins`_ and the supply straps in `Power`_ hold for

@@ -164,6 +164,16 @@ standard cell and macro area of the final stage.
      - 0
      - 12,031 um2
      - sign-off hold +2.2 ps and setup +55.9 ps on the base, both worse than the release; not adopted
+   * - ``hold_pins``
+     - commit c7ac68d
+     - GDS, both revisions
+     - +59.24 ps
+     - 0
+     - +7.14 ps
+     - not read
+     - 0
+     - 12,023 um2
+     - a delay cell before each endpoint under 8 ps of hold at FF (213 in the base, 17 more in the ECO); sign-off hold +6.7 and +6.6 ps, setup +65.6 and +19.4 ps, SIGNOFF PASS on both; adopted
 
 Records
 -------
@@ -210,6 +220,8 @@ Records
   and again on a replacement machine.
 - ``hold_margin_top.rst``: hold repair margins of 6 ps, tried for the switch
   top's flat timing and not adopted.
+- ``hold_pins.rst``: a delay cell before each endpoint still under 8 ps of hold
+  at FF, for the switch top's flat timing, in both revisions; adopted.
 
 The congestion map of the macro channels after placement of
 ``signoff_fixes_48`` is ``img/congestion_48.png``, with red for the most used

@@ -85,3 +85,6 @@ those nets again. It was not tried: it changes both released layouts, which
 would need the ECO stage, both sign-offs, the release runs and the DRC draws
 again. The open item in the README stands, with the integration notes' request
 that the top time hold flat.
+
+That step was tried afterwards, with a target of 8 ps, and adopted: record
+``hold_pins``.

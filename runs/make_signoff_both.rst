@@ -40,6 +40,12 @@ Runs
      - all pass on both, script tests pass
      - 0
      - 1 h 25 min 11 s
+   * - c7ac68d
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - all pass on both, script tests pass
+     - 0
+     - 1 h 27 min 41 s
 
 At 3fe2aca the layout thread counts were pinned in the stage stamps: earlier,
 ``make signoff NUM_THREADS=8`` would have run the ECO stage on 8 threads, which
@@ -91,6 +97,54 @@ of release 1.0. Their hashes, for a later rebuild to compare against:
 
 The own checks gave the same lines as in the second run below, word for word
 but for the scan check's run time (205 s and 211 s).
+
+With delay cells for the top's hold margin
+------------------------------------------
+
+The fourth run took commit c7ac68d, which adds the stage that gives each
+endpoint under 8 ps of hold at FF a delay cell (record ``hold_pins``), in a
+fresh clone whose ``build/`` was a new, empty folder. It started at 17:58:51;
+the base reached GDS at 18:06:08 and the ECO stage ended at 18:20:33 (694 s).
+Two sign-off runs of ``--only slack,clocks,electrical`` on a trial build of the
+same change shared the machine in the first half hour. ``make signoff`` exited 0
+after 1 h 27 min 41 s. The stage before the new one wrote a database equal to
+the release's routed database, so the layouts differ from release 1.0 only by
+the new cells, their nets and what the ECO stage made from them. Hashes:
+
+.. code-block:: text
+
+   2c55de5bdb0cad9e92b444c1e71ec4f914f09b93b6b83788a049ef2e26d2e20b  sbe/synth/sbe.v
+   fb38fc79f2759db48e149d249a0000aea25443c29067a24ec426ac04c38c7c6f  sbe/6_final.def
+   f45b5aedbdfdfc456c4e3fa07b03e23dccef47581067d737b9fd32ff5b216c9c  sbe/6_final.gds
+   847f503fe85dccd6a75172ce0e9898e04add1459dfd18eeb613fc1d18e46ec1d  sbe_eco/synth/sbe.v
+   83cbad82da633aa783eb6471f88c7adc642764a6cff498d20057e0704257d196  sbe_eco/6_final.def
+   cc6677731ebb47e647c0258018720e11665ff2a270d6db6528ba1d119890fe0f  sbe_eco/6_final.gds
+
+Verdicts and the record check, which compares with the figures of release 1.0::
+
+   base: PASS  record       18 of 18 items passed, 0 s
+   base: SIGNOFF PASS sbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   eco:  PASS  frozen       8 of 8 items passed, 590 s
+   eco:          note: clock_tree: frozen.except allows 1 changes
+   eco:          note: cells_added = 2362, with no bound
+   eco:  PASS  record       18 of 18 items passed, 0 s
+   eco:  SIGNOFF PASS sbe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Own checks (excerpts)::
+
+   base: PASS slow: insertion 219.9 ps (limit 350), skew 64.6 ps (limit 80)
+   base: PASS fast: insertion 154.0 ps (limit 350), skew 53.1 ps (limit 80)
+   base: PASS SLVT share: 1613 of 65107 cells, 2.5 % (limit 32 %)
+   base: scan shift: PASS, x check: PASS, views check: 13 passed, 0 failed
+   ECO:  PASS slow: insertion 223.1 ps (limit 350), skew 67.0 ps (limit 80)
+   ECO:  PASS fast: insertion 156.6 ps (limit 350), skew 54.9 ps (limit 80)
+   ECO:  PASS SLVT share: 2833 of 67167 cells, 4.2 % (limit 32 %)
+   ECO:  scan shift: PASS, x check: PASS
+   ECO:  PASS power grid on M1 to M7: 79687 elements in the base, 0 missing and 0 added in the ECO, 0 via definitions changed
+
+The DRC deck read 50 windows of each layout with no judged marker (43,861 and
+47,877 markers in rules that stock blocks break too). The figures of both
+revisions are in record ``hold_pins``.
 
 Timeline of the second run
 --------------------------
@@ -198,4 +252,4 @@ Own checks, second run (excerpts)::
    ECO:  PASS fast: insertion 156.9 ps (limit 350), skew 55.4 ps (limit 80)
    ECO:  PASS SLVT share: 2869 of 66990 cells, 4.3 % (limit 32 %)
    ECO:  scan shift: PASS (chain 9 of 672 cells), x check: PASS
-   ECO:  PASS power grid on M1 to M7: 79687 elements in the base, 0 missing and 0 added in the ECO
+   ECO:  PASS power grid on M1 to M7: 79687 elements in the base, 0 missing and 0 added in the ECO, 0 via definitions changed

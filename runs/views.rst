@@ -1,8 +1,53 @@
 Hand-off views
 ==============
 
-Views of the final layouts
---------------------------
+Views of the layouts with delay cells for hold
+---------------------------------------------
+
+After commit c7ac68d, which gives each endpoint under 8 ps of hold at FF a
+delay cell (record ``hold_pins``), ``make signoff`` in a fresh clone wrote the
+base's views within its base part, and ``make views-eco`` then wrote the ECO's
+on four threads beside two sign-off runs, in 12 min 39 s. Both checks passed
+all 13 items:
+
+.. code-block:: text
+
+   base: PASS  OpenSTA on the views against the final report build/sbe/reports/final_timing.rpt:
+               setup at SS 59.298344 against 59.24, hold at FF 6.788826 against 6.657 ps (within 2.0 ps)
+   base: views check: 13 passed, 0 failed
+   ECO:  PASS  OpenSTA on the views against the final report build/sbe_eco/reports/eco_timing.rpt:
+               setup at SS 10.182855 against 9.26, hold at FF 6.79579 against 6.679 ps (within 2.0 ps)
+   ECO:  views check: 13 passed, 0 failed
+
+The ECO's item passes because the layout tool's own worst setup path now reads
++9.26 ps, 0.92 ps under OpenSTA's reading, where it read 2.07 ps under it on
+the layout of release 1.0. The two timers' delay calculation on the same
+parasitics, traced below, has not changed; a later layout can fail this item
+again. The hold figures come from sessions without a driving cell on the
+inputs, as the views are written; sign-off, with its driving cells, reads +6.7
+and +6.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ps
+     - Base
+     - ECO
+   * - worst setup at SS, delivered SDC in OpenSTA
+     - +59.3
+     - +10.2
+   * - worst hold at FF, delivered SDC in OpenSTA
+     - +6.8
+     - +6.8
+   * - ``clk`` mean arrival at SS, TT, FF
+     - 192.4, 153.0, 132.9
+     - 194.1, 154.4, 134.1
+   * - ``hclk`` mean arrival at SS, TT, FF
+     - 53.3, 43.8, 38.8
+     - 53.4, 43.8, 38.9
+
+Views of the final layouts of release 1.0
+-----------------------------------------
 
 ``make views`` wrote the views of both revisions from their final layouts, the
 base of record ``signoff_fourth`` at commit e2ea951 and the ECO of record
