@@ -143,8 +143,10 @@ Own checks (excerpts)::
    ECO:  PASS power grid on M1 to M7: 79687 elements in the base, 0 missing and 0 added in the ECO, 0 via definitions changed
 
 The DRC deck read 50 windows of each layout with no judged marker (43,861 and
-47,877 markers in rules that stock blocks break too). The figures of both
-revisions are in record ``hold_pins``.
+47,877 markers in rules that stock blocks break too). Both revisions caught 29
+of 30 mutants and 19 of 20 control mutants, with coverage of 99.8% of lines and
+99.6% of branches. The timing, power and IR figures of both revisions are in
+record ``hold_pins``.
 
 Timeline of the second run
 --------------------------

@@ -2,32 +2,32 @@ name,figure,value
 sbe,bench_accept_to_bisnp_max,3
 sbe,bench_cycles,3018
 sbe,bench_lines_per_ns,1
-sbe,cell_area_um2,9543.25
+sbe,cell_area_um2,9558.78
 sbe,core_area_um2,21144.5
 sbe,die_area_um2,22445.3
 sbe,excepted_endpoints,5852
 sbe,exceptions,10
-sbe,hold_slack_ns,0.003443
+sbe,hold_slack_ns,0.006735
 sbe,max_delays_ns,11
 sbe,period_ns,1
-sbe,power_mw,97.8623
+sbe,power_mw,97.8685
 sbe,setup_slack_ns,0.06563
 sbe,synth_cells,54351
 sbe,timed_endpoints,45877
-sbe,wire_length_um,682207
+sbe,wire_length_um,682328
 sbe_eco,bench_accept_to_bisnp_max,3
 sbe_eco,bench_cycles,3018
 sbe_eco,bench_lines_per_ns,1
-sbe_eco,cell_area_um2,9735.23
+sbe_eco,cell_area_um2,9745.68
 sbe_eco,core_area_um2,21144.5
 sbe_eco,die_area_um2,22445.3
 sbe_eco,excepted_endpoints,5852
 sbe_eco,exceptions,10
-sbe_eco,hold_slack_ns,0.002426
+sbe_eco,hold_slack_ns,0.006562
 sbe_eco,max_delays_ns,11
 sbe_eco,period_ns,1
-sbe_eco,power_mw,98.1348
-sbe_eco,setup_slack_ns,0.01916
+sbe_eco,power_mw,98.1593
+sbe_eco,setup_slack_ns,0.019366
 sbe_eco,synth_cells,54903
 sbe_eco,timed_endpoints,46009
-sbe_eco,wire_length_um,714215
+sbe_eco,wire_length_um,712989
