@@ -220,6 +220,8 @@ Records
   and again on a replacement machine.
 - ``hold_margin_top.rst``: hold repair margins of 6 ps, tried for the switch
   top's flat timing and not adopted.
+- ``release_1_1.rst``: ``signoff run --release`` on both revisions of release
+  1.1, and a seeded DRC draw on its base layout.
 - ``hold_pins.rst``: a delay cell before each endpoint still under 8 ps of hold
   at FF, for the switch top's flat timing, in both revisions; adopted.
 
