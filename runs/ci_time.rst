@@ -305,3 +305,29 @@ shared the machine throughout, so the parts took longer than in the run above.
      - 795 s
    * - whole CI
      - 852 s
+
+At release 1.1
+--------------
+
+``.ci/run`` from a fresh clone of commit c956fd6, with an empty HOME and only
+``PATH`` in the environment, passed in 674 s. One seeded DRC draw (``-j 2``)
+shared the machine throughout. The parts do not run the routing stages, so the
+delay cell stage of release 1.1 adds nothing to CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+   * - ``ci-layout``, synthesis to placement on 4 threads
+     - 79 s
+   * - ``ci-eco``, lock, design and bench of the ECO revision
+     - 326 s
+   * - ``ci-bench``, lock, design, bench and coverage of the base
+     - 576 s
+   * - ``ci-placed``, equivalence, floorplan check and early check
+     - 586 s after ``ci-layout``
+   * - ``ci-mutants``
+     - 670 s
+   * - whole CI
+     - 674 s
