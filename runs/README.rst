@@ -221,7 +221,7 @@ Records
 - ``hold_margin_top.rst``: hold repair margins of 6 ps, tried for the switch
   top's flat timing and not adopted.
 - ``release_1_1.rst``: ``signoff run --release`` on both revisions of release
-  1.1, and a seeded DRC draw on its base layout.
+  1.1, and seeded DRC draws on both of its layouts.
 - ``hold_pins.rst``: a delay cell before each endpoint still under 8 ps of hold
   at FF, for the switch top's flat timing, in both revisions; adopted.
 

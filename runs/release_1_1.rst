@@ -54,11 +54,53 @@ DRC beyond the whole runs
 -------------------------
 
 Each whole run draws the same 50 windows of a layout; on these layouts they hold
-28 of the base's 213 delay cells and 33 of the ECO's 230. Seed 5, drawn on the
-base beside the release runs (``signoff run signoff/sbe.toml --only drc --seed 5
---out build/signoff-drc-seed5 -j 2``, 42 min), took 50 other windows, with 56 of
-the cells, and passed with no judged marker. Its stock markers came out at
-41,826 in 13 rules, the same count in every rule as the same seed on the layout
-of release 1.0, though the window clips and the marker list differ. Together
-the two draws covered 85 windows and 69 of the 213 cells. Window places and
-cell counts come from ``scripts/drc_windows.py`` and the DEF.
+28 of the base's 213 delay cells and 33 of the ECO's 230. Seeded draws then ran
+on the new layouts, each with its own output folder (``signoff run
+signoff/sbe.toml --only drc --seed N --out build/signoff-drc-seedN -j 2``, and
+``signoff/sbe_eco.toml`` with ``build/signoff-eco-drc-seedN``), 36 to 42
+minutes each, seed 5 of the base beside the release runs and the rest after
+them. Every draw passed with no judged marker. A seed draws the same windows as
+on the layouts of release 1.0 (record ``drc_windows``), so the stock markers
+compare window for window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, draw
+     - Stock markers, release 1.1
+     - Same draw, release 1.0
+   * - base, whole run
+     - 43,861 in 15 rules
+     - 43,861 in 15 rules
+   * - base, seed 5
+     - 41,826 in 13 rules
+     - 41,826 in 13 rules
+   * - base, seed 6
+     - 43,206 in 15 rules
+     - 43,206 in 15 rules
+   * - base, seed 7
+     - 45,624 in 15 rules
+     - 45,624 in 15 rules
+   * - ECO, whole run
+     - 47,877 in 15 rules
+     - 48,850 in 15 rules
+   * - ECO, seed 5
+     - 44,101 in 14 rules
+     - 45,404 in 14 rules
+   * - ECO, seed 6
+     - 45,172 in 16 rules
+     - 46,980 in 15 rules
+
+On the base, every rule's count is the same as before, though the layout
+differs in those windows: in seed 5 the window clips and the marker list differ
+from those of release 1.0, and 56 of the delay cells lie in its windows. The ECO stage routes every signal net again, so its
+counts move, most in V5.M6.AUX.2 and M4.S.5. Seed 6 of the ECO shows one marker
+in a rule that the earlier draws did not: ``GATE.ACTIVE.S.4`` at (48.907,
+43.632), where the new ECO gate ``eco_084544_`` (``AO21x1``, LVT) abuts the base
+cell ``remap16171`` (``AO211x2``, SLVT). Sign-off counts that rule among those
+that stock blocks break too and does not judge it; it was not mended.
+
+Together the draws covered 125 windows of the base, holding 129 of its 213
+delay cells, and 109 windows of the ECO layout, holding 138 of its 230. Window
+places come from ``scripts/drc_windows.py``; the cell counts place each cell's
+origin from the DEF on the same 19 by 13 grid.
