@@ -44,8 +44,10 @@ starts from the release layout.
 The picture shows the base's final layout with the 213 delay cells in red, each
 drawn 0.6 um larger than it is. Most sit in the southwest of the tracker band,
 on the scan-in pins of the read entries' address registers, where a chain hop's
-capture clock arrives well after its launch clock. The group at the east edge is
-the AHB input paths into the register bridge. It was drawn by
+capture clock arrives well after its launch clock. The group at the middle of the
+south edge holds the AHB input paths into the register bridge and the AHB slave,
+and the one at the east edge the scan-in pins of line buffer capture registers
+and memory writer data registers east of the macro array. It was drawn by
 ``scripts/eco_picture.py`` from the final DEF with the cells' names from
 ``reports/route_pins.rpt``::
 
