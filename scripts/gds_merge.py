@@ -41,5 +41,11 @@ if missing:
     print(f"no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
     sys.exit(1)
 
-layout.write(out)
+# Zero dates in the library and structure headers and a fixed library name, so that the same DEF always gives the
+# same bytes and a rebuild can be compared with the release by its hash.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+save_options.gds2_libname = "LIB"
+layout.write(out, save_options)
 print(f"wrote {out} with {len(replaced)} cells from the kit")
