@@ -51,7 +51,7 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl) f
 FORCE:
 
 
-.PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench ci-eco eco-grid-check eco-equivalence eco-checks
+.PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
 .PHONY: bench bench-four-state model synth synth-units floorplan place cts route final eco views views-base views-eco revision-views equivalence early \
 	ci-flow ci floorplan-check scan-check x-check signoff clean
 
@@ -308,6 +308,23 @@ eco-checks: $(ECO_BUILD_DIR)/6_final.odb
 	done; \
 	python3 scripts/eco_power_grid.py --base $(BASE_DIR)/6_final.def --eco $(ECO_BUILD_DIR)/6_final.def || status=1; \
 	exit $$status
+
+# Setup at SS of the base's worst paths that the ECO leaves as they are, timed in both revisions. Each session reads
+# one database: the ECO's netlist, then the base's paths, then the ECO's timing of them.
+BASE_PATHS_DIR ?= build/eco_base_paths
+base_paths_session = PATH_STEP=$(2) $(call layout_check,base_paths_$(2),$(1),scripts/eco_base_paths.tcl)
+
+eco-base-paths: BUILD_DIR := $(BASE_PATHS_DIR)
+eco-base-paths: NUM_THREADS := $(VIEW_THREADS)
+eco-base-paths:
+	@for database in $(BASE_DIR)/6_final.odb $(ECO_DIR)/6_final.odb; do \
+		[ -f $$database ] || { echo "eco-base-paths: $$database is not built"; exit 1; }; \
+	done
+	@rm -rf $(BASE_PATHS_DIR) && mkdir -p $(BASE_PATHS_DIR)/logs
+	@$(call base_paths_session,$(ECO_DIR)/6_final.odb,netlist)
+	@$(call base_paths_session,$(BASE_DIR)/6_final.odb,select)
+	@( $(call base_paths_session,$(ECO_DIR)/6_final.odb,compare) ); status=$$?; \
+	cat $(BASE_PATHS_DIR)/reports/eco_base_paths.rpt; exit $$status
 
 # continuous integration
 # The parts run side by side, each with its own output folder and log in build/ci. A part that fails

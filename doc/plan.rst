@@ -999,6 +999,14 @@ RTL, ``make eco-checks`` runs the own checks of a final layout on the ECO folder
 and ``make eco-grid-check`` compares the supply wires and vias of M1 to M7 with
 the base's.
 
+``make eco-base-paths`` times at SS, in mode ``func`` and on extracted routes,
+the base's 20 worst setup paths (one for each endpoint) on which the ECO adds,
+removes or resizes no cell and gives no net other pins. The changes are found
+by comparing the connectivity of the two routed databases. The same paths, by
+their pins and edges, are then timed in the ECO, and the target fails if any of
+them is not found there. ``BASE_DIR`` and ``ECO_DIR`` name the build folders to
+compare, and the table is written to ``build/eco_base_paths/reports``.
+
 Verification
 ------------
 
