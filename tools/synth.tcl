@@ -51,7 +51,15 @@ if {$by_unit} {
     exit 0
 }
 
-synthesize -stages $out_dir/stages
+# The ECO revision builds its operators as the base revision did (SYNTH_LIKE), so that the netlist update
+# finds more of the base's nets in the patched netlist.
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+    if {![file exists $env(SYNTH_LIKE)]} { error "no choices file $env(SYNTH_LIKE)" }
+    synthesize -stages $out_dir/stages -like $env(SYNTH_LIKE)
+} else {
+    synthesize -stages $out_dir/stages
+}
+report_choices > $out_dir/choices.txt
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt

@@ -5,7 +5,7 @@ SLOW_LIBERTY := $(foreach vt,L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wild
 # synthesis
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version)
-synthesize = NUM_THREADS=$(NUM_THREADS) gatesyn $(SYNTH_SCRIPT) $(1) $(SDC_FUNC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+synthesize = NUM_THREADS=$(NUM_THREADS) SYNTH_LIKE=$(SYNTH_LIKE) gatesyn $(SYNTH_SCRIPT) $(1) $(SDC_FUNC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
 	|| { tail -n 20 $(1)/synth.log; exit 1; }
 synthesize_by_unit = SYNTH_UNITS=1 NUM_THREADS=$(NUM_THREADS) gatesyn $(SYNTH_SCRIPT) $(1) $(SDC_FUNC) $(RTL_FILES) > $(1)/synth.log 2>&1 \
 	|| { tail -n 20 $(1)/synth.log; exit 1; }
@@ -59,3 +59,8 @@ layout_eco = BUILD_DIR=$(1) BASE_DIR=$(2) ECO_NETLIST=$(3) NETLIST_UPDATE=tools/
 	NUM_THREADS=$(ECO_THREADS) SDC_FUNC=$(SDC_FUNC) \
 	laypnr -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(1)/logs/6_final.log flow/eco.tcl > /dev/null \
 	|| { tail -n 30 $(1)/logs/6_final.log; exit 1; }
+
+# the netlist update alone on the routed base, with the cells that it adds and removes
+layout_update_counts = BUILD_DIR=$(1) BASE_DIR=$(2) ECO_NETLIST=$(3) COUNT_DIR=$(1) NUM_THREADS=$(ECO_THREADS) SDC_FUNC=$(SDC_FUNC) \
+	laypnr -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(1)/update.log tools/layout/update_counts.tcl > /dev/null \
+	|| { tail -n 30 $(1)/update.log; exit 1; }
