@@ -51,7 +51,7 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl) f
 FORCE:
 
 
-.PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
+.PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench eco-update-counts ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
 .PHONY: bench bench-four-state model synth synth-units floorplan place cts route final eco views views-base views-eco revision-views equivalence early \
 	ci-flow ci floorplan-check scan-check x-check signoff clean
 
@@ -106,7 +106,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 $(SYNTH_NETLIST): FORCE
 	@mkdir -p $(SYNTH_DIR)
-	$(call by_content,$@,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(SYNTH_VERSION),$(call synthesize,$(SYNTH_DIR)))
+	$(call by_content,$@,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) $(SYNTH_LIKE),$(SYNTH_VERSION),$(call synthesize,$(SYNTH_DIR)))
 
 synth: $(SYNTH_NETLIST)
 	@tail -n +2 $(SYNTH_DIR)/results.rpt | head -n 5
@@ -245,6 +245,13 @@ x-check:
 	@$(x_check)
 
 # ECO revision: eco/*.patch applied to a copy of rtl/ and tb/, then the base targets on that copy
+# Its synthesis reads the base synthesis's choices of operators, which keeps the patched netlist near the base's
+# where the text is the same, so that the netlist update copies less of the base's logic.
+BASE_DIR ?= build/$(DESIGN)
+BASE_SYNTH := $(BASE_DIR)/synth/$(DESIGN).v
+ifeq ($(BUILD_DIR),$(ECO_BUILD_DIR))
+SYNTH_LIKE := $(BASE_DIR)/synth/choices.txt
+endif
 ECO_SOURCE_DIR := $(ECO_BUILD_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_SOURCE_DIR)/design.json
@@ -260,7 +267,7 @@ $(ECO_DESIGN): FORCE
 
 eco-src: $(ECO_DESIGN)
 
-eco-synth: $(ECO_DESIGN)
+eco-synth: $(ECO_DESIGN) $(BASE_SYNTH)
 	$(ECO_MAKE) synth
 
 eco-bench: $(ECO_DESIGN)
@@ -268,12 +275,11 @@ eco-bench: $(ECO_DESIGN)
 
 # functional ECO on the routed base: the patched netlist takes the base's scan chains, then the ECO stage places,
 # stitches and routes the change
-BASE_DIR ?= build/$(DESIGN)
 ECO_SYNTH := $(ECO_BUILD_DIR)/synth/$(DESIGN).v
 ECO_NETLIST := $(ECO_BUILD_DIR)/eco/netlist.v
 
 ifneq ($(BUILD_DIR),$(ECO_BUILD_DIR))
-$(ECO_SYNTH): $(ECO_DESIGN) FORCE
+$(ECO_SYNTH): $(ECO_DESIGN) $(BASE_SYNTH) FORCE
 	$(ECO_MAKE) synth
 endif
 
@@ -291,6 +297,16 @@ $(ECO_BUILD_DIR)/6_final.odb: $(ECO_NETLIST) $(BASE_DIR)/6_final.odb FORCE
 
 eco: $(ECO_BUILD_DIR)/6_final.odb
 	@cat $(ECO_BUILD_DIR)/reports/eco_changes.rpt
+
+# cells that the netlist update adds and removes, by unit, reason and kind
+ECO_COUNT_DIR := $(ECO_BUILD_DIR)/update_counts
+
+eco-update-counts: $(ECO_NETLIST) $(BASE_DIR)/6_final.odb
+	@rm -rf $(ECO_COUNT_DIR) && mkdir -p $(ECO_COUNT_DIR)
+	@$(call layout_update_counts,$(ECO_COUNT_DIR),$(BASE_DIR),$(ECO_NETLIST))
+	python3 scripts/eco_cell_classes.py --changes $(ECO_COUNT_DIR)/cells_changed.txt --updated $(ECO_COUNT_DIR)/updated.v \
+		--base $(BASE_DIR)/6_final.v --lef $(CELL_LEFS) --out $(ECO_COUNT_DIR)/classes.rpt
+	@grep -h "ECO-002[023]" $(ECO_COUNT_DIR)/update.log
 
 # the supply wires and vias below M8 are the base's
 eco-grid-check: $(ECO_BUILD_DIR)/6_final.odb
