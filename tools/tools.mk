@@ -54,11 +54,12 @@ CI_TOOLS := gatesyn laypnr eqcheck signoff verilator
 tools-present:
 	@for tool in $(CI_TOOLS); do command -v $$tool > /dev/null || { echo "missing on PATH: $$tool"; exit 1; }; done
 
-# functional ECO: flow/eco.tcl takes the patched netlist in through the netlist update of layout/update_netlist.tcl
+# functional ECO: $(call layout_eco,FOLDER,BASE,NETLIST,STAGE) runs flow/STAGE.tcl, whose first stage takes the
+# patched netlist in through the netlist update of layout/update_netlist.tcl
 layout_eco = BUILD_DIR=$(1) BASE_DIR=$(2) ECO_NETLIST=$(3) NETLIST_UPDATE=tools/layout/update_netlist.tcl \
 	NUM_THREADS=$(ECO_THREADS) SDC_FUNC=$(SDC_FUNC) \
-	laypnr -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(1)/logs/6_final.log flow/eco.tcl > /dev/null \
-	|| { tail -n 30 $(1)/logs/6_final.log; exit 1; }
+	laypnr -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(1)/logs/$(4).log flow/$(4).tcl > /dev/null \
+	|| { tail -n 30 $(1)/logs/$(4).log; exit 1; }
 
 # the netlist update alone on the routed base, with the cells that it adds and removes
 layout_update_counts = BUILD_DIR=$(1) BASE_DIR=$(2) ECO_NETLIST=$(3) COUNT_DIR=$(1) NUM_THREADS=$(ECO_THREADS) SDC_FUNC=$(SDC_FUNC) \
