@@ -9,3 +9,10 @@ proc hook_routed_hold {margin} {
   global rcx_rules
   repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $rcx_rules]
 }
+
+# setup, slew and load repair on extracted parasitics after the ECO's route, with placement, routing and extraction
+# of each round; cells and nets under dont_touch stay as they are
+proc hook_routed_setup {margin} {
+  global rcx_rules
+  repair_routed_timing -skip_hold -setup_margin $margin -extract_args [list -ext_model_file $rcx_rules]
+}
