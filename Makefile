@@ -7,9 +7,9 @@ BUILD_DIR ?= build/$(DESIGN)
 ECO_BUILD_DIR := build/$(DESIGN)_eco
 NUM_THREADS ?= 8
 # The routed result depends on the router's thread count, so the layout stages run on a fixed count
-# that is part of each stage's stamp: the base's stages on 8 and the ECO stage on 4.
+# that is part of each stage's stamp: the base's stages and the ECO stages on 8.
 LAYOUT_THREADS ?= 8
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -153,7 +153,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_4_fix.odb FORCE
 # The ECO folder holds the same final files as the base, and the ECO stage makes them from the base's.
 ifneq ($(BUILD_DIR),$(ECO_BUILD_DIR))
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb FORCE
-	$(call by_content,$@,flow/final.tcl $< $(FLOW_SHARED) $(CONSTRAINTS),$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,6_final,final))
+	$(call by_content,$@,flow/final.tcl $< $(FLOW_SHARED) $(CONSTRAINTS) scripts/gds_merge.py,$(LAYOUT_VERSION) threads $(LAYOUT_THREADS),$(call layout_stage,6_final,final))
 endif
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -291,9 +291,19 @@ $(ECO_NETLIST): $(ECO_SYNTH) $(BASE_DIR)/6_final.odb scripts/eco_netlist.py
 	python3 scripts/eco_netlist.py --base $(BASE_DIR)/6_final.v --patched $(ECO_SYNTH) --out $@ \
 		--report $(ECO_BUILD_DIR)/eco/netlist.rpt --lef $(CELL_LEFS)
 
-$(ECO_BUILD_DIR)/6_final.odb: $(ECO_NETLIST) $(BASE_DIR)/6_final.odb FORCE
+# ECO stages: netlist update, placement and repair; the route of the changed nets; fill, reports and GDS
+ECO_STAMP := $(LAYOUT_VERSION) threads $(ECO_THREADS)
+ECO_STATE := $(ECO_BUILD_DIR)/6_1_eco_state.tcl
+
+$(ECO_BUILD_DIR)/6_1_eco_place.odb: $(ECO_NETLIST) $(BASE_DIR)/6_final.odb FORCE
 	@mkdir -p $(ECO_BUILD_DIR)/logs $(ECO_BUILD_DIR)/reports
-	$(call by_content,$@,flow/eco.tcl $(ECO_NETLIST) $(BASE_DIR)/6_final.odb $(FLOW_SHARED) $(CONSTRAINTS) scripts/picture.tcl scripts/eco_picture.py,$(LAYOUT_VERSION) threads $(ECO_THREADS),$(call layout_eco,$(ECO_BUILD_DIR),$(BASE_DIR),$(ECO_NETLIST)))
+	$(call by_content,$@,flow/eco_place.tcl flow/eco_common.tcl $(ECO_NETLIST) $(BASE_DIR)/6_final.odb $(FLOW_SHARED) $(CONSTRAINTS),$(ECO_STAMP),$(call layout_eco,$(ECO_BUILD_DIR),$(BASE_DIR),$(ECO_NETLIST),eco_place))
+
+$(ECO_BUILD_DIR)/6_2_eco_route.odb: $(ECO_BUILD_DIR)/6_1_eco_place.odb FORCE
+	$(call by_content,$@,flow/eco_route.tcl flow/eco_common.tcl $< $(ECO_STATE) $(FLOW_SHARED) $(CONSTRAINTS),$(ECO_STAMP),$(call layout_eco,$(ECO_BUILD_DIR),$(BASE_DIR),$(ECO_NETLIST),eco_route))
+
+$(ECO_BUILD_DIR)/6_final.odb: $(ECO_BUILD_DIR)/6_2_eco_route.odb FORCE
+	$(call by_content,$@,flow/eco_final.tcl flow/eco_common.tcl $< $(ECO_STATE) $(BASE_DIR)/6_final.def $(FLOW_SHARED) $(CONSTRAINTS) scripts/picture.tcl scripts/eco_picture.py scripts/eco_nets.py scripts/gds_merge.py,$(ECO_STAMP),$(call layout_eco,$(ECO_BUILD_DIR),$(BASE_DIR),$(ECO_NETLIST),eco_final))
 
 eco: $(ECO_BUILD_DIR)/6_final.odb
 	@cat $(ECO_BUILD_DIR)/reports/eco_changes.rpt

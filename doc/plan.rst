@@ -972,27 +972,60 @@ ECO build
 ``signoff/sbe_eco.toml``, which includes the same locked limits.
 
 ``make eco`` builds the ECO layout from the base revision's routed database
-``build/sbe/6_final.odb``. It writes ``6_final.odb``, ``.def``, ``.v`` and
-``.gds`` into ``build/sbe_eco`` under the base's file names, so that sign-off and
-the own checks take either revision by its folder. The stage runs as follows.
+``build/sbe/6_final.odb`` in three stages, each of which saves a database. It
+writes ``6_final.odb``, ``.def``, ``.v`` and ``.gds`` into ``build/sbe_eco``
+under the base's file names, so that sign-off and the own checks take either
+revision by its folder.
 
-1. The patched netlist takes the base's scan flops, scan enables and chain order
+The placement stage (``flow/eco_place.tcl``, ``6_1_eco_place.odb``) runs as
+follows.
+
+1. Synthesis builds the patched RTL with the operator choices that the base's
+   synthesis wrote, so that the patched netlist stays close to the base's where
+   the RTL did not change (record ``eco_patch_size``).
+2. The patched netlist takes the base's scan flops, scan enables and chain order
    by register name, and its numbered gates get the prefix ``eco``.
-2. The layout tool's netlist update brings that netlist into the base database.
+3. The layout tool's netlist update brings that netlist into the base database.
    It keeps every cell whose signal it proves unchanged, adds the new gates
-   beside their pins and removes the gates left without loads.
-3. A new flip-flop becomes the scan twin of its cell, joins the nearest leaf net
+   beside their pins and removes the gates left without loads. The wires of the
+   base are set aside during the update, and each net that lost no pin gets its
+   wire back, so that a net that only gains a load keeps its wire.
+4. A new flip-flop becomes the scan twin of its cell, joins the nearest leaf net
    under its own clock gate, and enters the nearest scan chain of its clock after
    the nearest cell. No clock buffer is added.
-4. The new cells are spread by the global placer and legalized while every base
-   cell is locked. They stay beside their pins rather than in the ECO rows,
-   because most of the change lies in the tracker band.
-5. Setup and hold are repaired with every base cell and every untouched net held,
+5. The new cells are spread by the global placer and legalized while every base
+   cell is locked. New ``AO21x1`` and ``AO211x2`` cells keep one free site on
+   each side, since the two abutting broke ``GATE.ACTIVE.S.4``.
+6. Setup and hold are repaired with every base cell and every untouched net held,
    so only new cells are added or sized.
-6. The touched nets are routed incrementally. If that leaves violations, every
-   signal net but the clock tree's is routed again from fresh guides.
-7. Each endpoint pin still under 8 ps of hold at FF gets a delay cell, as in the
-   base's last routing stage, with every base cell locked.
+
+The route stage (``flow/eco_route.tcl``, ``6_2_eco_route.odb``) routes the
+change and keeps the base's wires elsewhere.
+
+1. A copy of each untouched base net's wire is set aside.
+2. The global route of the changed nets overflows in the middle of the tracker
+   band (record ``eco_route_cause``). Every signal net whose wire crosses three
+   or more of the overflowing gcells is taken up, so that the global router can
+   share the band's tracks between the new nets and these.
+3. Every other wire is held as special wire, which the router neither moves nor
+   routes, but for the signal nets whose wires on M1 to M3 pass within 0.2 um of
+   a new cell and may have to give way to its pins. The changed and the taken-up
+   nets are then routed from fresh guides, and the held wires come back.
+4. The nets at the few violations left where held wires meet new ones are taken
+   up and routed again, up to three times. Only if that does not close is every
+   signal net but the clock tree's routed again.
+5. Each base net whose wire the route changed gets its base wire back. Where a
+   base wire meets a violation, its net takes the route's wire again, until no
+   base wire that was given back meets one.
+
+The final stage (``flow/eco_final.tcl``) gives each endpoint pin still under
+8 ps of hold at FF a delay cell, as in the base's last routing stage, with every
+base cell locked. It then fills the rows and writes the reports, the DEF, the
+netlist, the GDS and the pictures. ``reports/eco_changes.rpt`` counts the cells
+added, removed, resized and moved and the nets whose wiring differs from the
+base's, ``reports/eco_nets.txt`` lists those nets with the box of their wires,
+and ``reports/eco_placement.rpt`` counts the added cells by the unit of the
+registers and macros that they feed and by the area where they lie.
 
 ``make eco-equivalence`` proves the ECO's routed netlist equal to the patched
 RTL, ``make eco-checks`` runs the own checks of a final layout on the ECO folder,

@@ -117,5 +117,7 @@ figure = "cells_removed"
 [[goal]]
 figure = "cells_resized"
 
+# about 4,900 nets have no wires after the netlist update, and the rest is room for their neighbours
 [[goal]]
 figure = "nets_rerouted"
+max = 10000
