@@ -18,16 +18,16 @@ sbe,wire_length_um,682328
 sbe_eco,bench_accept_to_bisnp_max,3
 sbe_eco,bench_cycles,3018
 sbe_eco,bench_lines_per_ns,1
-sbe_eco,cell_area_um2,9745.68
+sbe_eco,cell_area_um2,9744.47
 sbe_eco,core_area_um2,21144.5
 sbe_eco,die_area_um2,22445.3
 sbe_eco,excepted_endpoints,5852
 sbe_eco,exceptions,10
-sbe_eco,hold_slack_ns,0.006562
+sbe_eco,hold_slack_ns,0.00719
 sbe_eco,max_delays_ns,11
 sbe_eco,period_ns,1
-sbe_eco,power_mw,98.1593
-sbe_eco,setup_slack_ns,0.019366
-sbe_eco,synth_cells,54903
+sbe_eco,power_mw,98.3483
+sbe_eco,setup_slack_ns,0.019548
+sbe_eco,synth_cells,55387
 sbe_eco,timed_endpoints,46009
-sbe_eco,wire_length_um,712989
+sbe_eco,wire_length_um,718224
