@@ -951,9 +951,21 @@ decision (DR-32). Only one flip-flop is needed, the merge flag in write staging.
      - 2,876
      - +73
 
-Almost all of the added cells belong to the tracker and sit in its band, where
-no free sites were reserved, so the moved-cell count is recorded against the limit
-of 400.
+Synthesized on its own, the ECO adds 552 cells. The ECO build synthesizes it
+with the base's choices of operators instead (55,397 cells), so that unchanged
+text keeps the base's structure, and the netlist update then adds 1,648 cells to
+the routed base and removes 140 (record ``eco_patch_size``). About 1,100 of the
+added cells are copies of tracker logic that the change does not alter (the read
+start's compare and encoder, and the per-entry address compares with their
+inverters), which the update rebuilds because synthesis folds the changed selects
+into them.
+
+The candidate bits, the merge OR and the encoder lie in the tracker band beside
+the write hit, and the ``u_be`` mask gates beside that macro's write port
+(record ``eco_contained``). The band has no free sites reserved, so the new
+cells take the sites that fill held, and the route of the change takes up the
+base wires across the band's overflow. The ECO routes 9,818 nets again and
+moves 5 existing cells against the limit of 400.
 
 Macros, pins, clock tree and power grid are frozen, at most 400 existing cells
 move, and new flip-flops join existing clock leaves and scan chains. The ECO is a
@@ -1018,9 +1030,11 @@ change and keeps the base's wires elsewhere.
    base wire meets a violation, its net takes the route's wire again, until no
    base wire that was given back meets one.
 
-The final stage (``flow/eco_final.tcl``) gives each endpoint pin still under
-8 ps of hold at FF a delay cell, as in the base's last routing stage, with every
-base cell locked. It then fills the rows and writes the reports, the DEF, the
+The final stage (``flow/eco_final.tcl``) first repairs setup, slew and load on
+the extracted routes, with every base cell and every net whose wiring the change
+left as the base's held, because base nets that the route led round the band can
+miss either. It then gives each endpoint pin still under 8 ps of hold at FF a
+delay cell, as in the base's last routing stage, with every base cell locked. It then fills the rows and writes the reports, the DEF, the
 netlist, the GDS and the pictures. ``reports/eco_changes.rpt`` counts the cells
 added, removed, resized and moved and the nets whose wiring differs from the
 base's, ``reports/eco_nets.txt`` lists those nets with the box of their wires,
