@@ -136,8 +136,9 @@ any of these:
   report of the layout (``reports/final_timing.rpt`` in the revision's build
   folder), or by more than 2 ps as OpenSTA times the delivered views. The two
   timers differ in their delay calculation on the same parasitics: by 0.06 ps
-  on the base and by 0.92 ps on the ECO revision of record ``hold_pins``, and
-  by 2.07 ps on the ECO of release 1.0, whose check failed on this item
+  on the base and by 0.92 ps on the ECO revision of record ``hold_pins``, by
+  1.19 ps on the ECO of release 1.2 (record ``eco_contained``), and by 2.07 ps
+  on the ECO of release 1.0, whose check failed on this item
   (``runs/views.rst``).
 
 The record of the base revision's views, with sizes and the results of these
@@ -164,20 +165,21 @@ clock arrival given in `Port budgets`_.
      - 154.0 ps
      - 350 ps
    * - insertion delay, ECO
-     - 223.1 ps
-     - 156.6 ps
+     - 226.9 ps
+     - 159.3 ps
      - 350 ps
    * - skew over every register and macro clock pin, base
      - 64.6 ps
      - 53.1 ps
      - 80 ps
    * - skew, ECO
-     - 67.0 ps
-     - 54.9 ps
+     - 70.4 ps
+     - 57.5 ps
      - 80 ps
 
-These figures are from ``make clock-check`` on the final layouts of record
-``hold_pins``, without the derates for variation. The
+These figures are from ``make clock-check`` on the final layouts of records
+``hold_pins`` (base) and ``eco_contained`` (ECO), without the derates for
+variation. The
 macros are clocked ahead of their staging registers by design and are the
 earliest clock pins, so they set the skew.
 
@@ -299,8 +301,8 @@ of 202 ps at SS, about 9 ps above the delivered figure. The delivered SDC and
 SPEF agree with each other, which is what the top's timing needs.
 
 The block keeps a hold margin for the top: after the 8 ps hold uncertainty, its
-worst hold slack at FF is +6.7 ps for the base and +6.6 ps for the ECO (record
-``hold_pins``), both in ``func`` and ``shift``. The layout gives each endpoint
+worst hold slack at FF is +6.7 ps for the base (record ``hold_pins``) and
++7.2 ps for the ECO (record ``eco_contained``), both in ``func`` and ``shift``. The layout gives each endpoint
 whose hold slack at FF is still under 8 ps after extraction a delay cell of its
 own, so that a top whose clock reaches ``clk`` with another slew, or whose flat
 timing reads the block's wires beside its own, can read hold inside the block up
@@ -336,7 +338,7 @@ top's grid must therefore deliver the supply to the block's M9 pins with at most
 larger drop of the two revisions.
 
 Sign-off's power on the sustained workload run at TT is 97.9 mW for the base,
-of which the macros' Liberty gives 75.6 mW, and 98.2 mW for the ECO. The drop
+of which the macros' Liberty gives 75.6 mW, and 98.3 mW for the ECO. The drop
 figures count the macros at 2 mW each, as the specification asks, not at their Liberty power.
 
 Estimates

@@ -174,6 +174,16 @@ standard cell and macro area of the final stage.
      - 0
      - 12,023 um2
      - a delay cell before each endpoint under 8 ps of hold at FF (213 in the base, 17 more in the ECO); sign-off hold +6.7 and +6.6 ps, setup +65.6 and +19.4 ps, SIGNOFF PASS on both; adopted
+   * - ``eco_contained``
+     - commit bdfde40, ECO revision
+     - GDS, ECO
+     - +8.62 ps
+     - 0
+     - +8.03 ps
+     - not read
+     - 0
+     - 12,209 um2
+     - the contained ECO route: 9,818 nets routed again (38,194 at release 1.1), 5 existing cells moved; adopted
 
 Records
 -------
@@ -224,6 +234,14 @@ Records
   1.1, and seeded DRC draws on both of its layouts.
 - ``hold_pins.rst``: a delay cell before each endpoint still under 8 ps of hold
   at FF, for the switch top's flat timing, in both revisions; adopted.
+- ``eco_patch_size.rst``: why the ECO's netlist update is about three times the
+  change, and the ECO synthesis that keeps the base's choices of operators.
+- ``eco_route_cause.rst``: why the incremental route of the ECO's touched nets
+  does not close in the tracker band.
+- ``eco_contained.rst``: the attempts at routing only what the ECO reaches, and
+  the contained route stage that came of them; adopted.
+- ``release_1_2.rst``: ``make signoff`` from a clean checkout and ``signoff run
+  --release`` on both revisions of release 1.2.
 
 The congestion map of the macro channels after placement of
 ``signoff_fixes_48`` is ``img/congestion_48.png``, with red for the most used

@@ -166,13 +166,40 @@ both corners in one session; the sign-off figures come from sign-off's record ru
      - +6.6 ps
      - +7.2 ps
 
-The changed nets lie in the windows that ``reports/eco_nets.txt`` lists with each
-net. The route moved 5,309 base nets. Most of them crossed the overflow and were
+``runs/eco_contained_nets.txt`` lists every changed net with its class and the
+box of its wires, as the stage's ``reports/eco_nets.txt`` gives them; 59 removed
+nets have no line. By the centre of that box:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Tracker band and west
+     - ECO rows
+     - Macro array
+   * - new nets
+     - 1,965
+     - 56
+     - 58
+   * - nets whose pins changed
+     - 2,114
+     - 103
+     - 154
+   * - base nets moved or taken up beside them
+     - 5,104
+     - 139
+     - 66
+
+The route moved 5,309 base nets. Most of them crossed the overflow and were
 taken up; the rest are nets that the router moved beside them or that gave way
-to the pins of new cells. The 546 repair cells before the route all serve the new logic's own
-paths, because every other cell and net was held; the 23 buffers after the route
-serve base paths that the route led round, and the 32 delay cells serve
-endpoints under 8 ps of hold at FF, as in the base.
+to the pins of new cells.
+
+The 546 repair cells before the route all serve the new logic's own paths,
+because every other cell and net was held. The 23 buffers after the route serve
+base paths that the route led round, and the 32 delay cells serve endpoints
+under 8 ps of hold at FF, as in the base. In release 1.1 the 833 repair cells
+likewise served the new logic, and its 17 delay cells were the only cells that
+followed the full route.
 
 ``make eco-base-paths`` timed the base's 20 worst setup paths at SS on which the
 ECO changes no cell and gives no net other pins, in both layouts on extracted

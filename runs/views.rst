@@ -1,6 +1,22 @@
 Hand-off views
 ==============
 
+Views of the ECO layout of release 1.2
+--------------------------------------
+
+The ECO layout with the contained route (record ``eco_contained``, commit
+bdfde40) got new views from ``make views-eco`` in the working build, beside
+three sign-off runs, in 11 minutes. The check passed all 13 items:
+
+.. code-block:: text
+
+   ECO:  PASS  OpenSTA on the views against the final report build/sbe_eco/reports/eco_timing.rpt:
+               setup at SS 9.806045 against 8.62, hold at FF 6.788826 against 6.657 ps (within 2.0 ps)
+   ECO:  views check: 13 passed, 0 failed
+
+The two timers read the worst setup path 1.19 ps apart on this layout. The
+base's views are those of release 1.1, since its layout did not change.
+
 Views of the layouts with delay cells for hold
 ---------------------------------------------
 
