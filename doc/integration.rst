@@ -331,10 +331,10 @@ stacks. The top connects its grid to every M9 strap.
 The specification allows a static IR drop of 3% of 0.7 V, 21 mV, on each rail,
 with each macro counted at 2 mW. The drops of the block and of the top's grid
 above it add, so the limit is shared between the two levels. Sign-off measured
-the base from its M9 pins at 1.12% on ``VDD`` and 1.48% on ``VSS``, and the
-ECO at 1.12% and 1.48% (record ``hold_pins``). Under the block's load, the
+the base from its M9 pins at 1.12% on ``VDD`` and 1.48% on ``VSS`` (record
+``hold_pins``), and the ECO at 1.12% and 1.49% (record ``release_1_2``). Under the block's load, the
 top's grid must therefore deliver the supply to the block's M9 pins with at most
-1.88% (13.2 mV) of drop on ``VDD`` and 1.52% (10.6 mV) on ``VSS``, taking the
+1.88% (13.2 mV) of drop on ``VDD`` and 1.51% (10.6 mV) on ``VSS``, taking the
 larger drop of the two revisions.
 
 Sign-off's power on the sustained workload run at TT is 97.9 mW for the base,

@@ -964,7 +964,7 @@ The candidate bits, the merge OR and the encoder lie in the tracker band beside
 the write hit, and the ``u_be`` mask gates beside that macro's write port
 (record ``eco_contained``). The band has no free sites reserved, so the new
 cells take the sites that fill held, and the route of the change takes up the
-base wires across the band's overflow. The ECO routes 9,818 nets again and
+base wires across the band's overflow. The ECO routes 9,817 nets again and
 moves 5 existing cells against the limit of 400.
 
 Macros, pins, clock tree and power grid are frozen, at most 400 existing cells

@@ -183,7 +183,7 @@ standard cell and macro area of the final stage.
      - not read
      - 0
      - 12,209 um2
-     - the contained ECO route: 9,818 nets routed again (38,194 at release 1.1), 5 existing cells moved; adopted
+     - the contained ECO route: 9,817 nets routed again (38,194 at release 1.1), 5 existing cells moved; adopted
 
 Records
 -------

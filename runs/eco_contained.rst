@@ -12,9 +12,10 @@ like the base's (record ``eco_patch_size``) unless stated.
 The count of a run compares its routed DEF with the base's by
 ``scripts/eco_nets.py``: nets that are new, nets whose pins changed, nets that
 were removed, and base nets whose wires differ. On release 1.1 that count gives
-sign-off's figure exactly (37,977 changed and 217 removed, 38,194). The netlist
-update alone leaves 2,044 new nets, 2,338 nets with changed pins and 59 removed
-nets, 4,441 in all, which no route can avoid.
+sign-off's figure exactly (37,977 changed and 217 removed, 38,194); on the final
+layout below it gives 9,818 where sign-off counts 9,817. The netlist
+update and the repairs leave 2,079 new nets, 2,371 nets with changed pins and 59
+removed nets on that layout, 4,509 in all, which no route can avoid.
 
 Attempts
 --------
@@ -117,7 +118,7 @@ The final stage then repaired setup, slew and load on the extracted routes with
 every base cell and every net that the change left as the base's held. Base nets
 that the route had led round the band had broken their slew limit at 16 pins and
 one output path had lost 70 ps; the repair added 23 buffers on nets that were
-routed again anyway, and legalizing them moved 5 base cells by a site. The delay
+routed again anyway, and legalizing them moved 5 base cells. The delay
 cells for the top's hold margin followed, as in the base (32 cells, 64 nets
 routed again)::
 
@@ -140,7 +141,7 @@ both corners in one session; the sign-off figures come from sign-off's record ru
      - This run
    * - nets routed again, sign-off's count
      - 38,194
-     - 9,818
+     - 9,817
    * - of which new, pins changed, removed
      - 2,277, 2,618, 217
      - 2,079, 2,371, 59
