@@ -46,6 +46,12 @@ Runs
      - all pass on both, script tests pass
      - 0
      - 1 h 27 min 41 s
+   * - bdfde40
+     - SIGNOFF PASS, 29 passed
+     - killed by the kernel for lack of memory; ``make signoff-eco`` in the same checkout: SIGNOFF PASS, 30 passed
+     - all pass on both, script tests pass
+     - 2, then 0
+     - 1 h 37 min, then 55 min 25 s
 
 At 3fe2aca the layout thread counts were pinned in the stage stamps: earlier,
 ``make signoff NUM_THREADS=8`` would have run the ECO stage on 8 threads, which
@@ -255,3 +261,25 @@ Own checks, second run (excerpts)::
    ECO:  PASS SLVT share: 2869 of 66990 cells, 4.3 % (limit 32 %)
    ECO:  scan shift: PASS (chain 9 of 672 cells), x check: PASS
    ECO:  PASS power grid on M1 to M7: 79687 elements in the base, 0 missing and 0 added in the ECO, 0 via definitions changed
+
+Release 1.2
+-----------
+
+The fifth run took commit bdfde40, with the contained ECO route (record
+``eco_contained``), in a fresh clone whose ``build/`` was a new, empty folder.
+Every file of both revisions came out equal to the byte to those of the working
+build, the GDS included now that it is written with fixed dates, and the base's
+DEF and netlist equal those of release 1.1. The ECO part's sign-off run was
+killed when five sign-off runs shared the machine's memory, and ``make
+signoff-eco`` then ran the same part again in the same checkout with every stage
+unchanged (record ``release_1_2``). Hashes, for a later rebuild to compare
+against:
+
+.. code-block:: text
+
+   2c55de5bdb0cad9e92b444c1e71ec4f914f09b93b6b83788a049ef2e26d2e20b  sbe/synth/sbe.v
+   fb38fc79f2759db48e149d249a0000aea25443c29067a24ec426ac04c38c7c6f  sbe/6_final.def
+   da04abdcdfd0e2acd26eee8ecf3cc418f989c3200bcdf0bb770a37c05bc0cb91  sbe/6_final.gds
+   8b5b1feb2cd67e107053f7c0a06d47168c4dfbfa7d442f6dd4575435d83e8e63  sbe_eco/synth/sbe.v
+   7f2a740205078d9d4a4d086c3acc9d356cf5549f9c1df09bbabbc0b3351a3a5f  sbe_eco/6_final.def
+   03b98cdf84f43929c2c0c98dfee14fddb13c9fe9ba6cbc1a82fc321518452646  sbe_eco/6_final.gds
