@@ -331,3 +331,29 @@ delay cell stage of release 1.1 adds nothing to CI.
      - 670 s
    * - whole CI
      - 674 s
+
+At release 1.2
+--------------
+
+``.ci/run`` from a fresh clone of commit 660be99, with an empty HOME and only
+``PATH`` in the environment, passed in 583 s on a machine with no other job. The
+parts do not run the ECO's layout stages, so the contained route adds nothing to
+CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+   * - ``ci-layout``, synthesis to placement on 4 threads
+     - 66 s
+   * - ``ci-eco``, lock, design and bench of the ECO revision
+     - 264 s
+   * - ``ci-bench``, lock, design, bench and coverage of the base
+     - 475 s
+   * - ``ci-placed``, equivalence, floorplan check and early check
+     - 501 s
+   * - ``ci-mutants``
+     - 580 s
+   * - whole CI
+     - 583 s
