@@ -51,7 +51,7 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl) f
 FORCE:
 
 
-.PHONY: clock-check slvt-check script-tests eco-src eco-synth eco-bench eco-update-counts ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
+.PHONY: clock-check slvt-check hold-count script-tests eco-src eco-synth eco-bench eco-update-counts ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
 .PHONY: bench bench-four-state model synth synth-units floorplan place cts route final eco views views-base views-eco revision-views equivalence early \
 	ci-flow ci floorplan-check scan-check x-check signoff clean
 
@@ -413,6 +413,31 @@ clock-check: $(BUILD_DIR)/6_final.odb
 
 slvt-check: $(BUILD_DIR)/6_final.odb
 	BUILD_DIR=$(BUILD_DIR) python3 scripts/slvt_share.py
+
+# Hold repair and delay cells of the final layout by class, stage and location. A cell's stage is the first database
+# of the list that holds it. The ECO's list is its base's stages and its own, and its cells that the base's final
+# DEF does not hold count as stage ECO. The session's log goes beside its list, in reports/.
+HOLD_COUNT_STAGES := 4_1_tree 4_cts 5_1_global 5_2_hold 5_3_detail 5_4_fix 5_route
+ifeq ($(BUILD_DIR),$(ECO_BUILD_DIR))
+HOLD_COUNT_DATABASES ?= $(foreach stage,$(HOLD_COUNT_STAGES),$(BASE_DIR)/$(stage).odb) \
+	$(foreach stage,6_1_eco_place 6_2_eco_route 6_final,$(BUILD_DIR)/$(stage).odb)
+HOLD_COUNT_BASE := --base-def $(BASE_DIR)/6_final.def
+endif
+HOLD_COUNT_DATABASES ?= $(foreach stage,$(HOLD_COUNT_STAGES) 6_final,$(BUILD_DIR)/$(stage).odb)
+HOLD_COUNT_LIST = $(BUILD_DIR)/reports/hold_cells_stages.txt
+HOLD_LIMIT ?=
+
+hold-count: NUM_THREADS := $(VIEW_THREADS)
+hold-count:
+	@for database in $(HOLD_COUNT_DATABASES); do \
+		[ -f $$database ] || { echo "hold-count: $$database is not built"; exit 1; }; \
+	done
+	@mkdir -p $(BUILD_DIR)/reports
+	@HOLD_STAGE_DATABASES="$(HOLD_COUNT_DATABASES)" HOLD_STAGE_LIST=$(HOLD_COUNT_LIST) \
+		$(call layout_check,../reports/hold_cells_stages,$(BUILD_DIR)/6_final.odb,scripts/hold_cells_stages.tcl)
+	python3 scripts/hold_cells.py --def $(BUILD_DIR)/6_final.def --lef $(CELL_LEFS) --stages $(HOLD_COUNT_LIST) \
+		$(HOLD_COUNT_BASE) --report $(BUILD_DIR)/reports/hold_cells.rpt --json $(BUILD_DIR)/reports/hold_cells.json \
+		$(if $(HOLD_LIMIT),--max-hold $(HOLD_LIMIT))
 
 # each own check is seen to fail on a broken input
 SCRIPT_TESTS := $(sort $(wildcard tests/test_*.py))
