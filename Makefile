@@ -51,7 +51,7 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl) f
 FORCE:
 
 
-.PHONY: clock-check slvt-check hold-count script-tests eco-src eco-synth eco-bench eco-update-counts ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
+.PHONY: clock-check slvt-check hold-count power-groups script-tests eco-src eco-synth eco-bench eco-update-counts ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
 .PHONY: bench bench-four-state model synth synth-units floorplan place cts route final eco views views-base views-eco revision-views equivalence early \
 	ci-flow ci floorplan-check scan-check x-check signoff clean
 
@@ -438,6 +438,13 @@ hold-count:
 	python3 scripts/hold_cells.py --def $(BUILD_DIR)/6_final.def --lef $(CELL_LEFS) --stages $(HOLD_COUNT_LIST) \
 		$(HOLD_COUNT_BASE) --report $(BUILD_DIR)/reports/hold_cells.rpt --json $(BUILD_DIR)/reports/hold_cells.json \
 		$(if $(HOLD_LIMIT),--max-hold $(HOLD_LIMIT))
+
+# sign-off's power of the final layout by group of cells
+POWER_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+
+power-groups:
+	python3 scripts/power_groups.py --signoff $(POWER_SIGNOFF_DIR) --def $(BUILD_DIR)/6_final.def --lef $(CELL_LEFS) \
+		--report $(BUILD_DIR)/reports/power_groups.rpt --json $(BUILD_DIR)/reports/power_groups.json
 
 # each own check is seen to fail on a broken input
 SCRIPT_TESTS := $(sort $(wildcard tests/test_*.py))
