@@ -242,6 +242,9 @@ Records
   the contained route stage that came of them; adopted.
 - ``release_1_2.rst``: ``make signoff`` from a clean checkout and ``signoff run
   --release`` on both revisions of release 1.2.
+- ``hold_count_1_2.rst``: the hold repair and delay cells of the release 1.2
+  base by class, stage and location, and sign-off's power of that layout by
+  group of cells.
 
 The congestion map of the macro channels after placement of
 ``signoff_fixes_48`` is ``img/congestion_48.png``, with red for the most used
