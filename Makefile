@@ -51,7 +51,7 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl) f
 FORCE:
 
 
-.PHONY: clock-check slvt-check hold-count power-groups script-tests eco-src eco-synth eco-bench eco-update-counts ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
+.PHONY: clock-check slvt-check hold-count power-groups layout-figures script-tests eco-src eco-synth eco-bench eco-update-counts ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
 .PHONY: bench bench-four-state model synth synth-units floorplan place cts route final eco views views-base views-eco revision-views equivalence early \
 	ci-flow ci floorplan-check scan-check x-check signoff clean
 
@@ -445,6 +445,15 @@ POWER_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 power-groups:
 	python3 scripts/power_groups.py --signoff $(POWER_SIGNOFF_DIR) --def $(BUILD_DIR)/6_final.def --lef $(CELL_LEFS) \
 		--report $(BUILD_DIR)/reports/power_groups.rpt --json $(BUILD_DIR)/reports/power_groups.json
+
+# routed wire by kind, and the tracker band's gcell use in a fresh global route of the final layout; the router has no
+# command that writes the congestion map, so the open tool's heat map gives it
+layout-figures: $(BUILD_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/6_final.def MAP=$(BUILD_DIR)/reports/congestion_map.csv \
+		openroad -gui -no_init -exit -threads $(VIEW_THREADS) scripts/congestion_map.tcl > $(BUILD_DIR)/logs/congestion_map.log 2>&1 \
+		|| { tail -n 20 $(BUILD_DIR)/logs/congestion_map.log; exit 1; }
+	python3 scripts/layout_figures.py --def $(BUILD_DIR)/6_final.def --congestion $(BUILD_DIR)/reports/congestion_map.csv \
+		--json $(BUILD_DIR)/reports/layout_figures.json
 
 # each own check is seen to fail on a broken input
 SCRIPT_TESTS := $(sort $(wildcard tests/test_*.py))
