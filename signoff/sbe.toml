@@ -92,3 +92,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after the first global placement"
+
+# area and power recovery: no more than the base of release 1.2
+[[goal]]
+figure = "cell_area_um2"
+max = 9558.8
+
+[[goal]]
+figure = "power_mw"
+max = 97.87
