@@ -7,7 +7,7 @@ proc hook_wire_values {} {
 # hold repair on extracted parasitics, with placement, routing and extraction of each round
 proc hook_routed_hold {margin} {
   global rcx_rules
-  repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $rcx_rules]
+  repair_routed_timing -hold_margin $margin -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $rcx_rules]
 }
 
 # setup, slew and load repair on extracted parasitics after the ECO's route, with placement, routing and extraction
