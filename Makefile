@@ -449,7 +449,8 @@ power-groups:
 # routed wire by kind, and the tracker band's gcell use in a fresh global route of the final layout; the router has no
 # command that writes the congestion map, so the open tool's heat map gives it
 layout-figures: $(BUILD_DIR)/6_final.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/6_final.def MAP=$(BUILD_DIR)/reports/congestion_map.csv \
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(VIEW_THREADS) SDC_FUNC=$(SDC_FUNC) \
+		DEF=$(BUILD_DIR)/6_final.def MAP=$(BUILD_DIR)/reports/congestion_map.csv \
 		openroad -gui -no_init -exit -threads $(VIEW_THREADS) scripts/congestion_map.tcl > $(BUILD_DIR)/logs/congestion_map.log 2>&1 \
 		|| { tail -n 20 $(BUILD_DIR)/logs/congestion_map.log; exit 1; }
 	python3 scripts/layout_figures.py --def $(BUILD_DIR)/6_final.def --congestion $(BUILD_DIR)/reports/congestion_map.csv \
