@@ -39,6 +39,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_cells 
 set macro_clock_levels 3
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set macros_done {}
+set macro_feeds {}
 foreach entry $macro_clock_pins {
   lassign $entry iterm sinks
   set inst [$iterm getInst]
@@ -82,12 +83,47 @@ foreach entry $macro_clock_pins {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $macro_net
   foreach pin {wclk rclk} { [$inst findITerm $pin] connect $macro_net }
+  lappend macro_feeds [list $inst $buffer $sinks]
 }
 
 # timing with the tree
+# The constraints follow the estimate, since the port budgets refer to the mean clock arrival of the tree with its
+# wires, and setup repair mends hold misses as well.
 set ::clock_tree_built 1
-read_constraints $sdc_func
 estimate_parasitics -placement
+read_constraints $sdc_func
+
+# macro clock lead
+# Three levels above the leaves lie at different depths of the tree, and a macro fed from a deep branch was clocked
+# only 12 ps ahead of its staging registers, so its write pins needed hold buffers. Such a macro's buffer moves up one
+# level at a time until the macro leads its registers by macro_clock_lead at FF. The write paths keep over 500 ps of
+# setup slack at SS, and the parity macro's, the shortest, about 80 ps.
+set report [open $report_dir/macro_clock.rpt w]
+puts $report [format "%-28s %6s %8s" macro levels lead_ps]
+foreach feed $macro_feeds {
+  lassign $feed inst buffer sinks
+  set sink_arrival [expr {[tcl::mathop::+ {*}[lmap sink $sinks { clock_pin_arrival $sink }]] / [llength $sinks]}]
+  set levels $macro_clock_levels
+  while 1 {
+    set lead [expr {$sink_arrival - [clock_pin_arrival [$inst findITerm wclk]]}]
+    if {$lead >= $macro_clock_lead || $levels >= $macro_clock_max_levels} { break }
+    set input [$buffer findITerm A]
+    set driver [driver_inst [$input getNet]]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} { break }
+    set parent [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    incr levels
+    estimate_parasitics -placement
+  }
+  puts $report [format "%-28s %6d %8.1f" [$inst getName] $levels $lead]
+}
+close $report
+
+# scan chains in clock leaf order
+source $flow_dir/scan_order.tcl
+estimate_parasitics -placement
+repair_design
 repair_timing -setup
 without_partial_blockages {
   detailed_placement

@@ -7,12 +7,16 @@ read_db $build_dir/4_1_tree.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_wire_values
+unset_dont_use $hold_delay_cells
 
 # hold on the placement estimate
+# The constraints are read again over the estimate, so that the port budgets refer to the mean clock arrival of
+# a tree with wires.
 estimate_parasitics -placement
+read_constraints $sdc_func
 report_worst_slack -min > $report_dir/cts_hold.rpt
 report_tns -min >> $report_dir/cts_hold.rpt
-repair_timing -hold -hold_margin $hold_margin_estimate
+repair_timing -hold -hold_margin $hold_margin_estimate -hold_missed_only
 without_partial_blockages {
   detailed_placement
   check_placement -verbose

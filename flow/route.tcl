@@ -13,6 +13,7 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt
 
 # setup and electrical repair on global routes
 estimate_parasitics -global_routing
+read_constraints $sdc_func
 repair_design
 repair_timing -setup
 without_partial_blockages {

@@ -1,17 +1,4 @@
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc output_net {flop} {
-  set iterm [$flop findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$flop getName]_scan]
-    $iterm connect $net
-  }
-  return $net
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 # Cells are ordered along x, then the west half runs north and the east half back south, so both chain ends lie at
 # the south edge beside the chain's pins.
@@ -24,54 +11,12 @@ proc order_strip {flops} {
 }
 
 # scan cells by clock
-set hclk_flops {}
+set clock_of [scan_flops_by_clock]
 set clk_flops {}
-set clock_of [dict create]
-foreach clock {clk hclk} {
-  foreach register [all_registers -clock $clock -edge_triggered] {
-    set inst [$block findInst [get_full_name $register]]
-    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
-    dict set clock_of $inst $clock
-    lappend ${clock}_flops $inst
-  }
-}
-set scan_count [llength [lsearch -all -inline -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
-if {$scan_count != [dict size $clock_of]} {
-  error "[expr {$scan_count - [dict size $clock_of]}] scan cells are clocked by neither clk nor hclk"
-}
+set hclk_flops {}
+dict for {flop clock} $clock_of { lappend ${clock}_flops $flop }
 
-# A synchronizer first stage takes its D from a flop of the other clock, through at most the gates of its
-# synchronous reset, so the search goes three cells back.
-proc source_flops {flop depth} {
-  set found {}
-  set frontier [list [$flop findITerm D]]
-  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
-    set next {}
-    foreach iterm $frontier {
-      set driver [driver_inst [$iterm getNet]]
-      if {$driver eq ""} { continue }
-      if {[dict exists $::clock_of $driver]} {
-        lappend found $driver
-      } else {
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal]} { lappend next $input }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $found
-}
-
-set first_stages {}
-dict for {flop clock} $clock_of {
-  foreach source [source_flops $flop 3] {
-    if {[dict get $clock_of $source] ne $clock} {
-      lappend first_stages $flop
-      break
-    }
-  }
-}
+set first_stages [synchronizer_first_stages $clock_of]
 puts "synchronizer first stages: [llength $first_stages]"
 
 # chains
@@ -95,15 +40,7 @@ for {set index 0} {$index < $scan_chains_clk} {incr index} {
 set report [open $report_dir/scan_chains.rpt w]
 foreach index [lsort -integer [dict keys $chain_of_index]] {
   set chain [dict get $chain_of_index $index]
-
-  # no chain may end on a synchronizer first stage
-  if {[lsearch -exact $first_stages [lindex $chain end]] >= 0} {
-    for {set position [expr {[llength $chain] - 2}]} {$position >= 0} {incr position -1} {
-      if {[lsearch -exact $first_stages [lindex $chain $position]] < 0} { break }
-    }
-    set tail [lindex $chain $position]
-    set chain [linsert [lreplace $chain $position $position] end $tail]
-  }
+  set chain [move_first_stage_from_tail $chain $first_stages]
 
   set scan_in_net [[$block findBTerm scan_in\[$index\]] getNet]
   set previous $scan_in_net

@@ -94,17 +94,27 @@ set tap_distance 25
 set place_density 0.62
 set scan_chains_clk 15
 set scan_chains_hclk 1
+# After the tree a chain moves on only to a leaf whose clock arrives at most this much later (ps, at FF).
+set scan_order_window 2
 
 # clock tree
 set cts_max_skew 60
+set macro_clock_lead 30
+set macro_clock_max_levels 5
 
 # hold
 # Hold is repaired in sessions that load the fast corner alone. With both corners loaded, the port budgets would refer
 # to a register whose fast clock latency lies 6.9 ps above the fast mean, where sign-off refers to the fast mean itself.
 # Estimates follow the extraction rules, and a last repair on the extracted routes catches what they missed. Each
 # repair keeps 2 ps for the difference between the flow's timer and sign-off's.
+# The repair also pads ends that already meet its margin, for coupling and variation: on global routes it added 845
+# buffers where 15 ends missed 2 ps. The last stage gives every end under the top's margin a delay cell of its own, so
+# the repairs before it take only the ends that miss (-hold_missed_only).
 set hold_corners {fast}
 set hold_margin_estimate 2
+# The library's delay cells (HBnxp67) share the pattern that bars the weak drive strengths. Hold repair takes them,
+# since an input path needs 30 to 40 ps at FF, which one HB4xp67 gives where it took three BUFx4.
+set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set hold_margin_extracted 2
 # A switch top that times the block flat reads hold inside it 4 to 6 ps worse than the block's own timing does, so
 # after the repairs each endpoint still under 2 + 6 ps gets a delay cell of its own on extracted routes, unless its
@@ -213,6 +223,17 @@ proc check_supply_pins {} {
     }
   }
   if {$floating > 0} { error "$floating supply pins are unconnected" }
+}
+
+# mean of the early and late arrival of the rising clock edge at a pin, at the hold corner
+proc clock_pin_arrival {iterm} {
+  global hold_corners
+  set pin [sta::db_to_sta_pin $iterm]
+  with_output_to_variable text [list report_arrival -scene [lindex $hold_corners 0] -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [expr {($early + $late) / 2.0}]
 }
 
 proc driver_inst {net} {
