@@ -51,18 +51,15 @@ proc chain_head {index} {
   }
 }
 
-# the pin that the last flop of a chain drives on the way to its scan_out
+# The buffer at each scan_out port takes the last flop of its chain straight from QN, as in the first stitch. The
+# cells that repair put between them can be shared with the functional logic, so they are left behind, and those
+# that served only the old order are removed below.
 proc chain_tail {index} {
-  set pin [[ord::get_db_block] findBTerm scan_out\[$index\]]
-  set net [$pin getNet]
-  while 1 {
-    set driver [driver_inst $net]
-    if {$driver eq ""} { error "scan_out\[$index\] has no driver" }
-    if {[is_scan_flop $driver]} { return $pin }
-    if {![is_buffer $driver]} { error "scan_out\[$index\] is driven by [$driver getName], neither buffer, inverter nor scan flop" }
-    set pin [$driver findITerm A]
-    set net [$pin getNet]
+  set driver [driver_inst [[[ord::get_db_block] findBTerm scan_out\[$index\]] getNet]]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "scan_out\[$index\] is not driven by a port buffer"
   }
+  return [$driver findITerm A]
 }
 
 proc chain_figures {chain} {
@@ -197,37 +194,39 @@ foreach clock {clk hclk} count [list $scan_chains_clk $scan_chains_hclk] {
 }
 
 # stitching
-set old_nets [dict create]
+set old_nets {}
 foreach chain $chains_after head $heads tail $tails {
   set previous $head
   foreach flop $chain {
     set si [$flop findITerm SI]
-    dict set old_nets [[$si getNet] getId] [$si getNet]
+    lappend old_nets [[$si getNet] getName]
     $si disconnect
     $si connect $previous
     set previous [output_net $flop]
   }
   if {[$tail getNet] ne $previous} {
-    dict set old_nets [[$tail getNet] getId] [$tail getNet]
+    lappend old_nets [[$tail getNet] getName]
     $tail disconnect
     $tail connect $previous
   }
 }
 
 # buffers that fed only the old order
+# Nets are looked up by name, since one net can come up again after an earlier pass has removed it.
 set removed 0
-set nets [dict values $old_nets]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  if {[llength [$net getBTerms]] > 0} { continue }
+set names [lsort -unique $old_nets]
+while {[llength $names]} {
+  set names [lassign $names name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { continue }
   set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]]
   set driver [driver_inst $net]
   if {$loads > 0 || $driver eq "" || ![is_buffer $driver]} { continue }
-  set input [[$driver findITerm A] getNet]
+  set input [[[$driver findITerm A] getNet] getName]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   incr removed
-  lappend nets $input
+  lappend names $input
 }
 
 # report
