@@ -94,27 +94,35 @@ estimate_parasitics -placement
 read_constraints $sdc_func
 
 # macro clock lead
-# Three levels above the leaves lie at different depths of the tree, and a macro fed from a deep branch was clocked
-# only 12 ps ahead of its staging registers, so its write pins needed hold buffers. Such a macro's buffer moves up one
-# level at a time until the macro leads its registers by macro_clock_lead at FF. The write paths keep over 500 ps of
-# setup slack at SS, and the parity macro's, the shortest, about 80 ps.
+# Three levels lie at different depths of the tree, and a macro fed from a deep branch was clocked only 12 ps ahead
+# of its staging registers, so its write pins needed hold buffers. Such a macro's buffer moves up one level at a
+# time until the macro leads its registers by macro_clock_lead at FF. A step that would lead them by more than
+# macro_clock_lead_max is taken back, since the macros are the earliest clock pins and set the skew. The write
+# paths keep over 500 ps of setup slack at SS, and the parity macro's, the shortest, about 80 ps.
 set report [open $report_dir/macro_clock.rpt w]
 puts $report [format "%-28s %6s %8s" macro levels lead_ps]
 foreach feed $macro_feeds {
   lassign $feed inst buffer sinks
   set sink_arrival [expr {[tcl::mathop::+ {*}[lmap sink $sinks { clock_pin_arrival $sink }]] / [llength $sinks]}]
+  set input [$buffer findITerm A]
   set levels $macro_clock_levels
-  while 1 {
-    set lead [expr {$sink_arrival - [clock_pin_arrival [$inst findITerm wclk]]}]
-    if {$lead >= $macro_clock_lead || $levels >= $macro_clock_max_levels} { break }
-    set input [$buffer findITerm A]
-    set driver [driver_inst [$input getNet]]
+  set lead [expr {$sink_arrival - [clock_pin_arrival [$inst findITerm wclk]]}]
+  while {$lead < $macro_clock_lead && $levels < $macro_clock_max_levels} {
+    set branch [$input getNet]
+    set driver [driver_inst $branch]
     if {$driver eq "" || [$driver findITerm A] eq "NULL"} { break }
-    set parent [[$driver findITerm A] getNet]
     $input disconnect
-    $input connect $parent
-    incr levels
+    $input connect [[$driver findITerm A] getNet]
     estimate_parasitics -placement
+    set higher [expr {$sink_arrival - [clock_pin_arrival [$inst findITerm wclk]]}]
+    if {$higher > $macro_clock_lead_max} {
+      $input disconnect
+      $input connect $branch
+      estimate_parasitics -placement
+      break
+    }
+    set lead $higher
+    incr levels
   }
   puts $report [format "%-28s %6d %8.1f" [$inst getName] $levels $lead]
 }

@@ -99,8 +99,9 @@ set scan_order_window 2
 
 # clock tree
 set cts_max_skew 60
-set macro_clock_lead 30
-set macro_clock_max_levels 5
+set macro_clock_lead 20
+set macro_clock_lead_max 34
+set macro_clock_max_levels 4
 
 # hold
 # Hold is repaired in sessions that load the fast corner alone. With both corners loaded, the port budgets would refer
