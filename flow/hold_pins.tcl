@@ -17,15 +17,18 @@ proc hold_pins_extract {tag} {
   read_constraints $sdc_func
 }
 
-# endpoint pins of instances under the target, worst first, as {pin hold_slack setup_slack} in ps
-proc hold_pins_under {target} {
+# endpoint pins of instances under the target, worst first, as {pin hold_slack setup_slack} in ps; a path from an
+# input port has a target higher by port_extra
+proc hold_pins_under {target {port_extra 0}} {
   set block [ord::get_db_block]
   set found {}
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $target] {
+                  -slack_max [expr {$target + $port_extra}]] {
     set name [get_full_name [$path pin]]
     if {[$block findITerm $name] eq "NULL"} { continue }
     set hold [expr {[$path slack] * 1e12}]
+    set from_port [expr {[string first / [get_full_name [[$path startpoint] pin]]] < 0}]
+    if {!$from_port && $hold >= $target} { continue }
     set setup_paths [find_timing_paths -path_delay max -corner slow -to [get_pins $name]]
     set setup [expr {[llength $setup_paths] ? [[lindex $setup_paths 0] slack] * 1e12 : "inf"}]
     lappend found [list $name $hold $setup]
@@ -42,10 +45,10 @@ proc hold_pins_touch {inst} {
 
 # One round: a cell before each pin under the target whose setup slack keeps the guard, the new cells placed with
 # every other cell locked, and their nets routed again. Returns the number of cells added.
-proc hold_pins_round {round target guard cell report} {
+proc hold_pins_round {round target guard cell report {port_extra 0}} {
   global signal_layers report_dir
   set block [ord::get_db_block]
-  set pins [hold_pins_under $target]
+  set pins [hold_pins_under $target $port_extra]
   set chosen {}
   foreach entry $pins {
     lassign $entry name hold setup
@@ -108,20 +111,20 @@ proc hold_pins_round {round target guard cell report} {
 }
 
 # Rounds until no pin under the target can take a cell, or the rounds run out.
-proc hold_pins_repair {tag target guard cell rounds report_file} {
+proc hold_pins_repair {tag target guard cell rounds report_file {port_extra 0}} {
   set report [open $report_file w]
-  puts $report "target $target ps, setup guard $guard ps, cell $cell"
+  puts $report "target $target ps, $port_extra ps more from input ports, setup guard $guard ps, cell $cell"
   hold_pins_extract $tag
   puts $report "before: worst hold [format %.3f [sta::worst_slack -min]] ps,\
     worst setup [format %.3f [sta::worst_slack -max]] ps"
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set added [hold_pins_round $round $target $guard $cell $report]
+    set added [hold_pins_round $round $target $guard $cell $report $port_extra]
     if {!$added} { break }
     incr total $added
     hold_pins_extract $tag
   }
-  set left [hold_pins_under $target]
+  set left [hold_pins_under $target $port_extra]
   puts $report "after: cells added $total, endpoints under $target ps [llength $left],\
     worst hold [format %.3f [sta::worst_slack -min]] ps,\
     worst setup [format %.3f [sta::worst_slack -max]] ps"

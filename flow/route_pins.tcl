@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # delay cells for the top's hold margin
 hold_pins_repair route_pins $hold_margin_top $hold_pin_setup_guard $hold_pin_cell $hold_pin_rounds \
-  $report_dir/route_pins.rpt
+  $report_dir/route_pins.rpt $hold_margin_ports
 check_antennas -report_file $report_dir/route_pins_antennas.rpt
 
 write_stage 5_route

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] scan_common.tcl]
 
-# Once the tree is built, each chain runs through the flops of one clock leaf before it moves to the next, and it
-# moves only to a leaf that the clock reaches no later than the one it leaves, within scan_order_window. A hop
-# inside a leaf keeps hold through clock to output alone, and so does a hop to an earlier leaf.
+# Once the tree is built, each chain stays on a clock leaf where it can, and moves only to a leaf that the clock
+# reaches no later than the one it leaves, within scan_order_window. A hop inside a leaf keeps hold through clock to
+# output alone, and so does a hop to an earlier leaf.
 
 proc distance {point inst} {
   lassign [inst_center $inst] x y
@@ -82,48 +82,51 @@ proc chain_figures {chain} {
     [format %.1f $worst] [format %.0f [expr {$length / double($dbu)}]]]
 }
 
-# Among the leaves whose arrival lies within the window of the latest one left, the nearest comes next, and its
-# flops follow nearest first.
-proc order_by_arrival {flops start window} {
+# The next flop is the nearest of those on the current leaf and of those on leaves whose arrival lies within the
+# window of the latest leaf left. A change of leaf counts as scan_leaf_change longer, so the chain finishes a leaf
+# nearby before it moves on.
+proc order_by_arrival {flops start window penalty} {
   global leaf_of arrival_of
-  set groups [dict create]
-  foreach flop $flops { dict lappend groups [dict get $leaf_of $flop] $flop }
-  set leaf_arrival [dict create]
-  dict for {leaf members} $groups {
-    dict set leaf_arrival $leaf [expr {[tcl::mathop::+ {*}[lmap flop $members { dict get $arrival_of $flop }]] / [llength $members]}]
+  set sums [dict create]
+  set counts [dict create]
+  set points [dict create]
+  foreach flop $flops {
+    set leaf [dict get $leaf_of $flop]
+    dict incr counts $leaf
+    if {![dict exists $sums $leaf]} { dict set sums $leaf 0.0 }
+    dict set sums $leaf [expr {[dict get $sums $leaf] + [dict get $arrival_of $flop]}]
+    dict set points $flop [inst_center $flop]
   }
+  set leaf_arrival [dict map {leaf sum} $sums { expr {$sum / [dict get $counts $leaf]} }]
 
-  set point $start
+  lassign $start x y
+  set current ""
+  set remaining $flops
   set order {}
-  while {[dict size $groups]} {
-    set latest [tcl::mathfunc::max {*}[lmap leaf [dict keys $groups] { dict get $leaf_arrival $leaf }]]
-    set best ""
-    set best_distance 0
-    dict for {leaf members} $groups {
-      if {[dict get $leaf_arrival $leaf] < $latest - $window} { continue }
-      set nearest [tcl::mathfunc::min {*}[lmap flop $members { distance $point $flop }]]
-      if {$best eq "" || $nearest < $best_distance} {
-        set best $leaf
-        set best_distance $nearest
-      }
-    }
-    set members [dict get $groups $best]
-    dict unset groups $best
-    while {[llength $members]} {
-      set index 0
-      set nearest [distance $point [lindex $members 0]]
-      for {set i 1} {$i < [llength $members]} {incr i} {
-        set gap [distance $point [lindex $members $i]]
-        if {$gap < $nearest} {
-          set index $i
-          set nearest $gap
+  while {[llength $remaining]} {
+    set latest [tcl::mathfunc::max {*}[lmap leaf [dict keys $counts] { dict get $leaf_arrival $leaf }]]
+    set best -1
+    set best_cost 0
+    set index 0
+    foreach flop $remaining {
+      set leaf [dict get $leaf_of $flop]
+      if {$leaf eq $current || [dict get $leaf_arrival $leaf] >= $latest - $window} {
+        lassign [dict get $points $flop] fx fy
+        set cost [expr {abs($fx - $x) + abs($fy - $y) + ($leaf eq $current ? 0 : $penalty)}]
+        if {$best < 0 || $cost < $best_cost} {
+          set best $index
+          set best_cost $cost
         }
       }
-      set flop [lindex $members $index]
-      set members [lreplace $members $index $index]
-      lappend order $flop
-      set point [inst_center $flop]
+      incr index
     }
+    set flop [lindex $remaining $best]
+    set remaining [lreplace $remaining $best $best]
+    set current [dict get $leaf_of $flop]
+    dict incr counts $current -1
+    if {[dict get $counts $current] == 0} { dict unset counts $current }
+    lappend order $flop
+    lassign [dict get $points $flop] x y
   }
   return $order
 }
@@ -161,34 +164,23 @@ for {set index 0} {$index < $chain_count} {incr index} {
 set stitched [tcl::mathop::+ {*}[lmap chain $chains_before { llength $chain }]]
 if {$stitched != [dict size $clock_of]} { error "chains hold $stitched of [dict size $clock_of] scan flops" }
 
-# Each clock's leaves are taken from west to east and cut into chains of equal length, so that at most one leaf
-# is split between two chains. The hclk chain is the last, as the constraints time it.
+# Each clock's flops are taken from west to east and cut into chains of equal length, as in the first stitch. The
+# hclk chain is the last, as the constraints time it.
 set chains_after {}
 foreach clock {clk hclk} count [list $scan_chains_clk $scan_chains_hclk] {
-  set groups [dict create]
+  set by_x {}
   dict for {flop flop_clock} $clock_of {
-    if {$flop_clock eq $clock} { dict lappend groups [dict get $leaf_of $flop] $flop }
+    if {$flop_clock eq $clock} { lappend by_x [list $flop [lindex [inst_center $flop] 0]] }
   }
-  set leaves {}
-  dict for {leaf members} $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap flop $members { lindex [inst_center $flop] 0 }]] / [llength $members]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap flop $members { lindex [inst_center $flop] 1 }]] / [llength $members]}]
-    lappend leaves [list $leaf $x $y]
-  }
-  set sequence {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $leaves]] {
-    set members [dict get $groups [lindex $entry 0]]
-    foreach item [lsort -integer -index 1 [lmap flop $members { list $flop [lindex [inst_center $flop] 0] }]] {
-      lappend sequence [lindex $item 0]
-    }
-  }
+  set sequence [lmap item [lsort -integer -index 1 $by_x] { lindex $item 0 }]
   for {set part 0} {$part < $count} {incr part} {
     set index [llength $chains_after]
     set first [expr {$part * [llength $sequence] / $count}]
     set last [expr {($part + 1) * [llength $sequence] / $count - 1}]
     set box [[$block findBTerm scan_in\[$index\]] getBBox]
     set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set chain [order_by_arrival [lrange $sequence $first $last] $start $scan_order_window]
+    set chain [order_by_arrival [lrange $sequence $first $last] $start $scan_order_window \
+      [expr {round($scan_leaf_change * $dbu)}]]
     lappend chains_after [move_first_stage_from_tail $chain $first_stages]
   }
 }

@@ -94,8 +94,10 @@ set tap_distance 25
 set place_density 0.62
 set scan_chains_clk 15
 set scan_chains_hclk 1
-# After the tree a chain moves on only to a leaf whose clock arrives at most this much later (ps, at FF).
+# After the tree a chain moves on only to a leaf whose clock arrives at most this much later (ps, at FF), and a
+# change of leaf counts as this much more wire (um) when the next flop is chosen.
 set scan_order_window 2
+set scan_leaf_change 10
 
 # clock tree
 set cts_max_skew 60
@@ -121,6 +123,9 @@ set hold_margin_extracted 2
 # after the repairs each endpoint still under 2 + 6 ps gets a delay cell of its own on extracted routes, unless its
 # setup slack at the slow corner is under the guard (a BUFx2 adds about 25 ps there, and 12 ps at the fast one).
 set hold_margin_top 8
+# The port budgets refer to the register nearest the mean clock arrival, which an ECO's change of the tree can move:
+# one took 86 input paths of a FIFO slot 2.5 ps lower. The base keeps this much more on paths from input ports.
+set hold_margin_ports 3
 set hold_pin_cell BUFx2_ASAP7_75t_L
 set hold_pin_setup_guard 50
 set hold_pin_rounds 3
