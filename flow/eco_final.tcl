@@ -37,7 +37,18 @@ foreach net [$block getNets] {
 puts "repair on extracted routes: $held_cells cells and $held_nets nets held"
 set before_repair [llength [$block getInsts]]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The repair's legalization shifted 52 base cells to make room for its buffers, and each took its nets into the
+# route again, so the base cells are locked while it runs and its buffers go to free sites.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 hook_routed_setup $eco_setup_margin
+foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst [$block getInsts] { if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 } }
 foreach net [$block getNets] { if {[$net isDoNotTouch]} { $net setDoNotTouch 0 } }
 set routed_repair_count [expr {[llength [$block getInsts]] - $before_repair}]
