@@ -358,6 +358,13 @@ chain 15 by ``hclk``, each from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` a
 is also the test enable of every clock gate, and ``scan_mode`` bypasses the core
 reset synchronizer. ``rst_n`` and ``hresetn`` are held high during shift.
 
+Chains 0 to 14 hold 671 scan flip-flops each and chain 15 holds 135. Every scan
+cell takes ``SI`` and drives ``QN``, so ``scan_out[i]`` gives the complement of
+the bit shifted into ``scan_in[i]`` 671 (or 135) edges earlier. The order of the
+cells within a chain follows the clock leaves of the layout (see *Zinderel-SBE
+design specification*, section Clock tree, scan and power) and is taken from the
+delivered netlist.
+
 Credits
 -------
 

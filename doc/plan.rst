@@ -758,9 +758,14 @@ delay is missed, and then with the gated branches balanced by hand. The macros'
 clock pins hang on the register tree through one buffer each, fed three levels
 above the leaves, so that the macros are clocked ahead of their staging
 registers. The macro asks 50 ps of hold at its write pins, where clock to output
-and one inverter give about 40 ps. Fed from the leaf branch, 583 of the 1,350
-write pins of the ten macros missed hold by up to 41 ps. The write paths have
-about 100 ps of setup slack at SS there and about 65 ps with the earlier clock.
+and one inverter give about 40 ps. Three levels lie at different depths of the
+tree, so each macro buffer then moves up one level at a time until the macro's
+clock leads the mean of its staging registers by 20 ps at FF (placement
+estimates after the tree). A step that would lead them by more than 34 ps is
+taken back, and no buffer is fed more than four levels above the leaves, because
+the macros are the earliest clock pins and set the skew, and buffers fed five
+levels up loaded the trunk. The write paths keep over 500 ps of setup slack at
+SS, the parity macro's about 80 ps.
 Each write entry, read entry and FIFO slot is behind its own clock gate, whose
 test enable is ``scan_en``. The project's own script reports insertion
 delay from the pin and skew over every register and macro clock pin at each
@@ -770,12 +775,18 @@ Hold is repaired in sessions that load the fast corner alone, as sign-off times
 hold, after the clock tree, on the global routes and on the extracted routes after
 detailed routing. With both corners loaded, the port budgets would refer to a
 register whose fast latency lies 6.9 ps above the fast mean, and every input path
-would be timed that much longer. The estimates before routing follow the
-extraction rules, and the last repair on the extracted routes takes what they
-miss. The hold margin of each repair is therefore only the difference between the
-layout tool's timer and sign-off's, 0.4 ps on the worst path of record
-``hold_cause_48``, taken as 2 ps. Sign-off's hold uncertainty of 8 ps is in the
-constraints and is not part of the margin.
+would be timed that much longer. Every session that repairs hold, setup repair
+included, reads the constraints after the parasitics it times with, so that the
+port budgets refer to the mean clock arrival of the tree with its wires. The
+estimates before routing follow the extraction rules, and the last repair on the
+extracted routes takes what they miss. The hold margin of each repair is only the
+difference between the layout tool's timer and sign-off's, 0.4 ps on the worst
+path of record ``hold_cause_48``, taken as 2 ps. The repairs take only the
+endpoints that miss that margin and add no padding to those that meet it. They
+may use the library's delay cells (``HB1xp67`` to ``HB4xp67``), which the rule
+against the weak drive strengths otherwise bars, because an input path needs 30
+to 40 ps at FF, which one delay cell gives where three buffers did. Sign-off's
+hold uncertainty of 8 ps is in the constraints and is not part of the margin.
 
 A switch top that times the block flat reads hold inside it 4 to 6 ps worse than
 the block's own timing does. After the last repair, a routing stage of its own
@@ -789,10 +800,25 @@ parasitics, so that the port budgets refer to the mean clock arrival over the
 extracted wires; hold on the AHB input paths then reads within 0.2 ps of the
 fast-corner-only session. The ECO stage ends with the same step.
 
-Full scan uses 16 chains, stitched by location after the first global placement.
-Chains 0 to 14 are on ``clk`` with about 670 flip-flops each, and chain 15 is on
-``hclk`` with about 140. A load takes about 7 us at 100 MHz. The reset
-synchronizer is bypassed by ``scan_mode``, and its two flip-flops, which have an
+Full scan uses 16 chains. They are stitched by location after the first global
+placement, for the timing-driven placement, and stitched again once the tree is
+built, so that a hop needs no hold delay:
+
+* The scan flip-flops of each clock are taken from west to east and cut into
+  chains of equal length, within one cell, as in the first stitch.
+* Within a chain, each flip-flop is clocked by a leaf net whose arrival at FF
+  is known from the placement estimate after the tree. The next flip-flop is the
+  nearest one either on the current leaf or on a leaf whose arrival lies no
+  more than 2 ps below the latest leaf still to stitch. Changing leaf counts as
+  10 um of extra distance, so a chain finishes the nearby flip-flops of its leaf
+  before it moves on. A hop therefore stays on its leaf, where clock to output
+  alone keeps hold, or goes to a leaf that the clock reaches at most 2 ps later.
+* Each chain starts from its ``scan_in`` pin and ends on its ``scan_out`` pin,
+  whose port buffer takes the last flip-flop straight from ``QN``. Chains 0 to 14
+  are on ``clk`` from west to east, and chain 15 is on ``hclk``.
+
+Chains 0 to 14 hold 671 flip-flops each, and chain 15 holds 135. A load takes
+about 7 us at 100 MHz. The reset synchronizer is bypassed by ``scan_mode``, and its two flip-flops, which have an
 asynchronous reset, are the only ones outside the chains. The bypass is one
 AND-OR kit cell (``scan_mode`` AND ``rst_n``, OR the second stage), which equals
 the multiplexer because ``rst_n`` low clears both stages. A multiplexer built by

@@ -253,3 +253,7 @@ tracker band west of the array is the most used region.
 
 .. image:: img/congestion_48.png
    :width: 400
+
+- ``hold_recovery_1_3.rst``: the hold repair cells at their causes (scan order
+  after the tree, constraints read after parasitics, macro clock lead window),
+  both revisions before and after, and what stays open towards release 1.3.
