@@ -226,9 +226,13 @@ FF parasitics than with the flow's own extraction (required time 168.28 against
 163.76 ps, data arrival 172.97 against 172.21 ps). Sign-off extracts from the
 final DEF read into a new database, with the cut layers' resistances set (17.2
 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9), where
-the flow extracts the routed database, whose cut layers have none. Those
-resistances alone did not change the flow's extraction. Which difference moves
-the clock was not settled. Until the flow's last hold stages extract as
+the flow extracts the routed database, whose cut layers have none. The flow's
+extraction with those resistances and the same extraction corner, from the
+database or from the DEF, gave the same +8.45 ps on the path, with the same
+782,376 RC segments that sign-off's log reports. The layout tool's timer with
+sign-off's FF parasitics gives +4.69 ps, sign-off's figure, so the timers agree
+and the parasitics differ: sign-off's file holds the same 64,176 nets in
+162 MB against 123 MB. Which part of it moves the clock was not settled. Until the flow's last hold stages extract as
 sign-off does, or keep the difference as margin, the base misses the +6 ps of
 the integration notes by 1.3 ps and the ECO by 0.7 ps, though both meet
 sign-off's own bar of 0.
