@@ -168,7 +168,7 @@ ECO_DIR := build/$(DESIGN)_eco
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_THREADS := $(shell echo $$(( $(NUM_THREADS) < 4 ? $(NUM_THREADS) : 4 )))
-VIEW_INPUTS := flow/views.tcl flow/settings.tcl $(CONSTRAINTS) $(wildcard scripts/views_*.py) scripts/check_views.py scripts/final_hold.tcl
+VIEW_INPUTS := flow/views.tcl flow/settings.tcl flow/extract_open.tcl $(CONSTRAINTS) $(wildcard scripts/views_*.py) scripts/check_views.py scripts/final_hold.tcl
 VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
 

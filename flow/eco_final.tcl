@@ -160,7 +160,9 @@ foreach key [lsort [dict keys $places]] {
 close $placement_report
 
 # reports
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+# on sign-off's kind of extraction, with the constraints read after it
+read_open_parasitics $report_dir/eco_final.spef $sdc_func
+file delete $report_dir/eco_final.spef
 write_eco_paths $report_dir/eco_paths.rpt
 write_timing_report $report_dir/eco_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_drv.rpt

@@ -17,7 +17,9 @@ filler_placement $fill_cells
 check_placement -verbose
 
 # reports
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+# on sign-off's kind of extraction, with the constraints read after it
+read_open_parasitics $report_dir/final.spef $sdc_func
+file delete $report_dir/final.spef
 write_timing_report $report_dir/final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt
 report_design_area > $report_dir/final_area.rpt

@@ -7,14 +7,10 @@
 # nets whose pins changed are routed again.
 
 proc hold_pins_extract {tag} {
-  global rcx_rules report_dir sdc_func timing_corners
-  extract_parasitics -ext_model_file $rcx_rules
+  global report_dir sdc_func
   set spef $report_dir/${tag}.spef
-  write_spef $spef
-  foreach corner $timing_corners { read_spef -corner $corner $spef }
+  read_open_parasitics $spef $sdc_func
   file delete $spef
-  set ::clock_tree_built 1
-  read_constraints $sdc_func
 }
 
 # endpoint pins of instances under the target, worst first, as {pin hold_slack setup_slack} in ps; a path from an

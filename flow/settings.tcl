@@ -250,6 +250,32 @@ proc driver_inst {net} {
   return ""
 }
 
+# Parasitics of a routed layout as sign-off extracts them: OpenROAD's extraction in a session of its own, from a DEF
+# of the database. The layout tool's own extraction read 8% more capacitance on the same layout, and the limiting
+# hold path +8.5 ps against sign-off's +4.7 (record hold_recovery_1_3), so the stages that judge margins on routed
+# wires read this SPEF at every corner.
+proc extract_open {spef} {
+  global tech_lef cell_lefs macro_lefs rcx_rules rc_script flow_dir
+  set def [file rootname $spef].def
+  write_def $def
+  set status [catch {exec env LEFS=[join [concat [list $tech_lef] $cell_lefs $macro_lefs] ,] DEF=$def \
+    RULES=$rcx_rules RC_SCRIPT=$rc_script SPEF=$spef \
+    openroad -exit -no_splash -no_init -threads $::env(NUM_THREADS) [file join $flow_dir extract_open.tcl] \
+    > [file rootname $spef].log 2>@1} message]
+  file delete $def
+  if {$status || ![file exists $spef]} { error "extraction failed, see [file rootname $spef].log: $message" }
+}
+
+# extract_open, then the SPEF at every loaded corner and the constraints after it, so that the port budgets refer to
+# the mean clock arrival over the extracted wires
+proc read_open_parasitics {spef sdc} {
+  global timing_corners
+  extract_open $spef
+  foreach corner $timing_corners { read_spef -corner $corner $spef }
+  set ::clock_tree_built 1
+  read_constraints $sdc
+}
+
 proc write_stage {name} {
   global build_dir
   check_supply_pins

@@ -13,8 +13,9 @@ set_wire_values
 
 # parasitics
 # The SPEF is read before the constraints, so that the mean clock arrival behind the port budgets sees the wires.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $views_dir/sbe_$view_corner.spef
+# The SPEF is extracted as sign-off extracts it (extract_open).
+extract_open $views_dir/sbe_$view_corner.spef
+file delete $views_dir/sbe_$view_corner.log
 read_spef $views_dir/sbe_$view_corner.spef
 
 # The switch top times its own drivers, and a driving cell here would be counted into every arc of the model.

@@ -12,7 +12,9 @@ read_constraints $sdc_func
 set_wire_values
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 if {[$clock_net getWire] ne "NULL" || [llength [$clock_net getSWires]] > 0} {
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  extract_open $report_dir/clock_report.spef
+  foreach corner $timing_corners { read_spef -corner $corner $report_dir/clock_report.spef }
+  file delete $report_dir/clock_report.spef
 } else {
   estimate_parasitics -placement
 }

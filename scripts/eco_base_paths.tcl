@@ -23,8 +23,7 @@ proc net_pins {net} {
 proc read_timing {spef} {
   global rcx_rules sdc_func
   set_wire_values
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef
+  extract_open $spef
   read_spef $spef
   set ::clock_tree_built 1
   read_constraints $sdc_func

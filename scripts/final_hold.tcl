@@ -7,8 +7,7 @@ read_db $::env(DATABASE)
 set_wire_values
 # The constraints follow the SPEF, since the mean clock arrival behind the port budgets sees only wires read from a
 # SPEF. Read before it, the reference register makes input paths 23 ps shorter at FF than sign-off finds them.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $report_dir/final_hold_FF.spef
+extract_open $report_dir/final_hold_FF.spef
 read_spef $report_dir/final_hold_FF.spef
 set ::sdc_without_drivers 1
 set ::clock_tree_built 1
