@@ -176,10 +176,8 @@ views_of = rm -rf $(1)/views && mkdir -p $(1)/views $(1)/logs $(1)/reports && \
 	$(foreach corner,$(VIEW_CORNERS),$(call layout_views,$(1),$(corner)) && ) \
 	cp $(1)/6_final.gds $(1)/views/$(DESIGN).gds && \
 	NUM_THREADS=$(VIEW_THREADS) python3 scripts/views_sdc.py --views $(1)/views && \
-	BUILD_DIR=$(1) NUM_THREADS=$(VIEW_THREADS) SDC_FUNC=$(SDC_FUNC) DATABASE=$(1)/6_final.odb laypnr -exit -no_init -no_splash \
-		-threads $(VIEW_THREADS) -log $(1)/logs/final_hold.log scripts/final_hold.tcl > /dev/null && \
-	NUM_THREADS=$(VIEW_THREADS) python3 scripts/check_views.py --build $(1) \
-		--final-report $(1)/reports/$(if $(filter $(ECO_DIR),$(1)),eco_timing,final_timing).rpt | tee $(1)/reports/views_check.rpt && \
+	$(foreach corner,SS FF,$(call layout_final_check,$(1),$(corner)) && ) \
+	NUM_THREADS=$(VIEW_THREADS) python3 scripts/check_views.py --build $(1) | tee $(1)/reports/views_check.rpt && \
 	(cd $(1)/views && sha256sum $(VIEW_FILES) > $(DESIGN).manifest)
 
 revision-views:

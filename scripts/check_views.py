@@ -115,7 +115,7 @@ def main():
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--reference", help="folder of the project's figures, default: VIEWS/arrival")
     parser.add_argument("--sdc", help="judge this file in place of the delivered one, for one mode and corner")
-    parser.add_argument("--final-report", help="default: BUILD/reports/final_timing.rpt")
+    parser.add_argument("--setup-report", help="default: BUILD/reports/final_setup_SS.rpt")
     parser.add_argument("--hold-report", help="default: BUILD/reports/final_hold_FF.rpt")
     parser.add_argument("--skip", default="", help="liberty, lef, timing or final, left out while working on one part")
     parser.add_argument("--jobs", type=int, default=min(4, int(os.environ.get("NUM_THREADS", "4"))))
@@ -199,14 +199,15 @@ def main():
                       f"largest gap to the project's constraints {max(gaps) if gaps else 0:.3f} ps"
             record(not problems, summary + ("" if not problems else "; " + "; ".join(problems)))
 
-    # The layout tool's own timing of the written SPEF must give the final report's figures. OpenSTA on the
+    # The layout tool's own timing of the written SPEF must give the layout's own figures. OpenSTA on the
     # delivered views reads the same SPEF but was seen up to 1.2 ps from the layout tool, so it gets 2 ps.
     if "final" not in skip and "func" in modes and {"SS", "FF"} <= set(corners):
-        # The final report times both corners in one session, where the port budgets refer to another register
-        # than with the fast corner alone, so its hold figure comes from a session of the fast corner.
-        path = args.final_report or os.path.join(args.build, "reports", "final_timing.rpt")
-        layout = worst_slacks(path)
-        layout["min"] = worst_slacks(args.hold_report or os.path.join(args.build, "reports", "final_hold_FF.rpt")).get("min")
+        # The layout is timed at each corner in a session of its own without input drivers, as the views are
+        # (scripts/final_hold.tcl): the final report times both corners in one session with the drivers, and its
+        # port budgets and input paths differ.
+        path = args.setup_report or os.path.join(args.build, "reports", "final_setup_SS.rpt")
+        hold_path = args.hold_report or os.path.join(args.build, "reports", "final_hold_FF.rpt")
+        layout = {"max": worst_slacks(path).get("max"), "min": worst_slacks(hold_path).get("min")}
         written = {"max": worst_slacks(os.path.join(args.build, "reports", "views_SS.rpt")).get("max"),
                    "min": worst_slacks(os.path.join(args.build, "reports", "views_FF.rpt")).get("min")}
         delivered = {"max": timed["delivered_func_SS"][0].get("setup"), "min": timed["delivered_func_FF"][0].get("hold")}
@@ -214,7 +215,7 @@ def main():
                                          ("OpenSTA on the views", delivered, TOOL_TOLERANCE)):
             ok = all(figures.get(side) is not None and layout.get(side) is not None
                      and abs(figures[side] - layout[side]) <= tolerance for side in ("max", "min"))
-            record(ok, f"{name} against the final report {path}: setup at SS {figures.get('max')} against "
+            record(ok, f"{name} against the layout's own sessions ({path}, {hold_path}): setup at SS {figures.get('max')} against "
                        f"{layout.get('max')}, hold at FF {figures.get('min')} against {layout.get('min')} ps "
                        f"(within {tolerance} ps)")
 

@@ -64,9 +64,17 @@ set text [sta::redirect_string_end]
 set loaded {}
 foreach line [split $text "\n"] {
   if {![string match " *" $line]} { continue }
-  set pin [get_pins -quiet [string trim $line]]
-  if {[llength $pin] != 1} { lappend loaded [string trim $line]; continue }
-  set net [get_nets -quiet -of_objects $pin]
+  # an input port that drives nothing, such as ahb_htrans[0], has no wire either
+  set name [string trim $line]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet $name]
+  } else {
+    lappend loaded $name
+    continue
+  }
   if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
     lappend loaded [string trim $line]
   }
