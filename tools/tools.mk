@@ -21,6 +21,10 @@ layout_stage = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(LAYOUT_THREADS) SDC_FUNC=$(S
 layout_views = BUILD_DIR=$(1) NUM_THREADS=$(VIEW_THREADS) SDC_FUNC=$(SDC_FUNC) VIEWS_DIR=$(1)/views VIEW_CORNER=$(2) \
 	laypnr -exit -no_init -no_splash -threads $(VIEW_THREADS) -log $(1)/logs/views_$(2).log flow/views.tcl > /dev/null \
 	|| { tail -n 30 $(1)/logs/views_$(2).log; exit 1; }
+# $(call layout_final_check,FOLDER,CORNER) times the final layout in FOLDER at one corner, as the views are timed
+layout_final_check = BUILD_DIR=$(1) NUM_THREADS=$(VIEW_THREADS) SDC_FUNC=$(SDC_FUNC) DATABASE=$(1)/6_final.odb CHECK_CORNER=$(2) \
+	laypnr -exit -no_init -no_splash -threads $(VIEW_THREADS) -log $(1)/logs/final_check_$(2).log scripts/final_hold.tcl > /dev/null \
+	|| { tail -n 30 $(1)/logs/final_check_$(2).log; exit 1; }
 layout_check = BUILD_DIR=$(BUILD_DIR) NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(SDC_FUNC) DATABASE=$(2) \
 	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(BUILD_DIR)/logs/$(1).log $(3) > /dev/null \
 	|| { tail -n 30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
