@@ -132,14 +132,15 @@ any of these:
   worst slack more than 1 ps from that of the project's own constraints (setup
   and hold, overall and on input and output paths);
 * the worst setup slack at SS and hold slack at FF of ``func``, as the views
-  sessions time the written SPEF, differ by more than 0.1 ps from the final
-  report of the layout (``reports/final_timing.rpt`` in the revision's build
-  folder), or by more than 2 ps as OpenSTA times the delivered views. The two
-  timers differ in their delay calculation on the same parasitics: by 0.06 ps
-  on the base and by 0.92 ps on the ECO revision of record ``hold_pins``, by
-  1.19 ps on the ECO of release 1.2 (record ``eco_contained``), and by 2.07 ps
-  on the ECO of release 1.0, whose check failed on this item
-  (``runs/views.rst``).
+  sessions time the written SPEF, differ by more than 0.1 ps from those of the
+  layout timed at each corner in a session of its own without input drivers,
+  as the views are (``reports/final_setup_SS.rpt`` and
+  ``reports/final_hold_FF.rpt`` in the revision's build folder), or by more
+  than 2 ps as OpenSTA times the delivered views. The two timers differ in
+  their delay calculation on the same parasitics: by 0.55 ps in setup and
+  0.23 ps in hold on the base of release 1.3, by 1.19 ps on the ECO of release
+  1.2 (record ``eco_contained``), and by 2.07 ps on the ECO of release 1.0,
+  whose check failed on this item (``runs/views.rst``).
 
 The record of the base revision's views, with sizes and the results of these
 checks, is in ``runs/views.rst``.

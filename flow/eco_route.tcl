@@ -96,6 +96,10 @@ foreach net [$block getNets] {
 puts "base wires held aside: [dict size $copies]"
 
 # overflow of the global route
+# The overflow is measured against every free track. The layer adjustment that the base's route keeps for the detailed
+# router would count the base's own wires in the tracker band, which fill more than three quarters of the tracks
+# there, as the change's overflow: at 0.25 it marked 1,582 gcells, at 0 it marks 765. The route itself keeps it.
+set_global_routing_layer_adjustment $signal_layers 0
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_place.rpt
 set overflow [dict create]
@@ -108,6 +112,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 puts "gcells over capacity: [dict size $overflow]"
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # nets taken up
 # An incremental route of the changed nets alone does not close in the tracker band (record eco_route_cause). Every
