@@ -162,24 +162,24 @@ clock arrival given in `Port budgets`_.
      - FF
      - Limit
    * - insertion delay, pin to the latest register, base
-     - 219.9 ps
-     - 154.0 ps
+     - 228.4 ps
+     - 157.4 ps
      - 350 ps
    * - insertion delay, ECO
-     - 226.9 ps
-     - 159.3 ps
+     - 233.4 ps
+     - 160.9 ps
      - 350 ps
    * - skew over every register and macro clock pin, base
-     - 64.6 ps
-     - 53.1 ps
+     - 68.6 ps
+     - 52.6 ps
      - 80 ps
    * - skew, ECO
-     - 70.4 ps
-     - 57.5 ps
+     - 69.1 ps
+     - 52.6 ps
      - 80 ps
 
-These figures are from ``make clock-check`` on the final layouts of records
-``hold_pins`` (base) and ``eco_contained`` (ECO), without the derates for
+These figures are from ``make clock-check`` on the final layouts of record
+``hold_recovery_1_3`` (flow at commit 77f1925), without the derates for
 variation. The
 macros are clocked ahead of their staging registers by design and are the
 earliest clock pins, so they set the skew.
@@ -273,39 +273,43 @@ no driving cell is set.
      - ``hclk`` early
      - ``hclk`` late
    * - SS
-     - 192.4
-     - 178.0
-     - 206.7
-     - 53.3
-     - 48.9
-     - 57.7
+     - 196.2
+     - 180.3
+     - 212.0
+     - 53.6
+     - 49.0
+     - 58.2
    * - TT
-     - 153.0
-     - 142.0
-     - 164.1
-     - 43.8
-     - 40.3
-     - 47.2
+     - 156.0
+     - 144.3
+     - 167.8
+     - 44.1
+     - 40.5
+     - 47.7
    * - FF
-     - 132.9
-     - 122.8
-     - 142.9
-     - 38.8
-     - 35.8
-     - 41.9
+     - 135.5
+     - 125.8
+     - 145.2
+     - 39.2
+     - 36.2
+     - 42.2
 
 The figures are in ps, from the base revision's views of the final layout of
-record ``hold_pins``, timed by OpenSTA on the delivered netlist and SPEF.
+record ``hold_recovery_1_3``, timed by OpenSTA on the delivered netlist and SPEF.
+The ECO's views read a ``clk`` mean of 202.4, 160.9 and 139.7 ps.
 The ECO revision's views carry their own figures in the same form. They are the same in ``func`` and ``shift``, because both modes see the
-same tree. Sign-off extracts the layout again with its own rules and reads a mean
-of 202 ps at SS, about 9 ps above the delivered figure. The delivered SDC and
+same tree. Sign-off's report gives a mean of 203.6 ps at SS, 7.5 ps above the delivered
+figure, on the same parasitics; how its mean is taken was not traced. The delivered SDC and
 SPEF agree with each other, which is what the top's timing needs.
 
 The block keeps a hold margin for the top: after the 8 ps hold uncertainty, its
-worst hold slack at FF is +6.7 ps for the base (record ``hold_pins``) and
-+7.2 ps for the ECO (record ``eco_contained``), both in ``func`` and ``shift``. The layout gives each endpoint
-whose hold slack at FF is still under 8 ps after extraction a delay cell of its
-own, so that a top whose clock reaches ``clk`` with another slew, or whose flat
+worst hold slack at FF at sign-off is +8.0 ps for the base and +7.9 ps for the
+ECO (record ``hold_recovery_1_3``), both in ``func`` and ``shift``. Timed
+without input drivers, as the delivered views are, the base reads +8.0 ps and
+the ECO +5.5 ps, the latter on ``fab_wr_data[198]`` into a FIFO slot, a port
+path that the top's own driver lengthens. The layout gives each endpoint
+whose hold slack at FF is still under 8 ps, on parasitics extracted as sign-off
+extracts them, a delay cell of its own, so that a top whose clock reaches ``clk`` with another slew, or whose flat
 timing reads the block's wires beside its own, can read hold inside the block up
 to about 6 ps worse than the block alone and still meet it. The top should
 still time hold flat at FF with the delivered netlist and SPEF, not only against
@@ -332,14 +336,14 @@ stacks. The top connects its grid to every M9 strap.
 The specification allows a static IR drop of 3% of 0.7 V, 21 mV, on each rail,
 with each macro counted at 2 mW. The drops of the block and of the top's grid
 above it add, so the limit is shared between the two levels. Sign-off measured
-the base from its M9 pins at 1.12% on ``VDD`` and 1.48% on ``VSS`` (record
-``hold_pins``), and the ECO at 1.12% and 1.49% (record ``release_1_2``). Under the block's load, the
+the base from its M9 pins at 1.12% on ``VDD`` and 1.26% on ``VSS``, and the ECO
+at 1.12% and 1.27% (record ``hold_recovery_1_3``). Under the block's load, the
 top's grid must therefore deliver the supply to the block's M9 pins with at most
-1.88% (13.2 mV) of drop on ``VDD`` and 1.51% (10.6 mV) on ``VSS``, taking the
+1.88% (13.2 mV) of drop on ``VDD`` and 1.73% (12.1 mV) on ``VSS``, taking the
 larger drop of the two revisions.
 
-Sign-off's power on the sustained workload run at TT is 97.9 mW for the base,
-of which the macros' Liberty gives 75.6 mW, and 98.3 mW for the ECO. The drop
+Sign-off's power on the sustained workload run at TT is 97.4 mW for the base,
+of which the macros' Liberty gives 75.6 mW, and 97.9 mW for the ECO. The drop
 figures count the macros at 2 mW each, as the specification asks, not at their Liberty power.
 
 Estimates
@@ -432,9 +436,9 @@ with the same pins, views and placement.
    * - cells added
      - none
      - 552 cells and one flip-flop in synthesis (record ``eco_synth``). In the
-       layout 2,362 cells added, 833 of them by repair and 17 delay cells for
-       hold, and 302 removed, most in the tracker band (records ``eco_merge``
-       and ``hold_pins``). The flip-flop sits on an existing clock leaf and scan
+       layout 2,142 cells added, 522 of them by repair, 17 by the repair on
+       extracted routes and 19 delay cells for the top's hold margin, and 153
+       removed, most in the tracker band (record ``hold_recovery_1_3``). The flip-flop sits on an existing clock leaf and scan
        chain 9.
    * - existing cells moved
      - none
@@ -443,8 +447,8 @@ with the same pins, views and placement.
      - ``build/sbe/views``
      - ``build/sbe_eco/views``
    * - sign-off setup at SS and hold at FF
-     - +65.6 ps, +6.7 ps
-     - +19.4 ps, +6.6 ps
+     - +78.5 ps, +8.0 ps
+     - +28.6 ps, +7.9 ps
 
 The outline, the pins, the macros, the clock tree and the power grid are frozen
 for the ECO, so `Placement`_, `Pins`_ and the supply straps in `Power`_ hold for

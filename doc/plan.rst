@@ -795,8 +795,11 @@ each endpoint pin whose hold slack at FF is still under 2 + 6 = 8 ps, places the
 new cells with every other cell locked, and routes only the nets whose pins
 changed, in rounds until none is left. The cell adds about 12 ps at FF and 25
 ps at SS, so a pin keeps no cell if its setup slack at SS is under 50 ps.
-That stage loads both corners and reads the constraints after each round's
-parasitics, so that the port budgets refer to the mean clock arrival over the
+That stage reads parasitics extracted as sign-off extracts them, by OpenROAD
+from the layout's DEF with the platform's via resistances: the layout tool's own
+extraction read 8% more capacitance and left the limiting hold path 3.8 ps
+better than sign-off found it. It loads both corners and reads the constraints
+after each round's parasitics, so that the port budgets refer to the mean clock arrival over the
 extracted wires; hold on the AHB input paths then reads within 0.2 ps of the
 fast-corner-only session. The ECO stage ends with the same step.
 

@@ -4,13 +4,14 @@ Hold repair cells at their causes, towards release 1.3
 This record follows record ``hold_count_1_2``, which counted the hold repair
 cells of the release 1.2 base by class, stage and location and split its power.
 It names the causes found, the fixes taken into the flow, the layouts that came
-of them for both revisions and what is still open. Release 1.3 is not made: the
-base's hold at FF misses the +6 ps that the integration notes ask, and the ECO
-misses its ``nets_rerouted`` goal (both below).
+of them for both revisions and what is still open. The base meets every target
+of this work: 800 hold repair cells, both goals, hold at FF +8.0 ps in both
+modes at sign-off. The ECO misses its ``nets_rerouted`` goal by 68 nets (below),
+so its sign-off is OPEN and release 1.3 is not made.
 
-The layouts are those of the flow at commit bb6f296, built from an empty build
+The layouts are those of the flow at commit 77f1925, built from an empty build
 folder on 8 threads. Sign-off's figures are those of the two ``--record`` runs
-of ``runs/signoff.csv`` at the commit that adds this record:
+of ``runs/signoff.csv`` at the commit that renews this record:
 
 .. code-block:: text
 
@@ -18,15 +19,15 @@ of ``runs/signoff.csv`` at the commit that adds this record:
    signoff run signoff/sbe_eco.toml --record -j 6
 
 The base gave ``SIGNOFF PASS sbe: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record``, and the ECO ``SIGNOFF OPEN sbe_eco (not
-signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels,
-faults, record``, with ``goals nets_rerouted fail 10124 (at most 10000)``, the
-row listed in ``signoff/pending``.
+rebuilt, levels, faults, record``, and the ECO @ECO_VERDICT@, with
+``goals nets_rerouted`` at 10,067 against at most 10,000, the row listed in
+``signoff/pending``.
 
 .. image:: img/hold_recovery_1_3.png
    :width: 600
 
-The base layout, drawn by ``scripts/picture.tcl`` from its final DEF.
+The base layout, drawn by ``scripts/picture.tcl`` from its final DEF (flow at
+commit 77f1925), scaled to 1200 pixels.
 
 Causes and fixes
 ----------------
@@ -60,6 +61,11 @@ Each fix is in the flow at commit bb6f296 or before it, in the commits named.
 * **Repair on extracted routes undone.** That repair always stopped on the
   partial placement blockages and was undone, so it added nothing. It now
   runs with them lifted and adds 25 cells.
+* **Parasitics unlike sign-off's.** The layout tool's own extraction read 8%
+  more capacitance than sign-off's on the same layout, so the top-margin stage
+  stopped at +8 ps on its own figures where sign-off read +4.7 ps. Every stage
+  that judges a margin on routed wires now reads OpenROAD's extraction, made
+  as sign-off makes it (43cf026; *Tools*, section Extraction).
 * **Delay cells.** The hold sessions may use ``HB1xp67`` to ``HB4xp67``, since
   an input path needs 30 to 40 ps at FF, which one delay cell gives where three
   buffers did.
@@ -67,31 +73,33 @@ Each fix is in the flow at commit bb6f296 or before it, in the commits named.
 Cells that remain
 -----------------
 
-``make hold-count`` on the new base (final DEF ``d90e6efe...``):
+``make hold-count`` on the new base (final DEF ``ed76faea...``):
 
 .. code-block:: text
 
    class                         hold repair            delay cells
                            cells    area_um2      cells    area_um2
-   input port                676      56.279        192      13.997
-   macro write pin             0       0.000          0       0.000
-   scan-in hop                19       1.108        103       7.509
-   functional path            92       6.051        202      14.726
-   total                     787      63.438        497      36.231
+   input port                689      57.037        241      17.569
+   macro write pin             0       0.000          1       0.073
+   scan-in hop                19       1.108        117       8.529
+   functional path            92       6.051        242      17.642
+   total                     800      64.196        601      43.813
 
    hold repair cells of the input port class by port:
-     fab_wr_data                         554
+     fab_wr_data                         559
+     fab_wr_be                            47
      rdp_start_addr                       46
-     fab_wr_be                            39
      scan_in                              18
      fab_wr_addr                          11
      rdp_done_id                           4
      rdp_start_id                          4
 
 By stage: ``4_1_tree`` 1, ``4_cts`` 531, ``5_1_global`` 18, ``5_2_hold`` 212,
-``5_4_fix`` 25. By location: tracker band 681, macro array 64, elsewhere 42.
+``5_4_fix`` 38. By location: tracker band 694, macro array 64, elsewhere 42.
+The ECO holds 809 (689, 0, 28, 92) and 620 delay cells; 9 and 19 of them are
+its own.
 
-* **Input ports (676).** The port budgets refer to the mean clock arrival, while
+* **Input ports (689).** The port budgets refer to the mean clock arrival, while
   hold is checked against the late capture clock of the fast corner. The write
   data and byte enables of the fabric land in the ingress FIFO slots, whose
   leaves lie late in the tree (median capture about 160 ps at FF against a
@@ -123,126 +131,140 @@ band's gcells at 90% use or more in a fresh global route.
      - ECO now
    * - hold repair cells
      - 3,735
-     - 787
+     - 800
      - 3,765
-     - 798
+     - 809
    * - input port, macro write pin, scan-in hop, functional
      - 1,230, 366, 1,597, 542
-     - 676, 0, 19, 92
+     - 689, 0, 19, 92
      - not split here
-     - 676, 0, 30, 92
+     - 689, 0, 28, 92
    * - delay cells for the top's margin
      - 213
-     - 497
+     - 601
      - 245
-     - 516
+     - 620
    * - placed cells, fill, decap and taps aside
      - 65,117
-     - 62,585
+     - 62,702
      - 67,127
-     - 64,573
+     - 64,691
    * - cell area (sign-off)
      - 9,558.8 um2
-     - 9,335.6 um2
+     - 9,343.9 um2
      - not read
-     - 9,518.8 um2
+     - 9,525.9 um2
    * - power (sign-off)
      - 97.87 mW
-     - 97.42 mW
+     - 97.44 mW
      - 98.35 mW
-     - 97.92 mW
+     - 97.89 mW
    * - macros (table), clock tree, registers
      - 55.59, 5.15, 10.41 mW
      - 55.59, 5.16, 10.50 mW
      - 55.59, 5.22, 10.43 mW
-     - 55.59, 5.24, 10.52 mW
+     - 55.59, 5.23, 10.52 mW
    * - hold repair cells, delay cells, other logic
      - 0.969, 0.006, 5.742 mW
-     - 0.114, 0.091, 5.965 mW
+     - 0.115, 0.112, 5.965 mW
      - 0.975, other 6.127 mW
-     - 0.114, 0.092, 6.358 mW
+     - 0.115, 0.115, 6.324 mW
    * - signal wire (DEF)
      - 647.1 mm
      - 675.0 mm
      - 683.0 mm
-     - 709.9 mm
+     - 709.6 mm
    * - scan nets' wire
      - 117.7 mm
-     - 117.9 mm
+     - 117.8 mm
      - not read
-     - 118.8 mm
+     - 119.0 mm
    * - tracker band gcells at 90% or more
      - 9,008
-     - 9,749
+     - 9,751
      - 11,275
-     - 11,996
+     - 12,138
    * - setup at SS, ``func``
      - +65.6 ps
-     - +79.2 ps
+     - +78.5 ps
      - +19.6 ps
-     - +34.8 ps
+     - +28.6 ps
    * - hold at FF, ``func`` and ``shift``
      - +6.7 ps
-     - **+4.7 ps**
+     - +8.0 ps
      - +7.2 ps
-     - **+5.3 ps**
+     - +7.9 ps
    * - setup at SS, ``shift``
      - +7.649 ns
      - +7.647 ns
      - +7.649 ns
      - +7.647 ns
+   * - clock skew at SS and FF (``make clock-check``)
+     - not read here
+     - 68.6, 52.6 ps
+     - not read here
+     - 69.1, 52.6 ps
    * - ECO nets rerouted, cells added, cells moved
      -
      -
      - 9,817, 2,160, 5
-     - **10,124**, 2,141, 0
+     - **10,068**, 2,142, 0
 
 The 1.2 ECO's split of power was read from its release run; its hold and delay
-cells were not split by class. Power gains 0.45 mW on the base, most of it the
-hold repair cells (0.97 to 0.11 mW); cell area gains 223 um2. Both goals of
+cells were not split by class. Power gains 0.43 mW on the base, most of it the
+hold repair cells (0.97 to 0.11 mW); cell area gains 215 um2. Both goals of
 ``signoff/sbe.toml`` pass. Sign-off's IR drop on the base is 1.12% on VDD and
-1.26% on VSS, port skew 17.5 ps at SS.
+1.26% on VSS, port skew 17.5 ps at SS; the ECO's 1.12% and 1.27%, 16.1 ps.
+The clock check's insertion is 228.4 ps at SS and 157.4 ps at FF on the base,
+233.4 and 160.9 ps on the ECO.
 
 Limiting paths
 --------------
 
-* Base setup at SS: ``fab_wr_valid`` to ``u_ingress.ready_q``, +79.2 ps.
-* Base hold at FF (both modes): ``u_ingress.g_slot[1].data_q[396]`` to
-  ``u_linebuf.g_stage[6].data_q[12]`` through ``_077899_`` (``OAI22x1``),
-  +4.7 ps. Launch clock 131.4 ps, capture clock 162.3 ps.
-* ECO setup at SS: ``u_ingress.head_addr_q[0]`` to
-  ``u_tracker.g_read[15].hold_index_q[3]``, +34.8 ps.
-* ECO hold at FF: ``u_ingress.g_slot[0].data_q[322]`` to
-  ``u_linebuf.g_stage[5].data_q[2]``, +5.3 ps.
+* Base setup at SS: ``fab_wr_valid`` to ``u_ingress.ready_q``, +78.5 ps.
+* Base hold at FF (both modes): ``g_snoop[1].u_snoop.credit_q`` to
+  ``u_tracker.g_write[12].addr_q[17]``, +8.0 ps.
+* ECO setup at SS: ``u_ingress.head_addr_q[27]`` to
+  ``u_tracker.g_read[4].hold_index_q[3]``, +28.6 ps.
+* ECO hold at FF (both modes): ``fab_wr_data[198]`` to
+  ``u_ingress.g_slot[1].data_q[198]``, +7.9 ps.
 
-Open: hold against the top's margin
------------------------------------
+Closed: hold against the top's margin
+-------------------------------------
 
-The route stage adds delay cells until the flow's own timer reads at least
-+8 ps at FF, and it read +8.07 ps on the base. Sign-off reads +4.67 ps on the
-path above. The same layout, timed in one session of the layout tool with each
-parasitics file in turn, gives the capture clock 4.5 ps later with sign-off's
-FF parasitics than with the flow's own extraction (required time 168.28 against
-163.76 ps, data arrival 172.97 against 172.21 ps). Sign-off extracts from the
-final DEF read into a new database, with the cut layers' resistances set (17.2
-ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9), where
-the flow extracts the routed database, whose cut layers have none. The flow's
-extraction with those resistances and the same extraction corner, from the
-database or from the DEF, gave the same +8.45 ps on the path, with the same
-782,376 RC segments that sign-off's log reports. The layout tool's timer with
-sign-off's FF parasitics gives +4.69 ps, sign-off's figure, so the timers agree
-and the parasitics differ: sign-off's file holds the same 64,176 nets in
-162 MB against 123 MB. Which part of it moves the clock was not settled. Until the flow's last hold stages extract as
-sign-off does, or keep the difference as margin, the base misses the +6 ps of
-the integration notes by 1.3 ps and the ECO by 0.7 ps, though both meet
-sign-off's own bar of 0.
+At commit bb6f296 the route stage added delay cells until the flow's own timer
+read at least +8 ps at FF, and sign-off then read +4.67 ps on the base
+(``u_ingress.g_slot[1].data_q[396]`` to ``u_linebuf.g_stage[6].data_q[12]``).
+The layout tool's timer with sign-off's FF parasitics gave +4.69 ps, so the
+parasitics differed, not the timers. Sign-off extracts with OpenROAD, in a
+session of its own, from the final DEF with the platform's via resistances;
+the layout tool extracts with an engine of its own. On the same layout,
+OpenROAD's extraction made as sign-off makes it gives sign-off's SPEF to the
+byte in its totals (134.81 pF, 29.61 Mohm), and the layout tool's read 146.11 pF
+and 29.07 Mohm (``tools/logs/extraction_compare.txt``).
+
+Since commit 43cf026 the stages that judge a margin on routed wires read
+OpenROAD's extraction (``extract_open`` in ``flow/settings.tcl``). The
+top-margin stage then finds 597 endpoints under 8 ps where its own extraction
+found fewer, adds 601 delay cells in two rounds (497 before) and ends at
++8.03 ps; sign-off reads +7.97 ps in both modes on the base and +7.93 ps on
+the ECO. The final report now reads setup +77.8 ps against sign-off's
++78.5 ps, where it read 66.4 against 79.2, since it also reads the constraints
+after the parasitics.
+
+The views are timed without input drivers, as the integration notes ask. In
+that form the base reads +7.97 ps at FF, and the ECO +5.54 ps, on
+``fab_wr_data[198]`` into FIFO slot 1: an input with an ideal edge reaches
+the slot sooner than behind sign-off's driving cell. The top drives that port
+with its own cell, and the integration notes leave port paths to the top's
+side; the figure is listed here as a weakness of the ECO's views.
 
 Open: the ECO's nets rerouted
 -----------------------------
 
-The ECO reroutes 10,124 nets: 2,056 new, 2,424 with changed pins, 5,576 whose
-wires changed and 68 removed. Its route changed 6,200 base nets, and only 636
-got their base wires back in the revert pass. Attempts:
+The ECO reroutes 10,068 nets: 2,057 new, 2,419 with changed pins, 5,524 whose
+wires changed and 68 removed (sign-off counts 10,067). Its route changed 6,488
+base nets, and 1,057 got their base wires back in the revert pass. Attempts:
 
 .. list-table::
    :header-rows: 1
@@ -269,9 +291,32 @@ got their base wires back in the revert pass. Attempts:
      - 16,832
      - the route with 61,000 held nets stopped on a pin without access
        (DRT-0073), and its fallback moved every wire
+   * - the base of commit 43cf026 (601 delay cells), flow unchanged
+     - 10,271
+     - 104 more delay cells in the tracker band; 1,582 gcells over capacity
+   * - overflow measured against every free track (in the flow since 77f1925)
+     - 10,068
+     - the layer adjustment of the base's route counted the base's own wires
+       as the change's overflow: 765 gcells against 1,582, 2,945 nets taken up
+       against 4,727
+   * - nets whose base wire meets a new wire routed again round every other
+       wire, held
+     - not counted
+     - 685 base wires given back against 493, but 59 violations left after
+       946 s: the held route of 4,387 nets does not close in the band
+   * - the same with the changed nets' own wires free, with and without the
+       nets beside new cells
+     - not counted
+     - 46,784 and 29,536 violations after the held route of 3,658 nets;
+       stopped after the first round
 
-The last attempt's change to the revert pass was not taken into the flow. The
-goal stays open in ``signoff/pending``.
+The changes to the revert pass were not taken into the flow. The goal stays
+open in ``signoff/pending`` with the figure of the layout in the flow. Holding
+wires as special nets lets the router end with spacing faults against them
+(end-of-line keep-out and spacing, 1,159 after the main route), which only an
+unheld route of the nets at them mends; a contained route that closes needs
+either more free tracks in the tracker band, where the base carries 601 delay
+cells, or a patch that adds fewer nets.
 
 Not run
 -------
