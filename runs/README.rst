@@ -255,5 +255,8 @@ tracker band west of the array is the most used region.
    :width: 400
 
 - ``hold_recovery_1_3.rst``: the hold repair cells at their causes (scan order
-  after the tree, constraints read after parasitics, macro clock lead window),
-  both revisions before and after, and what stays open towards release 1.3.
+  after the tree, constraints read after parasitics, macro clock lead window,
+  margins on parasitics extracted as sign-off extracts them), both revisions
+  before and after, the ECO route's attempts on ``nets_rerouted``, the checks
+  of both revisions with seeded DRC draws, and what stays open towards release
+  1.3.

@@ -318,12 +318,46 @@ unheld route of the nets at them mends; a contained route that closes needs
 either more free tracks in the tracker band, where the base carries 601 delay
 cells, or a patch that adds fewer nets.
 
-Not run
--------
+Checks of both revisions
+------------------------
 
-The views of the ECO, the seeded DRC draws, ``make eco-checks``,
-``make eco-base-paths``, ``signoff run --release`` on either revision and
-``make signoff`` from a clean checkout were not run on these layouts, and
-release 1.3 is not made. The base's views and the comparison of its LEF pins
-with release 1.2's, and ``make eco-equivalence``, are reported in the README
-where they finished.
+On the layouts of the flow at commit 77f1925:
+
+* Views: ``make views-base`` and ``make views-eco`` pass all 13 items each.
+  The check now reads the layout's setup at SS in a session of its own without
+  input drivers, as it read hold and as the views are timed; it had compared
+  the views' setup with the final report, which times both corners with the
+  drivers (81.8 against 77.8 ps). It also no longer asks parasitics of an input
+  port that drives nothing (``ahb_htrans[0]``), which OpenROAD's extraction
+  leaves out.
+* LEF pins (``scripts/lef_pins.py``): the LEF views of both revisions against
+  release 1.2's base, rebuilt from commit 3a99461: 1,954 pins, 0 differences.
+* ``make eco-checks``: pass (scan shift, X check, supply wires below M8
+  unchanged, clock check 233.4/160.9 ps insertion and 69.1/52.6 ps skew).
+  ``make eco-base-paths``: 20 of the base's 20 worst paths found in the ECO,
+  -26.8 to +0.9 ps, mean -4.4 ps. ``make eco-equivalence``: EQUIVALENT.
+* ``signoff run signoff/sbe.toml --release -j 6``: ``SIGNOFF PASS sbe: 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The ECO's
+  release run was not made: its open goal fails it by definition.
+* Seeded DRC, two draws a layout (``signoff run signoff/sbe.toml --only drc
+  --seed N --out build/signoff-drc-seedN``, ``-j 2`` on the base and ``-j 3``
+  on the ECO); each passed with no judged marker. Windows as column,row of the
+  19 x 13 grid, from ``scripts/drc_windows.py``:
+
+  .. code-block:: text
+
+     base seed 12, 42,755 stock markers in 16 rules:
+       1,8 1,9 1,10 1,11 2,0 2,6 2,7 2,8 2,9 2,10 2,12 3,3 3,4 3,5 3,6 3,7 3,8
+       3,11 4,0 4,2 4,3 4,7 4,9 4,10 4,12 5,3 5,5 5,7 5,8 6,4 6,8 6,9 6,12 7,2
+       7,3 7,5 7,12 8,0 8,3 8,6 8,12 9,3 9,6 9,10 9,11 10,0 10,2 11,2 12,2 16,12
+     base seed 13, 43,512 stock markers in 15 rules:
+       0,8 1,3 1,4 1,6 1,12 2,5 2,8 3,6 3,7 3,12 4,6 4,7 4,8 4,11 5,2 5,4 5,6
+       5,9 5,11 5,12 6,2 6,4 6,6 7,4 7,5 7,6 7,8 7,9 8,1 8,3 8,6 8,10 9,0 9,2
+       9,4 9,5 9,7 9,10 9,11 10,0 10,11 11,3 11,8 11,10 13,1 13,2 13,3 14,10
+       14,11 17,3
+     ECO seed 12, 48,225 stock markers in 16 rules: the windows of base seed 12
+     ECO seed 13, 47,521 stock markers in 15 rules: the windows of base seed 13,
+       with 1,9 in place of 13,3
+
+Not finished at this commit: ``make signoff`` from a clean checkout of commit
+af8a31a, run alone on the machine.
