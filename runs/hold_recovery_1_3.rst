@@ -19,7 +19,9 @@ of ``runs/signoff.csv`` at the commit that renews this record:
    signoff run signoff/sbe_eco.toml --record -j 6
 
 The base gave ``SIGNOFF PASS sbe: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record``, and the ECO @ECO_VERDICT@, with
+rebuilt, levels, faults, record``, and the ECO ``SIGNOFF OPEN sbe_eco (not
+signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels,
+faults, record``, with
 ``goals nets_rerouted`` at 10,067 against at most 10,000, the row listed in
 ``signoff/pending``.
 
