@@ -439,7 +439,7 @@ with the same pins, views and placement.
        layout 2,142 cells added, 522 of them by repair, 17 by the repair on
        extracted routes and 19 delay cells for the top's hold margin, and 153
        removed, most in the tracker band (record ``hold_recovery_1_3``). The flip-flop sits on an existing clock leaf and scan
-       chain 9.
+       chain 7.
    * - existing cells moved
      - none
      - 0 (at most 400)

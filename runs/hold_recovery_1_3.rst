@@ -361,5 +361,27 @@ On the layouts of the flow at commit 77f1925:
      ECO seed 13, 47,521 stock markers in 15 rules: the windows of base seed 13,
        with 1,9 in place of 13,3
 
-Not finished at this commit: ``make signoff`` from a clean checkout of commit
-af8a31a, run alone on the machine.
+Clean checkout
+--------------
+
+``make signoff`` ran from a fresh clone of commit af8a31a with an empty build
+folder, alone on the machine, as one command. It rebuilt both revisions to the
+same bytes as the layouts above:
+
+.. code-block:: text
+
+   ed76faead70331e8b436747a17ac013a0572635431297a2f7bc19d1a4dc7e7b4  build/sbe/6_final.def
+   8399d03dffb35157cd2b86251be8d4d146475552432fe0fbb67f305cd1b23ba0  build/sbe/6_final.gds
+   7bd8665196c1533da319b5451ac2c30d8cc54870a177657bf12c9e8f862cbb85  build/sbe/6_final.v
+   2bee2e67c4fd455687f0b55e49ef4fc11b7689f4f4232163e3b80c1325ee5bf9  build/sbe_eco/6_final.def
+   822ded991ec9934fabf16d255df81a91b0b38659035eac650e9bb087d3b47528  build/sbe_eco/6_final.gds
+   d11100537ee555790b5b3f5a5f5d28ab8b2aa18103481c7214d5ef4244c9f141  build/sbe_eco/6_final.v
+
+The base's part gave ``SIGNOFF PASS sbe: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`` with its own checks passing (floorplan, clock, SLVT share, scan shift through
+all 16 chains, X check, views 13 of 13, and the script tests, each seen to fail
+on its broken inputs). The ECO's part gave ``SIGNOFF OPEN sbe_eco (not signed
+off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels,
+faults``, with ``make eco-checks`` passing. The command ended with ``signoff:
+base exit 0, ECO exit 0, 2624 s`` after 51.4 minutes in all. It is not a SIGNOFF PASS on both revisions, since
+the ECO's goal is open.
