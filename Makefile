@@ -51,7 +51,7 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl) f
 FORCE:
 
 
-.PHONY: clock-check slvt-check hold-count power-groups layout-figures script-tests eco-src eco-synth eco-bench eco-update-counts ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
+.PHONY: mode-endpoints clock-check slvt-check hold-count power-groups layout-figures script-tests eco-src eco-synth eco-bench eco-update-counts ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
 .PHONY: bench bench-four-state model synth synth-units floorplan place cts route final eco views views-base views-eco revision-views equivalence early \
 	ci-flow ci floorplan-check scan-check x-check signoff clean
 
@@ -217,6 +217,10 @@ equivalence: $(EQUIVALENCE_DATABASE)
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff-early -j $(NUM_THREADS)
 
+# endpoints that each mode's constraints leave untimed, on the placed layout with ideal clocks
+mode-endpoints: $(BUILD_DIR)/3_place.odb
+	python3 scripts/mode_endpoints.py --def $(BUILD_DIR)/3_place.def --work $(BUILD_DIR)/mode_endpoints
+
 # The ECO has no placement stage of its own, so its floorplan is judged on its final DEF. The final stage drops the
 # placement's partial blockages, so the channels and the ECO band are those of the base's placement.
 FLOORPLAN_STAGE := $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),6_final,3_place)
@@ -331,6 +335,7 @@ eco-checks: $(ECO_BUILD_DIR)/6_final.odb
 		$(ECO_MAKE) $$check || status=1; \
 	done; \
 	python3 scripts/eco_power_grid.py --base $(BASE_DIR)/6_final.def --eco $(ECO_BUILD_DIR)/6_final.def || status=1; \
+	python3 scripts/mode_endpoints.py --def $(ECO_BUILD_DIR)/6_final.def --propagated --work $(ECO_BUILD_DIR)/mode_endpoints_final || status=1; \
 	exit $$status
 
 # Setup at SS of the base's worst paths that the ECO leaves as they are, timed in both revisions. Each session reads
@@ -396,7 +401,7 @@ ci-layout:
 
 # checks of the placed design, one after another on the layout's threads, each even when an earlier one fails
 ci-placed: ci-layout
-	$(call ci_part,$(MAKE) --no-print-directory -j 1 -k equivalence floorplan-check early NUM_THREADS=$(CI_LAYOUT_THREADS) LAYOUT_THREADS=$(CI_LAYOUT_THREADS))
+	$(call ci_part,$(MAKE) --no-print-directory -j 1 -k equivalence floorplan-check mode-endpoints early NUM_THREADS=$(CI_LAYOUT_THREADS) LAYOUT_THREADS=$(CI_LAYOUT_THREADS))
 
 ci:
 	@$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(CI_PARTS)
@@ -493,6 +498,7 @@ signoff-base: $(BUILD_DIR)/6_final.odb
 	done; \
 	{ $(call layout_check,clock_report,$(BUILD_DIR)/6_final.odb,scripts/clock_report.tcl) && cat $(BUILD_DIR)/reports/clock_report.rpt; } || status=1; \
 	BUILD_DIR=$(BUILD_DIR) python3 scripts/slvt_share.py || status=1; \
+	python3 scripts/mode_endpoints.py --def $(BUILD_DIR)/6_final.def --propagated --work $(BUILD_DIR)/mode_endpoints_final || status=1; \
 	$(scan_check) || status=1; \
 	$(x_check) || status=1; \
 	$(MAKE) --no-print-directory views-base || status=1; \

@@ -16,14 +16,8 @@ REFERENCE = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]$")
 PORT_DELAY = re.compile(r"^(set_input_delay|set_output_delay) \{\*\}\$(\w+) -(max|min) (-?[\d.]+) (.+)$")
 PROPAGATED = "if {[info exists ::clock_tree_built] && $::clock_tree_built} {"
 DRIVERS = "if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {"
+# held on the port, scan_en would stop the clock at every gate and leave the registers behind it untimed
 SHIFT_ENABLE = "set_case_analysis 1 [get_ports scan_en]"
-GATED_SHIFT = [
-    "# The timer passes no clock through an ICG cell whose SE is held at 1, and would leave every register behind a",
-    "# clock gate untimed. scan_en is therefore held at 1 on the scan flops and at 0 on the gates, which then pass",
-    "# the clock by the same arc. scan_en drives nothing else.",
-    views_timing.SCAN_FLOP_ENABLE,
-    views_timing.GATE_ENABLE,
-]
 FORBIDDEN = ("/opt/signoff", "at_mean_arrival", "mean_clock_arrival", "{*}$", "::clock_tree_built", "::sdc_without_drivers")
 
 
@@ -69,8 +63,7 @@ def resolve(lines, arrival, corner):
         if text == "source /opt/signoff/sdc.tcl":
             continue
         if text == SHIFT_ENABLE:
-            out += GATED_SHIFT
-            continue
+            raise ValueError("scan_en is held on the port, where the clock gates stop the clock in shift")
         match = REFERENCE.match(text)
         if match:
             variable, clock = match.groups()

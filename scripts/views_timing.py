@@ -10,11 +10,6 @@ CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
 FIGURES = ["setup", "hold", "input_setup", "input_hold", "output_setup", "output_hold"]
 
-# The timer passes no clock through an ICG cell whose SE is held at 1, and would leave every register behind a clock
-# gate untimed in shift. Holding SE at 0 on the gates and at 1 on the scan flops clocks them all by the same arcs.
-SCAN_FLOP_ENABLE = 'set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]'
-GATE_ENABLE = 'set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]'
-
 
 def kit_liberty(corner):
     folder = os.path.join(PLATFORM, "lib", "NLDM")
@@ -123,8 +118,6 @@ def time_project(views, work, mode, corner):
     """The project's constraints, through sign-off's SDC procedures, and the clock arrival behind their port budgets."""
     tag = f"reference_{mode}_{corner}"
     script = design(views, corner, work, tag)
-    if mode == "shift":
-        script += SCAN_FLOP_ENABLE + "\n" + GATE_ENABLE + "\n"
     script += f"""
 set ::clock_tree_built 1
 set ::sdc_without_drivers 1
