@@ -51,7 +51,7 @@ FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) views,flow/$(stage).tcl) f
 FORCE:
 
 
-.PHONY: mode-endpoints clock-check slvt-check hold-count power-groups layout-figures script-tests eco-src eco-synth eco-bench eco-update-counts ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
+.PHONY: own-checks-base mode-endpoints clock-check slvt-check hold-count power-groups layout-figures script-tests eco-src eco-synth eco-bench eco-update-counts ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
 .PHONY: bench bench-four-state model synth synth-units floorplan place cts route final eco views views-base views-eco revision-views equivalence early \
 	ci-flow ci floorplan-check scan-check x-check signoff clean
 
@@ -467,6 +467,9 @@ script-tests: views-base
 		echo "== $$test"; BUILD_DIR=$(BUILD_DIR) python3 $$test || status=1; \
 	done; exit $$status
 
+# SIGNOFF_ARGS passes options such as --record to both sign-off runs.
+SIGNOFF_ARGS ?=
+
 # Both revisions: the base's layout first, since the ECO starts from its routed database; then the base's
 # sign-off beside the ECO's layout and sign-off, each part with its own log in build/signoff-logs. Each part
 # runs even if the other fails, and make signoff fails if either does.
@@ -487,12 +490,17 @@ signoff: $(BUILD_DIR)/6_final.odb
 	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
 
 signoff-eco: $(ECO_BUILD_DIR)/6_final.odb
-	signoff run signoff/sbe_eco.toml -j $(NUM_THREADS); status=$$?; \
+	signoff run signoff/sbe_eco.toml $(SIGNOFF_ARGS) -j $(NUM_THREADS); status=$$?; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 signoff-base: $(BUILD_DIR)/6_final.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(NUM_THREADS); status=$$?; \
+	$(MAKE) --no-print-directory own-checks-base || status=1; \
+	exit $$status
+
+own-checks-base: $(BUILD_DIR)/6_final.odb
+	status=0; \
 	for check in $(OWN_CHECKS); do \
 		BUILD_DIR=$(BUILD_DIR) python3 $$check || status=1; \
 	done; \
