@@ -22,3 +22,8 @@ set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_
 set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] sbe_interface.sdc]
+
+# scan_en is held on the pins that it drives and not on its port, so the port
+# takes the shift budget of the other inputs
+set_input_delay {*}$core -max 400 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
