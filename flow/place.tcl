@@ -18,16 +18,6 @@ estimate_parasitics -placement
 
 # An LVT buffer at every switching port. Left to itself the command picks an SLVT one.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-
-# buffer_ports leaves out inputs under case analysis, but shift holds scan_en on the pins that it drives and not on
-# its port, so the port gets a buffer of its own, placed just inside the core above the pin
-set scan_enable_pin [[$block findBTerm scan_en] getBBox]
-set core_box [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
-set scan_enable_x [expr {([$scan_enable_pin xMin] + [$scan_enable_pin xMax]) / 2.0 / $dbu}]
-set scan_enable_y [expr {[$core_box yMin] / double($dbu) + 1.0}]
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_en -location [list $scan_enable_x $scan_enable_y] \
-  -buffer_name scan_en_port -net_name scan_en_buffered
 repair_design
 without_partial_blockages {
   detailed_placement
