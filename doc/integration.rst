@@ -319,11 +319,13 @@ cannot be mended at the top; it needs another delay cell in the block's routed
 database. In release 1.0 the margin was +3.4 and +2.4 ps; larger margins in the
 block's own hold repairs did not raise it (record ``hold_margin_top``).
 
-In ``shift`` the delivered constraints hold ``scan_en`` at 1 on the scan
-flip-flops and at 0 on the clock gates, rather than at 1 on the port. OpenSTA
-passes no clock through an ICG cell whose SE is held at 1, and would leave the
-registers behind every clock gate untimed. The gates pass the clock by the same
-arc with SE at 0, and ``scan_en`` drives nothing else.
+In ``shift`` the block's constraints, which sign-off reads, and the delivered
+ones hold ``scan_en`` at 1 on the scan flip-flops and at 0 on the clock gates,
+rather than at 1 on the port. OpenSTA passes no clock through an ICG cell whose
+SE is held at 1, and would leave the registers behind every clock gate untimed.
+The gates pass the clock by the same arc with SE at 0, and ``scan_en`` drives
+nothing else. A top that times ``shift`` with ``scan_en`` held on its own port
+must hold the block's SE pins in the same way.
 
 Power
 -----

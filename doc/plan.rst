@@ -321,7 +321,7 @@ Two timing modes are signed off.
      - ``scan_en`` = 0, ``scan_mode`` = 0
    * - ``shift``
      - both clocks at 10 ns
-     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - ``scan_en`` = 1 at the scan flip-flops and 0 at the clock gates, ``scan_mode`` = 1
 
 Units
 -----
@@ -767,7 +767,10 @@ the macros are the earliest clock pins and set the skew, and buffers fed five
 levels up loaded the trunk. The write paths keep over 500 ps of setup slack at
 SS, the parity macro's about 80 ps.
 Each write entry, read entry and FIFO slot is behind its own clock gate, whose
-test enable is ``scan_en``. The project's own script reports insertion
+test enable is ``scan_en``. The ``shift`` constraints hold that enable at 0 on the
+gates and ``scan_en`` at 1 on the scan flip-flops, because the timer passes no
+clock through a gate whose test enable is held at 1, and the registers behind
+the gates would go untimed. The project's own script reports insertion
 delay from the pin and skew over every register and macro clock pin at each
 corner.
 
