@@ -828,23 +828,26 @@ hosts, pool and read path are reset with the port group.
 
 The core leaves reset at the third ``clk`` edge after ``rst_n`` rises, and inputs
 sampled at that edge are taken. The read path is released as in *Integration
-notes*, section Reset sequencing. ``fab_wr_ready`` stays low until software has
-written the region table and set ``CTRL.EN``, and it rises one cycle after ``EN``
-is set.
+notes*, section Resets. ``fab_wr_ready`` stays low until software has written
+the region table and set ``CTRL.EN``, and it rises one cycle after ``EN`` is set.
 
-The management domain runs on, and the register bridge treats the core as down
-from the fall of ``rst_n`` until some time after the core leaves reset. The
-outcome of an AHB access that needs the core is as follows, for clock periods in
-the range given in *Integration notes*, section Clocks at the boundary.
+The management domain runs on. The register bridge sees the fall of ``rst_n`` at
+most 3 ``hclk`` cycles after it, and from then until some time after the core
+leaves reset it treats the core as down. The outcome of an AHB access that needs
+the core is as follows, for clock periods in the range given in *Integration
+notes*, section Clocks.
 
-* An access while the core is down ends with ERROR at once and is not performed.
-  This includes an access in the first cycle after ``rst_n`` rises.
-* An access that is waiting for the core when ``rst_n`` falls ends with ERROR, and
-  its request is dropped before the core takes requests again. No request raised
-  before or during a core reset is performed after it.
-* A write cut by a core reset ends with ERROR and was not performed, or with OKAY
-  and was performed and then cleared by the reset. It never ends with ERROR and
-  takes effect.
+* An access while the core is down ends with ERROR after two wait states and is
+  not performed. This includes an access in the first cycle after ``rst_n`` rises.
+  An access whose address phase is sampled after ``rst_n`` falls but before the
+  bridge has seen the fall can take up to 5 wait states before its ERROR, and is
+  not performed either.
+* An access in progress when ``rst_n`` falls ends with OKAY if the core's answer
+  reached the bridge before the reset did, and otherwise with ERROR. A read that
+  ends with OKAY returns the value from before the fall. A write that ends with
+  OKAY was performed, and one that ends with ERROR may have been. Either way the
+  reset clears what it did. No request raised before or during a core reset is
+  performed after it.
 * An access whose address phase is sampled at least 35 ``clk`` cycles plus 3
   ``hclk`` cycles after ``rst_n`` rises (about 47 ns at the nominal clocks) is
   performed. An earlier one can end with ERROR.
@@ -1013,12 +1016,13 @@ or to the edge at which a port is sampled, as above.
      - No line is accepted, because ``fab_wr_ready`` is low.
    * - Read start sampled while the core is in reset
      - Not taken. The read path is released as in *Integration notes*, section
-       Reset sequencing.
+       Resets.
    * - AHB access during a core reset, or before the core is up again
-     - ERROR, not performed.
+     - ERROR, not performed, after the wait states given in `Core reset alone`_.
    * - ``rst_n`` falls while an AHB access waits for the core
-     - ERROR, or OKAY for a write that was performed and then cleared. The request
-       is never performed after the core reset.
+     - OKAY if the core's answer reached the bridge before the reset did, and
+       otherwise ERROR, as given in `Core reset alone`_. The request is never
+       performed after the core reset, and the reset clears what it did.
    * - ``hresetn`` asserted during an AHB write (DR-16)
      - The register is written once with the whole new value, or keeps its old
        value. The transfer ends without a response, as AHB allows during reset.

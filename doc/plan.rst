@@ -298,14 +298,15 @@ through two-flop synchronizers in a four-phase handshake. A reset of one domain
 alone clears only that domain, and the bridge comes out of either reset with no
 request in flight.
 
-The core side of the bridge keeps a core-up flag low from the assertion of
-``rst_n`` until 32 ``clk`` cycles after the reset synchronizer releases the core.
-The ``hclk`` side reads the flag through a synchronizer that ``hresetn`` does not
-clear. While the flag is low, the ``hclk`` side ends every access with ERROR and
-raises no request, and it withdraws a request that is waiting for the core. The
-32 cycles give the ``hclk`` side time to see a core reset of any length, so no
-reset needs a minimum width (DR-21). The outcomes at the ports are given in *Ports,
-protocols and registers*, section Resets.
+The core side of the bridge clears a core-up flag at the first ``clk`` edge after
+``rst_n`` falls and keeps it low until 32 ``clk`` cycles after the reset
+synchronizer releases the core. The ``hclk`` side reads the flag through a
+two-flop synchronizer that ``hresetn`` does not clear. While its copy of the flag
+is low, the ``hclk`` side ends every access with ERROR and raises no request, and
+it withdraws a request that is waiting for the core. The 32 cycles give the
+``hclk`` side time to see a core reset of any length, so no reset needs a minimum
+width (DR-21). The outcomes at the ports are given in *Ports, protocols and
+registers*, section Resets.
 
 Two timing modes are signed off.
 

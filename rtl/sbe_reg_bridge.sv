@@ -157,8 +157,8 @@ module sbe_reg_bridge (
 
   // clk side control
   // core_up_q stays low for 32 cycles after a core reset. hclk sees the reset in
-  // that time, ends the access in flight with an error and drops its request, so
-  // the core never takes a request raised before or during its own reset
+  // that time, ends an access still waiting for an answer with an error and drops
+  // its request, so the core never takes a request raised before or during its own reset
   assign start = request_sync && core_up_q && !ack_q && !busy_q;
   assign answer = busy_q && core_resp_valid;
 
