@@ -146,8 +146,8 @@ and a record is one of the run records in ``runs/``.
        before read 0 is done, read 2 before read 1, and so on, as when hosts poll
        a flag. The write and every write behind it wait for ever.
      - high
-     - Held reads never stall writes. A start of the line of a write that has
-       been stalled since the previous cycle is held on that write.
+     - A read stalls no write while it is held. A start of the line of a write
+       that has been stalled since the previous cycle is held on that write.
      - ``test=read`` (overlapping reads), ``make model`` (``read_overtake``)
    * - DR-16
      - ``hresetn`` falls in the setup window of the edge that loads a sharer-mask

@@ -579,9 +579,11 @@ at an edge at which it samples ``rdp_hold[id]`` low. Data taken earlier is
 discarded.
 
 A valid read entry that is not held stalls a write of its line in the match stage
-until its done has been sampled. A start sampled at the edge at which a write of its line
-enters the match stage stalls that write in cycle *r* only, because the read is
-held from edge *r* + 1. Held reads never stall writes.
+until the edge after its done is sampled. A start sampled at the edge at which a
+write of its line enters the match stage stalls that write in cycle *r* only,
+because the read is held from edge *r* + 1. A held read does not stall writes,
+unless the write is still in the match stage when the hold falls. It then stalls
+on the read as above.
 
 AHB-Lite slave
 --------------
@@ -911,15 +913,17 @@ or to the edge at which a port is sampled, as above.
      - The hold moves to the successor at the next edge, and ``rdp_hold[id]``
        stays high.
    * - Write to L accepted after a read of L was held
-     - The held read does not stall it. A full write chains, and the hold follows
-       the chain to it. A partial write is allocated once no entry holds L, as the
-       hold falls, or in the ECO revision merges into L's tail when the merge rule
-       holds, and the read then returns its bytes. The order of the read's data
-       and that write's BISnp at a host is free.
+     - The held read does not stall it while it is held, and a hold that falls
+       while the write is in the match stage stalls it as given in `Read start,
+       done and hold`_. A full write chains when an entry is free,
+       and the hold follows the chain to it. A partial write stalls until no
+       entry holds L, or in the ECO revision merges into L's tail when the merge
+       rule holds, and the read then returns its bytes. The order of the read's
+       data and that write's BISnp at a host is free.
    * - Several reads of L while a write to L is stalled
-     - Reads valid and not held when the write entered the match stage stall it.
-       Later reads are held and do not stall it, so the write waits only for the
-       first group.
+     - Reads valid and not held when the write entered the match stage stall it,
+       and so does a read whose hold falls while the write is there. Later reads
+       are held and do not stall it.
    * - Completion of the entry a read is held on, and the read's done, at one
        edge
      - The read entry and its hold clear at the next edge.

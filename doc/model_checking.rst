@@ -33,7 +33,7 @@ Both models hold a read start on the youngest write of its line accepted before 
 2. the write at the head of the match stage;
 3. the line's live tail entry.
 
-A read held on the second slot moves to the head at the edge the head leaves. A read held on the head takes the entry that the head is allocated to, or in the ECO revision the entry it merges into. When the entry named by a read's hold index retires with a successor, the hold index becomes the successor. A held read never stalls a write. In the pipeline model a start registered in the head's first match cycle stalls the head for that one cycle (DR-5) and is held on the head, as in the RTL. The message model takes each message whole, so it has no first cycle and holds the start on the head whenever there is one.
+A read held on the second slot moves to the head at the edge the head leaves. A read held on the head takes the entry that the head is allocated to, or in the ECO revision the entry it merges into. When the entry named by a read's hold index retires with a successor, the hold index becomes the successor. A read stalls no write while it is held. In the pipeline model a start registered in the head's first match cycle stalls the head for that one cycle (DR-5) and is held on the head, as in the RTL. The message model takes each message whole, so it has no first cycle and holds the start on the head whenever there is one.
 
 Switches
 --------

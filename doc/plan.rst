@@ -149,9 +149,9 @@ last live write has retired, so a read can wait for as long as full writes keep
 chaining onto its line.
 
 A held read drives ``rdp_hold[id]`` high, and the read path takes its data from the
-pool only after the hold falls. Held reads never stall writes. A write therefore
-waits only for reads that were valid and not held when it reached the match stage,
-and for the start registered in its first match cycle, which costs one cycle.
+pool only after the hold falls. A held read does not stall writes, unless the
+write is still in the match stage when the hold falls. It then stalls on the read
+as in decision 1.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -166,8 +166,8 @@ Ordering rules
 * A held read is released only after every write to its line accepted before its
   start, and every write chained behind those, has completed at the pool.
 * A write to a line accepted after a read of that line was held does not wait for
-  the read. The order of the read's data and that write's BISnp at a host is free
-  at the ports of this block.
+  the read, except as given in `Reads`_. The order of the read's data and that
+  write's BISnp at a host is free at the ports of this block.
 
 Pipeline
 ~~~~~~~~
