@@ -527,10 +527,11 @@ slot that it frees. A credit sampled at edge *c* can serve a pick in cycle *c* +
 and that pool write is on the port in cycle *c* + 5.
 
 ``pool_wr_tag`` is the entry index, from 0 to ``WRITE_ENTRIES`` - 1, and
-``pool_wr_host`` is the write's source host. ``pool_wr_be`` gives the enabled
-bytes, and the pool writes only those. ``pool_wr_data`` is undefined in bytes that
-are not enabled. ``pool_wr_poison`` is high when the stored parity of any enabled
-byte does not match its data.
+``pool_wr_host`` is the write's source host. A write is allocated the lowest free
+write entry. ``pool_wr_be`` gives the enabled bytes, and the pool writes only
+those. ``pool_wr_data`` is undefined in bytes that are not enabled.
+``pool_wr_poison`` is high when the stored parity of any enabled byte does not
+match its data.
 
 Completion
 ----------
@@ -625,8 +626,8 @@ cycle of an OKAY read. ``ahb_hreadyout`` and ``ahb_hresp`` are registers.
 Register map
 ~~~~~~~~~~~~
 
-Every register resets to 0 except ``PARAMS``. Bits not listed read 0 and ignore
-writes.
+After a core reset every register reads 0 except ``PARAMS``, ``STATUS.IDLE``,
+which reads 1, and the debug window. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -725,9 +726,11 @@ The two counts are the valid write entries and the valid read entries.
 ``STATUS`` [24] is 1 while any picker is aged.
 
 A picker is aged after it has picked the entry allocated in the previous cycle 16
-times in a row while at least one other entry was pending for it. It stops being
-aged when it makes a round-robin pick or has no pending entry. While any picker is
-aged, ``fab_wr_ready`` is low from the next cycle on.
+times in a row while at least one other entry was pending for it. A cycle without
+a pick leaves the count unchanged. While any picker is aged, ``fab_wr_ready`` is
+low from the next cycle on. A picker stops being aged at the edge after its
+round-robin pick, or after a cycle in which it has no pending entry, and
+``fab_wr_ready`` is high again in the cycle after that edge.
 
 Debug window
 ~~~~~~~~~~~~
@@ -736,9 +739,14 @@ Debug window
 the core at the time of the access. States are coded as in *Zinderel-SBE design
 specification*, section Entry states. An index at or above ``WRITE_ENTRIES`` reads
 0. A state follows the timing of *Zinderel-SBE design specification*, section
-Pipeline. The address of an entry that is FREE is undefined, because the address
-register of the lowest free entry loads the head's address whenever the head is
-valid, whether or not the head is allocated.
+Pipeline.
+
+For a FREE entry only [0] and [3:1] of ``DBG_ENTRY`` are defined, and
+``DBG_ADDR`` is undefined. [13:8] is defined only while [14] is 1. A FREE entry
+keeps the other fields of its last write, and its host, successor and address
+registers have no reset, so the window does not read 0 after a reset. The address
+register of the lowest free entry also loads the head's address whenever the head
+is valid, whether or not the head is allocated.
 
 Region table
 ~~~~~~~~~~~~
@@ -759,9 +767,12 @@ Counters
 ~~~~~~~~
 
 Counters count up at ``clk`` and wrap at 2^32. Every event is registered before
-it is added, so an event of cycle *k* is in the count from edge *k* + 2. The
-match-stage events (counters 6 to 10) are registered once more in the tracker and
-are in the count from edge *k* + 3 for a decision in cycle *k*.
+it is added. A fabric handshake sampled at edge *k* is in ``LINES_ACCEPTED`` from
+edge *k* + 1, and a BIRsp or a completion sampled at edge *k* is in its count from
+edge *k* + 2. A BISnp or pool write on the port in cycle *k*, and a cycle *k* in
+which a picker is aged, are in the count from edge *k* + 2. The match-stage events
+(counters 6 to 10) are registered once more in the tracker and are in the count
+from edge *k* + 3 for a decision in cycle *k*.
 
 No counter counts merges in the ECO revision. A merged write counts in
 ``LINES_ACCEPTED`` only, so at idle, with no counter wrapped or cleared and no
@@ -943,8 +954,8 @@ or to the edge at which a port is sampled, as above.
      - The new entry is picked. The released entry waits in the round-robin set.
    * - Picker aged while lines are in the ingress FIFO (DR-17)
      - ``fab_wr_ready`` falls in the next cycle. Lines in the FIFO go on, and
-       ``fab_wr_ready`` returns one cycle after the picker makes a round-robin
-       pick.
+       ``fab_wr_ready`` returns after the picker's round-robin pick, as given in
+       `Status and parameters`_.
    * - Partial write to L behind a live entry of L, base revision
      - Stalls until no write entry holds L.
    * - Partial write to L from host *h*, L's tail from host *h* and WAITING or

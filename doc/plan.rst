@@ -85,10 +85,12 @@ The match stage makes one of the following decisions, in this order of priority.
    line and waits on the old tail (chaining).
 5. Otherwise the write is allocated and is free to snoop.
 
-A write entry is live when it is valid and its pool completion is not being taken
-in the same cycle. Excluding the retiring entry keeps a new write from chaining
-onto an entry that leaves at the next edge (DR-2). A stalled head blocks every
-line behind it. Lines enter the match stage in accept order.
+A write is allocated the lowest free write entry, as given in *Ports, protocols
+and registers*, section Pool write and credits. A write entry is live when it is
+valid and its pool completion is not being taken in the same cycle. Excluding the
+retiring entry keeps a new write from chaining onto an entry that leaves at the
+next edge (DR-2). A stalled head blocks every line behind it. Lines enter the
+match stage in accept order.
 
 Snoops
 ~~~~~~
@@ -103,11 +105,12 @@ tag. The host answers with a BIRsp carrying the same tag, which clears its bit i
 the entry's outstanding mask.
 
 A picker that has picked the new entry 16 times in a row while other entries were
-pending is aged. While any picker is aged the ingress stops accepting lines
-(``fab_wr_ready`` falls one cycle later). Lines already in the FIFO go on, and the
-aged picker drops the condition as soon as it makes a round-robin pick. The match
-stage is never stalled for ageing, so a write that is accepted and not stalled
-still reaches its host within the bound of five cycles.
+pending is aged. While any picker is aged the ingress stops accepting lines. Lines
+already in the FIFO go on, and the aged picker drops the condition with its next
+round-robin pick. The count and the timing at the ports are given in *Ports,
+protocols and registers*, section Status and parameters. The match stage is never
+stalled for ageing, so a write that is accepted and not stalled still reaches its
+host within the bound of five cycles.
 
 A chained entry waits without snooping. When its predecessor retires it becomes
 queued, or snooped at once if its outstanding mask is empty (DR-4), and its
@@ -1238,8 +1241,9 @@ are not tested, for the reasons below.
        use an entry's address only while it is allocated, where both versions
        load the head at the allocation edge. The change reaches the ports only
        through ``DBG_ADDR`` and the host field of ``DBG_ENTRY`` of a FREE entry,
-       which *Ports, protocols and registers* leaves undefined, so a test would
-       have to fix a value that the specification does not give.
+       which *Ports, protocols and registers*, section Debug window, leaves
+       undefined, so a test would have to fix a value that the specification
+       does not give.
 
 RTL proof
 ~~~~~~~~~
