@@ -527,10 +527,11 @@ slot that it frees. A credit sampled at edge *c* can serve a pick in cycle *c* +
 and that pool write is on the port in cycle *c* + 5.
 
 ``pool_wr_tag`` is the entry index, from 0 to ``WRITE_ENTRIES`` - 1, and
-``pool_wr_host`` is the write's source host. ``pool_wr_be`` gives the enabled
-bytes, and the pool writes only those. ``pool_wr_data`` is undefined in bytes that
-are not enabled. ``pool_wr_poison`` is high when the stored parity of any enabled
-byte does not match its data.
+``pool_wr_host`` is the write's source host. A write is allocated the lowest free
+write entry. ``pool_wr_be`` gives the enabled bytes, and the pool writes only
+those. ``pool_wr_data`` is undefined in bytes that are not enabled.
+``pool_wr_poison`` is high when the stored parity of any enabled byte does not
+match its data.
 
 Completion
 ----------
@@ -579,9 +580,11 @@ at an edge at which it samples ``rdp_hold[id]`` low. Data taken earlier is
 discarded.
 
 A valid read entry that is not held stalls a write of its line in the match stage
-until its done has been sampled. A start sampled at the edge at which a write of its line
-enters the match stage stalls that write in cycle *r* only, because the read is
-held from edge *r* + 1. Held reads never stall writes.
+until the edge after its done is sampled. A start sampled at the edge at which a
+write of its line enters the match stage stalls that write in cycle *r* only,
+because the read is held from edge *r* + 1. A held read does not stall writes,
+unless the write is still in the match stage when the hold falls. It then stalls
+on the read as above.
 
 AHB-Lite slave
 --------------
@@ -623,8 +626,8 @@ cycle of an OKAY read. ``ahb_hreadyout`` and ``ahb_hresp`` are registers.
 Register map
 ~~~~~~~~~~~~
 
-Every register resets to 0 except ``PARAMS``. Bits not listed read 0 and ignore
-writes.
+After a core reset every register reads 0 except ``PARAMS``, ``STATUS.IDLE``,
+which reads 1, and the debug window. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -723,9 +726,11 @@ The two counts are the valid write entries and the valid read entries.
 ``STATUS`` [24] is 1 while any picker is aged.
 
 A picker is aged after it has picked the entry allocated in the previous cycle 16
-times in a row while at least one other entry was pending for it. It stops being
-aged when it makes a round-robin pick or has no pending entry. While any picker is
-aged, ``fab_wr_ready`` is low from the next cycle on.
+times in a row while at least one other entry was pending for it. A cycle without
+a pick leaves the count unchanged. While any picker is aged, ``fab_wr_ready`` is
+low from the next cycle on. A picker stops being aged at the edge after its
+round-robin pick, or after a cycle in which it has no pending entry, and
+``fab_wr_ready`` is high again in the cycle after that edge.
 
 Debug window
 ~~~~~~~~~~~~
@@ -734,9 +739,14 @@ Debug window
 the core at the time of the access. States are coded as in *Zinderel-SBE design
 specification*, section Entry states. An index at or above ``WRITE_ENTRIES`` reads
 0. A state follows the timing of *Zinderel-SBE design specification*, section
-Pipeline. The address of an entry that is FREE is undefined, because the address
-register of the lowest free entry loads the head's address whenever the head is
-valid, whether or not the head is allocated.
+Pipeline.
+
+For a FREE entry only [0] and [3:1] of ``DBG_ENTRY`` are defined, and
+``DBG_ADDR`` is undefined. [13:8] is defined only while [14] is 1. A FREE entry
+keeps the other fields of its last write, and its host, successor and address
+registers have no reset, so the window does not read 0 after a reset. The address
+register of the lowest free entry also loads the head's address whenever the head
+is valid, whether or not the head is allocated.
 
 Region table
 ~~~~~~~~~~~~
@@ -757,9 +767,12 @@ Counters
 ~~~~~~~~
 
 Counters count up at ``clk`` and wrap at 2^32. Every event is registered before
-it is added, so an event of cycle *k* is in the count from edge *k* + 2. The
-match-stage events (counters 6 to 10) are registered once more in the tracker and
-are in the count from edge *k* + 3 for a decision in cycle *k*.
+it is added. A fabric handshake sampled at edge *k* is in ``LINES_ACCEPTED`` from
+edge *k* + 1, and a BIRsp or a completion sampled at edge *k* is in its count from
+edge *k* + 2. A BISnp or pool write on the port in cycle *k*, and a cycle *k* in
+which a picker is aged, are in the count from edge *k* + 2. The match-stage events
+(counters 6 to 10) are registered once more in the tracker and are in the count
+from edge *k* + 3 for a decision in cycle *k*.
 
 No counter counts merges in the ECO revision. A merged write counts in
 ``LINES_ACCEPTED`` only, so at idle, with no counter wrapped or cleared and no
@@ -828,23 +841,26 @@ hosts, pool and read path are reset with the port group.
 
 The core leaves reset at the third ``clk`` edge after ``rst_n`` rises, and inputs
 sampled at that edge are taken. The read path is released as in *Integration
-notes*, section Reset sequencing. ``fab_wr_ready`` stays low until software has
-written the region table and set ``CTRL.EN``, and it rises one cycle after ``EN``
-is set.
+notes*, section Resets. ``fab_wr_ready`` stays low until software has written
+the region table and set ``CTRL.EN``, and it rises one cycle after ``EN`` is set.
 
-The management domain runs on, and the register bridge treats the core as down
-from the fall of ``rst_n`` until some time after the core leaves reset. The
-outcome of an AHB access that needs the core is as follows, for clock periods in
-the range given in *Integration notes*, section Clocks at the boundary.
+The management domain runs on. The register bridge sees the fall of ``rst_n`` at
+most 3 ``hclk`` cycles after it, and from then until some time after the core
+leaves reset it treats the core as down. The outcome of an AHB access that needs
+the core is as follows, for clock periods in the range given in *Integration
+notes*, section Clocks.
 
-* An access while the core is down ends with ERROR at once and is not performed.
-  This includes an access in the first cycle after ``rst_n`` rises.
-* An access that is waiting for the core when ``rst_n`` falls ends with ERROR, and
-  its request is dropped before the core takes requests again. No request raised
-  before or during a core reset is performed after it.
-* A write cut by a core reset ends with ERROR and was not performed, or with OKAY
-  and was performed and then cleared by the reset. It never ends with ERROR and
-  takes effect.
+* An access while the core is down ends with ERROR after two wait states and is
+  not performed. This includes an access in the first cycle after ``rst_n`` rises.
+  An access whose address phase is sampled after ``rst_n`` falls but before the
+  bridge has seen the fall can take up to 5 wait states before its ERROR, and is
+  not performed either.
+* An access in progress when ``rst_n`` falls ends with OKAY if the core's answer
+  reached the bridge before the reset did, and otherwise with ERROR. A read that
+  ends with OKAY returns the value from before the fall. A write that ends with
+  OKAY was performed, and one that ends with ERROR may have been. Either way the
+  reset clears what it did. No request raised before or during a core reset is
+  performed after it.
 * An access whose address phase is sampled at least 35 ``clk`` cycles plus 3
   ``hclk`` cycles after ``rst_n`` rises (about 47 ns at the nominal clocks) is
   performed. An earlier one can end with ERROR.
@@ -908,15 +924,17 @@ or to the edge at which a port is sampled, as above.
      - The hold moves to the successor at the next edge, and ``rdp_hold[id]``
        stays high.
    * - Write to L accepted after a read of L was held
-     - The held read does not stall it. A full write chains, and the hold follows
-       the chain to it. A partial write is allocated once no entry holds L, as the
-       hold falls, or in the ECO revision merges into L's tail when the merge rule
-       holds, and the read then returns its bytes. The order of the read's data
-       and that write's BISnp at a host is free.
+     - The held read does not stall it while it is held, and a hold that falls
+       while the write is in the match stage stalls it as given in `Read start,
+       done and hold`_. A full write chains when an entry is free,
+       and the hold follows the chain to it. A partial write stalls until no
+       entry holds L, or in the ECO revision merges into L's tail when the merge
+       rule holds, and the read then returns its bytes. The order of the read's
+       data and that write's BISnp at a host is free.
    * - Several reads of L while a write to L is stalled
-     - Reads valid and not held when the write entered the match stage stall it.
-       Later reads are held and do not stall it, so the write waits only for the
-       first group.
+     - Reads valid and not held when the write entered the match stage stall it,
+       and so does a read whose hold falls while the write is there. Later reads
+       are held and do not stall it.
    * - Completion of the entry a read is held on, and the read's done, at one
        edge
      - The read entry and its hold clear at the next edge.
@@ -936,8 +954,8 @@ or to the edge at which a port is sampled, as above.
      - The new entry is picked. The released entry waits in the round-robin set.
    * - Picker aged while lines are in the ingress FIFO (DR-17)
      - ``fab_wr_ready`` falls in the next cycle. Lines in the FIFO go on, and
-       ``fab_wr_ready`` returns one cycle after the picker makes a round-robin
-       pick.
+       ``fab_wr_ready`` returns after the picker's round-robin pick, as given in
+       `Status and parameters`_.
    * - Partial write to L behind a live entry of L, base revision
      - Stalls until no write entry holds L.
    * - Partial write to L from host *h*, L's tail from host *h* and WAITING or
@@ -1013,12 +1031,13 @@ or to the edge at which a port is sampled, as above.
      - No line is accepted, because ``fab_wr_ready`` is low.
    * - Read start sampled while the core is in reset
      - Not taken. The read path is released as in *Integration notes*, section
-       Reset sequencing.
+       Resets.
    * - AHB access during a core reset, or before the core is up again
-     - ERROR, not performed.
+     - ERROR, not performed, after the wait states given in `Core reset alone`_.
    * - ``rst_n`` falls while an AHB access waits for the core
-     - ERROR, or OKAY for a write that was performed and then cleared. The request
-       is never performed after the core reset.
+     - OKAY if the core's answer reached the bridge before the reset did, and
+       otherwise ERROR, as given in `Core reset alone`_. The request is never
+       performed after the core reset, and the reset clears what it did.
    * - ``hresetn`` asserted during an AHB write (DR-16)
      - The register is written once with the whole new value, or keeps its old
        value. The transfer ends without a response, as AHB allows during reset.

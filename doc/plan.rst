@@ -85,10 +85,12 @@ The match stage makes one of the following decisions, in this order of priority.
    line and waits on the old tail (chaining).
 5. Otherwise the write is allocated and is free to snoop.
 
-A write entry is live when it is valid and its pool completion is not being taken
-in the same cycle. Excluding the retiring entry keeps a new write from chaining
-onto an entry that leaves at the next edge (DR-2). A stalled head blocks every
-line behind it. Lines enter the match stage in accept order.
+A write is allocated the lowest free write entry, as given in *Ports, protocols
+and registers*, section Pool write and credits. A write entry is live when it is
+valid and its pool completion is not being taken in the same cycle. Excluding the
+retiring entry keeps a new write from chaining onto an entry that leaves at the
+next edge (DR-2). A stalled head blocks every line behind it. Lines enter the
+match stage in accept order.
 
 Snoops
 ~~~~~~
@@ -103,11 +105,12 @@ tag. The host answers with a BIRsp carrying the same tag, which clears its bit i
 the entry's outstanding mask.
 
 A picker that has picked the new entry 16 times in a row while other entries were
-pending is aged. While any picker is aged the ingress stops accepting lines
-(``fab_wr_ready`` falls one cycle later). Lines already in the FIFO go on, and the
-aged picker drops the condition as soon as it makes a round-robin pick. The match
-stage is never stalled for ageing, so a write that is accepted and not stalled
-still reaches its host within the bound of five cycles.
+pending is aged. While any picker is aged the ingress stops accepting lines. Lines
+already in the FIFO go on, and the aged picker drops the condition with its next
+round-robin pick. The count and the timing at the ports are given in *Ports,
+protocols and registers*, section Status and parameters. The match stage is never
+stalled for ageing, so a write that is accepted and not stalled still reaches its
+host within the bound of five cycles.
 
 A chained entry waits without snooping. When its predecessor retires it becomes
 queued, or snooped at once if its outstanding mask is empty (DR-4), and its
@@ -149,9 +152,9 @@ last live write has retired, so a read can wait for as long as full writes keep
 chaining onto its line.
 
 A held read drives ``rdp_hold[id]`` high, and the read path takes its data from the
-pool only after the hold falls. Held reads never stall writes. A write therefore
-waits only for reads that were valid and not held when it reached the match stage,
-and for the start registered in its first match cycle, which costs one cycle.
+pool only after the hold falls. A held read does not stall writes, unless the
+write is still in the match stage when the hold falls. It then stalls on the read
+as in decision 1.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -166,8 +169,8 @@ Ordering rules
 * A held read is released only after every write to its line accepted before its
   start, and every write chained behind those, has completed at the pool.
 * A write to a line accepted after a read of that line was held does not wait for
-  the read. The order of the read's data and that write's BISnp at a host is free
-  at the ports of this block.
+  the read, except as given in `Reads`_. The order of the read's data and that
+  write's BISnp at a host is free at the ports of this block.
 
 Pipeline
 ~~~~~~~~
@@ -298,14 +301,15 @@ through two-flop synchronizers in a four-phase handshake. A reset of one domain
 alone clears only that domain, and the bridge comes out of either reset with no
 request in flight.
 
-The core side of the bridge keeps a core-up flag low from the assertion of
-``rst_n`` until 32 ``clk`` cycles after the reset synchronizer releases the core.
-The ``hclk`` side reads the flag through a synchronizer that ``hresetn`` does not
-clear. While the flag is low, the ``hclk`` side ends every access with ERROR and
-raises no request, and it withdraws a request that is waiting for the core. The
-32 cycles give the ``hclk`` side time to see a core reset of any length, so no
-reset needs a minimum width (DR-21). The outcomes at the ports are given in *Ports,
-protocols and registers*, section Resets.
+The core side of the bridge clears a core-up flag at the first ``clk`` edge after
+``rst_n`` falls and keeps it low until 32 ``clk`` cycles after the reset
+synchronizer releases the core. The ``hclk`` side reads the flag through a
+two-flop synchronizer that ``hresetn`` does not clear. While its copy of the flag
+is low, the ``hclk`` side ends every access with ERROR and raises no request, and
+it withdraws a request that is waiting for the core. The 32 cycles give the
+``hclk`` side time to see a core reset of any length, so no reset needs a minimum
+width (DR-21). The outcomes at the ports are given in *Ports, protocols and
+registers*, section Resets.
 
 Two timing modes are signed off.
 
@@ -1240,8 +1244,9 @@ are not tested, for the reasons below.
        use an entry's address only while it is allocated, where both versions
        load the head at the allocation edge. The change reaches the ports only
        through ``DBG_ADDR`` and the host field of ``DBG_ENTRY`` of a FREE entry,
-       which *Ports, protocols and registers* leaves undefined, so a test would
-       have to fix a value that the specification does not give.
+       which *Ports, protocols and registers*, section Debug window, leaves
+       undefined, so a test would have to fix a value that the specification
+       does not give.
 
 RTL proof
 ~~~~~~~~~
