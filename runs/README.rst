@@ -185,6 +185,17 @@ standard cell and macro area of the final stage.
      - 12,209 um2
      - the contained ECO route: 9,817 nets routed again (38,194 at release 1.1), 5 existing cells moved; adopted
 
+   * - ``shift_case``
+     - flow of commit 7698c54, both revisions
+     - GDS, both revisions
+     - +77.79 ps, +41.27 ps
+     - 0
+     - +8.03 ps, +8.03 ps
+     - not read
+     - 0
+     - 11,808 um2, 11,986 um2
+     - ``shift`` timed with ``scan_en`` held on the SE pins, a port buffer on ``scan_en``; base SIGNOFF PASS (setup +78.5 ps, hold +8.0 ps in both modes), ECO SIGNOFF OPEN on 34,804 nets rerouted (its route fell back to routing every signal net), setup +43.0 ps, hold +7.6 ps
+
 Records
 -------
 
@@ -260,3 +271,7 @@ tracker band west of the array is the most used region.
   before and after, the ECO route's attempts on ``nets_rerouted``, the checks
   of both revisions with seeded DRC draws, and what stays open towards release
   1.3.
+- ``shift_case.rst``: ``shift`` timed with ``scan_en`` held on the scan
+  flip-flops' and clock gates' SE pins instead of the port, the endpoints that
+  each mode times before and after, the port buffer that ``scan_en`` then needs,
+  and the ECO route on the new base.
