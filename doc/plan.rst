@@ -1000,8 +1000,11 @@ The candidate bits, the merge OR and the encoder lie in the tracker band beside
 the write hit, and the ``u_be`` mask gates beside that macro's write port
 (record ``eco_contained``). The band has no free sites reserved, so the new
 cells take the sites that fill held, and the route of the change takes up the
-base wires across the band's overflow. The ECO routes 9,817 nets again and
-moves 5 existing cells against the limit of 400.
+base wires across the band's overflow. No existing cell moves (the limit is
+400). On the base of record ``shift_case`` the rip-up rounds of the route leave
+violations, so the stage routes every signal net again, and 34,807 nets count as
+rerouted against the goal of 10,000. On the base before the ``scan_en`` port
+buffer it was 10,068, and at release 1.2 9,817.
 
 Macros, pins, clock tree and power grid are frozen, at most 400 existing cells
 move, and new flip-flops join existing clock leaves and scan chains. The ECO is a
