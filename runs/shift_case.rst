@@ -191,6 +191,9 @@ Checks
   ``make views-eco``: views check 13 of 13. Timed without input drivers, as
   the views are, the ECO reads hold at FF +3.6 ps on ``fab_wr_data[248]``,
   where it read +5.5 ps before; the top's own driver lengthens that path.
+* CI (``.ci/run``) from a fresh clone of commit e0e9254 with an empty HOME
+  passed in 321 s; its placed part printed ``PASS func: 33330 of 33330
+  endpoints timed, 0 unconstrained`` and the same for ``shift``.
 * Not run on these layouts: seeded DRC draws beyond sign-off's own, and
   ``signoff run --release`` on either revision (the ECO's open goal fails it,
   and no release is made).
