@@ -197,3 +197,29 @@ Checks
 * Not run on these layouts: seeded DRC draws beyond sign-off's own, and
   ``signoff run --release`` on either revision (the ECO's open goal fails it,
   and no release is made).
+
+Clean checkout
+--------------
+
+``make signoff`` ran from a fresh clone of commit 35722d5 with an empty build
+folder, alone on the machine, as one command. It rebuilt both revisions to the
+same bytes as the layouts above:
+
+.. code-block:: text
+
+   51b4314347ccf25c67888b3751e6b83f22310510c38d13a39cca0d1274c45f3c  build/sbe/6_final.def
+   e882f6827102c1035db7fda4c6ca6b24fabc4314ab4cc69bac56a8f0c90054c3  build/sbe/6_final.gds
+   d6bacec3ded157e8464a48d4ffd615b084483cfa99737f3eedc13ff0e873623e  build/sbe/6_final.v
+   4dc10997aef335de7feffe6e78cd39fc23db3f8a9b8b0d0ca51e759516348f92  build/sbe_eco/6_final.def
+   381e06803f87c17be4ccbe1f3cfe208a0dbc3a5620a0166cf6d18966508f8d90  build/sbe_eco/6_final.gds
+   9ccb9d03162bcb4c23ee98e569926cb0692fc1564a8ff648ecc719d63e637685  build/sbe_eco/6_final.v
+
+The base's part gave ``SIGNOFF PASS sbe: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`` with its own checks passing (views 13 of 13
+and the script tests among them). The ECO's part gave ``SIGNOFF OPEN sbe_eco
+(not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt,
+levels, faults``, with ``goals nets_rerouted`` at 34,804 and ``make
+eco-checks`` passing. The command ended with ``signoff: base exit 0, ECO exit
+0, 3533 s``. It is not a SIGNOFF PASS on both revisions, since the ECO's goal
+is open.
+
