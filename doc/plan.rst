@@ -1059,12 +1059,18 @@ change and keeps the base's wires elsewhere.
    or more of the overflowing gcells is taken up, so that the global router can
    share the band's tracks between the new nets and these.
 3. Every other wire is held as special wire, which the router neither moves nor
-   routes, but for the signal nets whose wires on M1 to M3 pass within 0.2 um of
-   a new cell and may have to give way to its pins. The changed and the taken-up
-   nets are then routed from fresh guides, and the held wires come back.
-4. The nets at the few violations left where held wires meet new ones are taken
-   up and routed again, up to three times. Only if that does not close is every
-   signal net but the clock tree's routed again.
+   routes, but for two kinds of net: a changed net that kept its wire, because it
+   has gained a pin that a held wire cannot reach, and a signal net whose wire on
+   M1 to M3 passes within 0.2 um of a new cell and may have to give way to its
+   pins. The changed and the taken-up nets are then routed from fresh guides, and
+   the held wires come back.
+4. Where violations are left, the route is continued from its wires, without
+   taking a net up, for as long as each call lowers their count, up to three
+   calls: the router ends a call once the count stops falling, and a further call
+   goes on from there. The nets at the violations that are still left are then
+   taken up and routed again, and that route is continued in turn, up to three
+   times. Only if that does not close is every signal net but the clock tree's
+   routed again.
 5. Each base net whose wire the route changed gets its base wire back. Where a
    base wire meets a violation, its net takes the route's wire again, until no
    base wire that was given back meets one.

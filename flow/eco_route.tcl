@@ -40,6 +40,23 @@ proc violation_count {file} {
   return $count
 }
 
+# The router ends a call with violations left when their count stops falling, and a further call goes on from its
+# wires. The route is continued so, without taking any net up, as long as each call lowers the count, at most three
+# times. Returns the counts after each call.
+proc continue_route {drc_report route_layers} {
+  set counts {}
+  set count [violation_count $drc_report]
+  for {set call 1} {$call <= 3 && $count > 0} {incr call} {
+    detailed_route -output_drc $drc_report {*}$route_layers -verbose 1
+    set after [violation_count $drc_report]
+    lappend counts $after
+    puts "continued route $call: $count violations before, $after after"
+    if {$after >= $count} { break }
+    set count $after
+  }
+  return $counts
+}
+
 # A held net's wire becomes special wire, which the router neither moves nor routes, and comes back after the route.
 proc hold_net {net} {
   set wire [$net getWire]
@@ -143,8 +160,9 @@ foreach net [$block getNets] {
 puts "nets taken up across the overflow: $taken_up"
 
 # nets held
-# Every other wire is held, but for the signal nets whose wires on M1 to M3 pass within 0.2 um of a new cell, which
-# may have to give way to its pins.
+# Every other wire is held, but for two kinds of net. A changed net that kept its wire has gained a pin, which a held
+# wire cannot reach. A signal net whose wire on M1 to M3 passes within 0.2 um of a new cell may have to give way to
+# its pins.
 set margin [expr {round(0.2 * $dbu)}]
 set bucket [expr {2 * $dbu}]
 set new_boxes [dict create]
@@ -188,17 +206,22 @@ proc beside_new_cell {wire} {
 
 set held {}
 set beside 0
+set touched_free 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
   set wire [$net getWire]
   if {$wire eq "NULL"} { continue }
+  if {[dict exists $touched_nets [$net getName]]} {
+    incr touched_free
+    continue
+  }
   if {[$net getSigType] ne "CLOCK" && [beside_new_cell $wire]} {
     incr beside
     continue
   }
   lappend held [hold_net $net]
 }
-puts "nets held: [llength $held], free beside new cells: $beside"
+puts "nets held: [llength $held], changed nets free: $touched_free, free beside new cells: $beside"
 
 # route of the changed and the taken-up nets
 # If the held wires shut a pin in, the route runs again with every wire free to move.
@@ -215,8 +238,10 @@ if {[catch { detailed_route -output_drc $drc_report {*}$route_layers -verbose 1 
 foreach entry $held { release_net $entry }
 detailed_route -check_only -output_drc $drc_report {*}$route_layers
 set route_violations [violation_count $drc_report]
+set continued [list [continue_route $drc_report $route_layers]]
 
-# The nets at the few violations left where held wires meet the new ones are taken up and routed again.
+# Where violations are left, the route is first continued from its wires. The nets at the violations that a continued
+# route leaves are then taken up and routed again, and that route is continued in turn.
 set ripped 0
 for {set round 1} {$round <= 3 && [violation_count $drc_report] > 0} {incr round} {
   global_route -start_incremental
@@ -232,6 +257,7 @@ for {set round 1} {$round <= 3 && [violation_count $drc_report] > 0} {incr round
   global_route -end_incremental
   detailed_route -output_drc $drc_report {*}$route_layers -verbose 1
   puts "rip-up round $round: [violation_count $drc_report] violations left"
+  lappend continued [continue_route $drc_report $route_layers]
 }
 
 # Only if that does not close is every signal net but the clock tree's routed again.
@@ -303,9 +329,11 @@ puts $handle "base wires held aside [dict size $copies]"
 puts $handle "gcells over capacity [dict size $overflow]"
 puts $handle "nets taken up across them $taken_up"
 puts $handle "nets held [llength $held]"
+puts $handle "changed nets free $touched_free"
 puts $handle "nets free beside new cells $beside"
 puts $handle "route with held nets $held_route"
 puts $handle "violations after the route $route_violations"
+puts $handle "violations after each continued call, after the route and after each rip-up round $continued"
 puts $handle "nets taken up at violations after it $ripped"
 puts $handle "full reroute $full_reroute"
 puts $handle "base nets that the route changed $moved_by_route"
