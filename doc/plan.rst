@@ -1001,10 +1001,10 @@ the write hit, and the ``u_be`` mask gates beside that macro's write port
 (record ``eco_contained``). The band has no free sites reserved, so the new
 cells take the sites that fill held, and the route of the change takes up the
 base wires across the band's overflow. No existing cell moves (the limit is
-400). On the base of record ``shift_case`` the rip-up rounds of the route leave
-violations, so the stage routes every signal net again, and 34,807 nets count as
-rerouted against the goal of 10,000. On the base before the ``scan_en`` port
-buffer it was 10,068, and at release 1.2 9,817.
+400). The route closes without routing every net again, and 10,223 nets count
+as rerouted at the stage, 10,220 at sign-off, against the goal of 10,000: 2,011
+new, 2,425 with changed pins, 68 removed and 5,719 base nets whose wires the
+route moved in the tracker band (record ``eco_route_continue``).
 
 Macros, pins, clock tree and power grid are frozen, at most 400 existing cells
 move, and new flip-flops join existing clock leaves and scan chains. The ECO is a

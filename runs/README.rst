@@ -196,6 +196,17 @@ standard cell and macro area of the final stage.
      - 11,808 um2, 11,986 um2
      - ``shift`` timed with ``scan_en`` held on the SE pins, a port buffer on ``scan_en``; base SIGNOFF PASS (setup +78.5 ps, hold +8.0 ps in both modes), ECO SIGNOFF OPEN on 34,804 nets rerouted (its route fell back to routing every signal net), setup +43.0 ps, hold +7.6 ps
 
+   * - ``eco_route_continue``
+     - flow of commit 45a1386, ECO on the base of ``shift_case``
+     - GDS, ECO
+     - +23.65 ps
+     - 0
+     - +8.09 ps
+     - not read
+     - 0
+     - 11,986 um2
+     - the ECO's route frees the changed nets that kept their wires and continues a route that leaves violations before taking nets up; it closes without the full reroute, 10,223 nets rerouted (34,807 before), SIGNOFF OPEN on 10,220 against 10,000, setup +24.0 ps, hold +8.1 ps; base SIGNOFF PASS unchanged
+
 Records
 -------
 
@@ -275,3 +286,6 @@ tracker band west of the array is the most used region.
   flip-flops' and clock gates' SE pins instead of the port, the endpoints that
   each mode times before and after, the port buffer that ``scan_en`` then needs,
   and the ECO route on the new base.
+- ``eco_route_continue.rst``: why the ECO's route fell back to routing every
+  net on the base with the ``scan_en`` buffer, the route stage that closes
+  without it, the attempts, and the base nets that the route still moves.
