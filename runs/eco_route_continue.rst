@@ -200,6 +200,13 @@ with the thread count given; none of them is in the flow.
      - not counted
      - closed in rip-up round 1; the route changed 6,762 base nets, 866 got
        their wires back (5,896 moved)
+   * - the flow, then the 3,666 base nets whose given-back wires meet new ones
+       routed once more from fresh guides with every base wire held, so that the
+       nets they displace keep theirs, 6 threads
+     - not counted
+     - the router's first pass left 317,731 violations and ended at once
+       (``DRT-9910 ... this layout does not close``, pins and wires hemmed in
+       across the band), leaving the 3,666 nets open; stopped
 
 Cause of the miss that is left
 ------------------------------
@@ -212,7 +219,9 @@ keeps each base wire that fits beside the new ones. About 2,500 of the moved bas
 nets are among the 2,916 that the stage takes up across the overflow of the
 tracker band, and most of the others lie in the band too (read from the stage's
 net list against the base's DEF). Routed without that take-up, the stage moved
-more base nets (5,896 against 5,686), so the take-up stays. The band has no
+more base nets (5,896 against 5,686), so the take-up stays. Routing the base
+nets that cannot have their wires back once more round the held base wires, so
+that the nets they displace in turn keep theirs, found no room in the band. The band has no
 room for the change's new wires without moving about as many base nets as
 before the ``scan_en`` buffer (5,524 at the stage of record
 ``hold_recovery_1_3``).
