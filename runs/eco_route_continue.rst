@@ -147,8 +147,10 @@ Checks
   unconstrained). ``make eco-equivalence``: EQUIVALENT. ``make views-eco``:
   views check 13 of 13. ``make eco-base-paths``: 20 of the base's 20 worst
   paths found in the ECO, -26.1 to +3.3 ps, mean -3.5 ps.
-* Not run on this layout: seeded DRC draws beyond sign-off's own, ``signoff run
-  --release`` (the ECO's open goal fails it), and CI from a fresh clone.
+* CI (``.ci/run``) from a fresh clone of commit 7a93f46 with an empty HOME
+  passed in 361 s; it does not build the ECO's layout.
+* Not run on this layout: seeded DRC draws beyond sign-off's own, and
+  ``signoff run --release`` (the ECO's open goal fails it).
 
 Open
 ----
