@@ -16,3 +16,8 @@ proc hook_routed_setup {margin} {
   global rcx_rules
   repair_routed_timing -skip_hold -setup_margin $margin -extract_args [list -ext_model_file $rcx_rules]
 }
+
+# words for each detailed route of the ECO: the nets given are routed first and give way last
+proc hook_route_first {nets} {
+  return [list -first_nets $nets]
+}
