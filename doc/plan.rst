@@ -1064,14 +1064,18 @@ change and keeps the base's wires elsewhere.
    M1 to M3 passes within 0.2 um of a new cell and may have to give way to its
    pins. The changed and the taken-up nets are then routed from fresh guides, and
    the held wires come back.
-4. Where violations are left, the route is continued from its wires, without
+4. In every route call of the stage the base's nets are routed first and give
+   way last, by the layout tool's route order (*Tools*, section Layout hooks),
+   so that the router makes room by moving the change's own nets, which count
+   as rerouted anyway, before it moves a base net.
+5. Where violations are left, the route is continued from its wires, without
    taking a net up, for as long as each call lowers their count, up to three
    calls: the router ends a call once the count stops falling, and a further call
    goes on from there. The nets at the violations that are still left are then
    taken up and routed again, and that route is continued in turn, up to three
    times. Only if that does not close is every signal net but the clock tree's
    routed again.
-5. Each base net whose wire the route changed gets its base wire back. Where a
+6. Each base net whose wire the route changed gets its base wire back. Where a
    base wire meets a violation, its net takes the route's wire again, until no
    base wire that was given back meets one.
 

@@ -47,7 +47,7 @@ proc continue_route {drc_report route_layers} {
   set counts {}
   set count [violation_count $drc_report]
   for {set call 1} {$call <= 3 && $count > 0} {incr call} {
-    detailed_route -output_drc $drc_report {*}$route_layers -verbose 1
+    detailed_route -output_drc $drc_report {*}$route_layers -verbose 1 {*}$::base_first
     set after [violation_count $drc_report]
     lappend counts $after
     puts "continued route $call: $count violations before, $after after"
@@ -111,6 +111,11 @@ foreach net [$block getNets] {
   dict set copies [$net getName] [list $copy [wire_shapes $wire]]
 }
 puts "base wires held aside: [dict size $copies]"
+# Every route call below routes the base's nets first and lets them give way last, so that the router makes room by
+# moving the change's own nets, which are rerouted anyway, before it moves a base net. OpenROAD's router has no such
+# order, so the stage needs the layout hook that gives it.
+if {![llength [info procs hook_route_first]]} { error "no route order: the layout hooks define no hook_route_first" }
+set ::base_first [hook_route_first [dict keys $copies]]
 
 # overflow of the global route
 # The overflow is measured against every free track. The layer adjustment that the base's route keeps for the detailed
@@ -228,12 +233,12 @@ puts "nets held: [llength $held], changed nets free: $touched_free, free beside 
 set drc_report $report_dir/eco_route_drc.rpt
 global_route -congestion_report_file $report_dir/eco_congestion.rpt
 set held_route 1
-if {[catch { detailed_route -output_drc $drc_report {*}$route_layers -verbose 1 } message]} {
+if {[catch { detailed_route -output_drc $drc_report {*}$route_layers -verbose 1 {*}$::base_first } message]} {
   puts "route with held nets stopped: $message"
   set held_route 0
   foreach entry $held { release_net $entry }
   set held {}
-  detailed_route -output_drc $drc_report {*}$route_layers -verbose 1
+  detailed_route -output_drc $drc_report {*}$route_layers -verbose 1 {*}$::base_first
 }
 foreach entry $held { release_net $entry }
 detailed_route -check_only -output_drc $drc_report {*}$route_layers
@@ -255,7 +260,7 @@ for {set round 1} {$round <= 3 && [violation_count $drc_report] > 0} {incr round
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $drc_report {*}$route_layers -verbose 1
+  detailed_route -output_drc $drc_report {*}$route_layers -verbose 1 {*}$::base_first
   puts "rip-up round $round: [violation_count $drc_report] violations left"
   lappend continued [continue_route $drc_report $route_layers]
 }
@@ -265,7 +270,7 @@ set full_reroute [expr {[violation_count $drc_report] > 0}]
 if {$full_reroute} {
   destroy_signal_wires
   global_route -congestion_report_file $report_dir/eco_congestion.rpt
-  detailed_route -output_drc $drc_report {*}$route_layers -verbose 1
+  detailed_route -output_drc $drc_report {*}$route_layers -verbose 1 {*}$::base_first
 }
 
 # revert pass
@@ -316,7 +321,7 @@ foreach holder $holders { odb::dbNet_destroy $holder }
 detailed_route -check_only -output_drc $drc_report {*}$route_layers
 set left [violation_count $drc_report]
 if {$left > 0} {
-  detailed_route -output_drc $drc_report {*}$route_layers -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc_report {*}$route_layers -droute_end_iter 64 -verbose 1 {*}$::base_first
   set left [violation_count $drc_report]
 }
 foreach net [$block getNets] {
