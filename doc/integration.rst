@@ -166,21 +166,21 @@ clock arrival given in `Port budgets`_.
      - 157.4 ps
      - 350 ps
    * - insertion delay, ECO
-     - 236.8 ps
-     - 163.0 ps
+     - 231.0 ps
+     - 157.4 ps
      - 350 ps
    * - skew over every register and macro clock pin, base
      - 68.6 ps
      - 52.6 ps
      - 80 ps
    * - skew, ECO
-     - 69.7 ps
-     - 52.9 ps
+     - 70.1 ps
+     - 52.1 ps
      - 80 ps
 
 These figures are from ``make clock-check`` on the final layouts of records
-``shift_case`` (base, flow at commit 7698c54) and ``eco_route_continue`` (ECO,
-flow at commit 45a1386), without the derates for variation. The
+``shift_case`` (base, flow at commit 7698c54) and ``eco_route_first`` (ECO,
+flow at commit e56ceb1), without the derates for variation. The
 macros are clocked ahead of their staging registers by design and are the
 earliest clock pins, so they set the skew.
 
@@ -296,7 +296,7 @@ no driving cell is set.
 
 The figures are in ps, from the base revision's views of the final layout of
 record ``shift_case``, timed by OpenSTA on the delivered netlist and SPEF.
-The ECO's views (record ``eco_route_continue``) read a ``clk`` mean of 205.2, 163.3 and 141.9 ps.
+The ECO's views (record ``eco_route_first``) read a ``clk`` mean of 200.4, 159.1 and 137.9 ps.
 The ECO revision's views carry their own figures in the same form. They are the same in ``func`` and ``shift``, because both modes see the
 same tree. Sign-off's report gives a mean of 203.6 ps at SS, 7.5 ps above the delivered
 figure, on the same parasitics; how its mean is taken was not traced. The delivered SDC and
@@ -304,9 +304,10 @@ SPEF agree with each other, which is what the top's timing needs.
 
 The block keeps a hold margin for the top: after the 8 ps hold uncertainty, its
 worst hold slack at FF at sign-off is +8.0 ps for the base (record
-``shift_case``) and +8.1 ps for the ECO (record ``eco_route_continue``), both in
+``shift_case``) and +8.0 ps for the ECO (record ``eco_route_first``), both in
 ``func`` and ``shift``. Timed without input drivers, as the delivered views are,
-the base reads +8.0 ps and the ECO +7.4 ps. The layout gives each endpoint
+the base reads +8.0 ps and the ECO +5.3 ps, the latter on ``fab_wr_data[230]``
+into a FIFO slot, a port path that the top's own driver lengthens. The layout gives each endpoint
 whose hold slack at FF is still under 8 ps, on parasitics extracted as sign-off
 extracts them, a delay cell of its own, so that a top whose clock reaches ``clk`` with another slew, or whose flat
 timing reads the block's wires beside its own, can read hold inside the block up
@@ -338,7 +339,7 @@ The specification allows a static IR drop of 3% of 0.7 V, 21 mV, on each rail,
 with each macro counted at 2 mW. The drops of the block and of the top's grid
 above it add, so the limit is shared between the two levels. Sign-off measured
 the base from its M9 pins at 1.12% on ``VDD`` and 1.26% on ``VSS``, and the ECO
-at 1.12% and 1.27% (records ``shift_case`` and ``eco_route_continue``). Under the block's load, the
+at 1.12% and 1.27% (records ``shift_case`` and ``eco_route_first``). Under the block's load, the
 top's grid must therefore deliver the supply to the block's M9 pins with at most
 1.88% (13.2 mV) of drop on ``VDD`` and 1.73% (12.1 mV) on ``VSS``, taking the
 larger drop of the two revisions.
@@ -437,10 +438,11 @@ with the same pins, views and placement.
    * - cells added
      - none
      - 552 cells and one flip-flop in synthesis (record ``eco_synth``). In the
-       layout 2,096 cells added, 372 of them by repair, 20 by the repair on
-       extracted routes and 23 delay cells for the top's hold margin, and 153
-       removed, most in the tracker band (record ``eco_route_continue``). The
-       flip-flop sits on an existing clock leaf and scan chain 7.
+       layout 2,081 cells added, 372 of them by repair, 11 by the repair on
+       extracted routes and 17 delay cells for the top's hold margin, and 153
+       removed, most in the tracker band (record ``eco_route_first``). The
+       flip-flop sits on an existing clock leaf and on the scan chain of
+       ``scan_in[6]``, which it lengthens to 672 cells.
    * - existing cells moved
      - none
      - 0 (at most 400)
@@ -449,10 +451,10 @@ with the same pins, views and placement.
      - ``build/sbe_eco/views``
    * - nets routed again against the base
      - none
-     - 10,220 by sign-off's count (goal 10,000, open)
+     - 9,328 by sign-off's count (goal 10,000)
    * - sign-off setup at SS and hold at FF
      - +78.5 ps, +8.0 ps
-     - +24.0 ps, +8.1 ps
+     - +24.3 ps, +8.0 ps
 
 The outline, the pins, the macros, the clock tree and the power grid are frozen
 for the ECO, so `Placement`_, `Pins`_ and the supply straps in `Power`_ hold for

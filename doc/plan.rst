@@ -1001,10 +1001,10 @@ the write hit, and the ``u_be`` mask gates beside that macro's write port
 (record ``eco_contained``). The band has no free sites reserved, so the new
 cells take the sites that fill held, and the route of the change takes up the
 base wires across the band's overflow. No existing cell moves (the limit is
-400). The route closes without routing every net again, and 10,223 nets count
-as rerouted at the stage, 10,220 at sign-off, against the goal of 10,000: 2,011
-new, 2,425 with changed pins, 68 removed and 5,719 base nets whose wires the
-route moved in the tracker band (record ``eco_route_continue``).
+400). The route closes without routing every net again, and 9,331 nets count
+as rerouted at the stage, 9,328 at sign-off, against the goal of 10,000: 1,996
+new, 2,412 with changed pins, 68 removed and 4,855 base nets whose wires the
+route moved in the tracker band (record ``eco_route_first``).
 
 Macros, pins, clock tree and power grid are frozen, at most 400 existing cells
 move, and new flip-flops join existing clock leaves and scan chains. The ECO is a

@@ -207,6 +207,17 @@ standard cell and macro area of the final stage.
      - 11,986 um2
      - the ECO's route frees the changed nets that kept their wires and continues a route that leaves violations before taking nets up; it closes without the full reroute, 10,223 nets rerouted (34,807 before), SIGNOFF OPEN on 10,220 against 10,000, setup +24.0 ps, hold +8.1 ps; base SIGNOFF PASS unchanged
 
+   * - ``eco_route_first``
+     - flow of commit e56ceb1, ECO on the base of ``shift_case``
+     - GDS, ECO
+     - +23.98 ps
+     - 0
+     - +8.04 ps
+     - not read
+     - 0
+     - 11,986 um2
+     - every route call of the ECO routes the base's nets first and moves them last; the route closes in its first continued call, 9,331 nets rerouted at the stage (10,223 before), SIGNOFF PASS with 9,328 against 10,000, setup +24.3 ps, hold +8.0 ps; base SIGNOFF PASS unchanged
+
 Records
 -------
 
@@ -289,3 +300,6 @@ tracker band west of the array is the most used region.
 - ``eco_route_continue.rst``: why the ECO's route fell back to routing every
   net on the base with the ``scan_en`` buffer, the route stage that closes
   without it, the attempts, and the base nets that the route still moves.
+- ``eco_route_first.rst``: the route order that has the ECO's router move the
+  change's own nets before the base's, the nets rerouted before and after, and
+  both revisions' sign-off on it.

@@ -43,7 +43,7 @@ Change
 With the change, the stage on the same database ran as follows (its log,
 ``build/sbe_eco/logs/eco_route.log``, 8 threads)::
 
-   nets held: 51438, changed nets free: 398, free beside new cells: 7883
+   nets held: 51438, changed nets free: 1453, free beside new cells: 7883
    route with held nets: 1,401 violations left
    continued route 1: 1401 violations before, 1995 after
    rip-up round 1: 345 violations left

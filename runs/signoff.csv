@@ -18,16 +18,16 @@ sbe,wire_length_um,710300
 sbe_eco,bench_accept_to_bisnp_max,3
 sbe_eco,bench_cycles,3018
 sbe_eco,bench_lines_per_ns,1
-sbe_eco,cell_area_um2,9522.23
+sbe_eco,cell_area_um2,9521.59
 sbe_eco,core_area_um2,21144.5
 sbe_eco,die_area_um2,22445.3
 sbe_eco,excepted_endpoints,5852
 sbe_eco,exceptions,11
-sbe_eco,hold_slack_ns,0.008056
+sbe_eco,hold_slack_ns,0.008032
 sbe_eco,max_delays_ns,11
 sbe_eco,period_ns,1
-sbe_eco,power_mw,97.8616
-sbe_eco,setup_slack_ns,0.024001
+sbe_eco,power_mw,97.8683
+sbe_eco,setup_slack_ns,0.024339
 sbe_eco,synth_cells,55387
 sbe_eco,timed_endpoints,46009
-sbe_eco,wire_length_um,742818
+sbe_eco,wire_length_um,742354
