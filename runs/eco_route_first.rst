@@ -178,6 +178,8 @@ Checks
   unconstrained). ``make eco-equivalence``: EQUIVALENT. ``make views-eco``:
   views check 13 of 13. ``make eco-base-paths``: 20 of the base's 20 worst
   paths found in the ECO, -22.1 to +6.3 ps, mean -1.1 ps.
+* CI (``.ci/run``) from a fresh clone of commit 19749cc with an empty HOME
+  passed in 336 s; it does not build the ECO's layout.
 * Not run on this layout: seeded DRC draws beyond sign-off's own, and
   ``signoff run --release``.
 
