@@ -180,6 +180,13 @@ Checks
   paths found in the ECO, -22.1 to +6.3 ps, mean -1.1 ps.
 * CI (``.ci/run``) from a fresh clone of commit 19749cc with an empty HOME
   passed in 336 s; it does not build the ECO's layout.
+* ``make signoff`` from a fresh clone of commit 32acaf6 into an empty build
+  folder, alone on the machine as one command, in 56 minutes: both revisions
+  rebuilt to the hashes above, GDS included (base GDS ``e882f682…``), ``SIGNOFF
+  PASS sbe: 28 passed`` and ``SIGNOFF PASS sbe_eco: 29 passed``, with every own
+  check of both passing (base exit 0, ECO exit 0). In that clone sign-off's
+  ``lock`` check was not applicable, since the source of the locked limits that
+  it compares lies outside the repository; it passed in the working checkout.
 * Not run on this layout: seeded DRC draws beyond sign-off's own, and
   ``signoff run --release``.
 
