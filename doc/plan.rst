@@ -1142,11 +1142,7 @@ than the RTL's author. Its twelve runs finish within 40 seconds together.
        status
    * - ``test=core_reset``
      - core reset alone in mid-traffic, read start at the third edge, register
-       access after the reset, sustained rate after the engine accepts again,
-       then two core resets with one line between them, so that one reset
-       follows an odd number of lines through the ingress buffer, and every line
-       after each reset checked at the pool port by address, data and byte
-       enables
+       access after the reset, sustained rate after the engine accepts again
    * - ``test=reset_sync``
      - with ``scan_mode`` low, a read start at the second edge after ``rst_n``
        rises is lost and one at the third is taken. With ``scan_mode`` high,

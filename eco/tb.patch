@@ -74,7 +74,7 @@ index 81d3ad1..2f44270 100644
    localparam int HOST_DEPTH = 16;
    localparam int POOL_DEPTH = 16;
 diff --git a/tb/sbe_tb.sv b/tb/sbe_tb.sv
-index 2cc0097..5159456 100644
+index da4a9f7..a32495c 100644
 --- a/tb/sbe_tb.sv
 +++ b/tb/sbe_tb.sv
 @@ -220,6 +220,9 @@ module sbe_tb;
@@ -191,7 +191,7 @@ index 2cc0097..5159456 100644
      reg_expect(REG_STATUS, 32'h011F_FF01, 32'h0000_0001);
  
      // responses to bad accesses
-@@ -2234,7 +2272,7 @@ module sbe_tb;
+@@ -2195,7 +2233,7 @@ module sbe_tb;
      read_done_delay = 6;
      pool_image.delete();
      pool_image_be.delete();
@@ -200,7 +200,7 @@ index 2cc0097..5159456 100644
      accepted_before = sb_accepted;
      enabled = 0;
      for (int i = 0; i < CASE_RECORDS; i++) begin
-@@ -2286,9 +2324,10 @@ module sbe_tb;
+@@ -2247,9 +2285,10 @@ module sbe_tb;
          end
          4'd6: begin
            automatic int h = int'(result[627:625]);
@@ -214,7 +214,7 @@ index 2cc0097..5159456 100644
            end
          end
          4'd7: begin
-@@ -2312,6 +2351,536 @@ module sbe_tb;
+@@ -2273,6 +2312,536 @@ module sbe_tb;
    endtask
  
  
@@ -751,7 +751,7 @@ index 2cc0097..5159456 100644
    // watchdog
    int watchdog_edges = 200000;
  
-@@ -2327,7 +2896,7 @@ module sbe_tb;
+@@ -2288,7 +2857,7 @@ module sbe_tb;
    // Each test runs in a process of its own. The simulator compiles every process as one function with
    // all its tasks inlined, and a single process holding every test took about 18 minutes to compile.
    event start_workload, start_chain, start_read, start_picker, start_order, start_regs, start_core_reset,
@@ -760,7 +760,7 @@ index 2cc0097..5159456 100644
  
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -2339,6 +2908,7 @@ module sbe_tb;
+@@ -2300,6 +2869,7 @@ module sbe_tb;
      case (test_name)
        "workload":   -> start_workload;
        "chain":      -> start_chain;
@@ -768,7 +768,7 @@ index 2cc0097..5159456 100644
        "read":       -> start_read;
        "picker":     -> start_picker;
        "order":      -> start_order;
-@@ -2369,6 +2939,14 @@ module sbe_tb;
+@@ -2330,6 +2900,14 @@ module sbe_tb;
      drain();
      test_retire();
      drain();
@@ -783,7 +783,7 @@ index 2cc0097..5159456 100644
      finish_bench();
    end
  
-@@ -2446,8 +3024,8 @@ module sbe_tb;
+@@ -2407,8 +2985,8 @@ module sbe_tb;
        $display("accept to BISnp: %0d writes measured", sb_latency_count);
        $display("FIGURE accept_to_bisnp_max %0d", sb_latency_max);
      end

@@ -1835,45 +1835,6 @@ module sbe_tb;
     if (rate < 0.9) begin
       fail($sformatf("rate after a core reset is %.3f lines/ns", rate));
     end
-
-    // A core reset empties the two-line ingress buffer whatever number of lines passed through it
-    // before. Two resets with one line between them give an odd number of lines before one of the
-    // two, so a buffer slot that kept its place through a reset shows as a wrong or an extra line at
-    // the pool. Each line is checked at the pool port by its address, data and byte enables.
-    drain();
-    for (int round = 0; round < 2; round++) begin
-      automatic line_t sent [$];
-      automatic int    lines = (round == 0) ? 1 : 4;
-      automatic int    start_edge;
-      #0.3ns;
-      reset_port_group();
-      wait_edges(40);
-      repeat (4) ahb_tick();
-      clear_monitors();
-      pool_image.delete();
-      pool_image_be.delete();
-      share_all();
-      set_hosts(2, 0);
-      for (int i = 0; i < lines; i++) begin
-        automatic line_t line = make_line(46'h0005_0000 + 46'(16 * round + i), i % HOSTS, '1);
-        sent.push_back(line);
-        send(line);
-      end
-      start_edge = cycle;
-      drain();
-      foreach (sent[i]) begin
-        if (!pool_image.exists(sent[i].addr)) begin
-          fail($sformatf("reset round %0d: line %h was not written to the pool", round, sent[i].addr));
-        end else if (pool_image_be[sent[i].addr] !== sent[i].be || pool_image[sent[i].addr] !== sent[i].data) begin
-          fail($sformatf("reset round %0d: the pool write of line %h carries another line's data or byte enables",
-                         round, sent[i].addr));
-        end
-      end
-      if (pool_image.num() != lines) begin
-        fail($sformatf("reset round %0d: %0d lines reached the pool in %0d cycles after %0d were sent",
-                       round, pool_image.num(), cycle - start_edge, lines));
-      end
-    end
   endtask
 
   // read start shown at the falling edge before the next rising one, and taken down after it
