@@ -52,7 +52,7 @@ FORCE:
 
 
 .PHONY: own-checks-base mode-endpoints clock-check slvt-check hold-count power-groups layout-figures script-tests eco-src eco-synth eco-bench eco-update-counts ci-eco eco-grid-check eco-equivalence eco-checks eco-base-paths
-.PHONY: bench bench-four-state model synth synth-units floorplan place cts route final eco views views-base views-eco revision-views equivalence early \
+.PHONY: bench bench-extra eco-bench-extra bench-four-state model synth synth-units floorplan place cts route final eco views views-base views-eco revision-views equivalence early \
 	ci-flow ci floorplan-check scan-check x-check signoff clean
 
 # testbench
@@ -79,6 +79,37 @@ bench: $(BENCH_BINARY)
 	done < $(BENCH_DIR)/runs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The extra bench of the sign-off configuration, which sign-off's coverage and mutants run beside the
+# specification's bench: the ECO folder takes the ECO configuration's, on the patched RTL.
+EXTRA_CONFIG := $(if $(filter $(ECO_BUILD_DIR),$(BUILD_DIR)),signoff/$(DESIGN)_eco.toml,$(SIGNOFF_CONFIG))
+EXTRA_DIR := $(BUILD_DIR)/extra_bench
+EXTRA_TOP := $(shell python3 scripts/extra_bench.py $(EXTRA_CONFIG) top)
+EXTRA_FILES := $(shell python3 scripts/extra_bench.py $(EXTRA_CONFIG) files)
+EXTRA_BINARY := $(EXTRA_DIR)/$(EXTRA_TOP)
+
+$(EXTRA_BINARY): BENCH_TOP := $(EXTRA_TOP)
+$(EXTRA_BINARY): BENCH_FILES := $(EXTRA_FILES)
+$(EXTRA_BINARY): FORCE
+	@python3 scripts/extra_bench.py $(EXTRA_CONFIG) top > /dev/null
+	@mkdir -p $(EXTRA_DIR)
+	$(call by_content,$@,$(RTL_FILES) $(BENCH_MODELS) $(EXTRA_FILES),$(SIM_VERSION),$(call bench_build,$(EXTRA_DIR)))
+
+bench-extra: $(EXTRA_BINARY)
+	@python3 scripts/extra_bench.py $(EXTRA_CONFIG) plusargs > $(EXTRA_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while read -r words; do \
+		name=$(EXTRA_TOP):$$(echo "$$words" | tr -d '+' | tr ' ' ','); \
+		log=$(EXTRA_DIR)/$$(echo "$$words" | tr -d '+' | tr ' ' ',').log; \
+		$(EXTRA_BINARY) $$words +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+		if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+			passed=$$((passed + 1)); echo "pass  $$name"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL  $$name  ($$log)"; \
+		fi; \
+	done < $(EXTRA_DIR)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ -s $(EXTRA_DIR)/runs.txt ] && [ $$failed -eq 0 ]
 
 # the same runs in the four-state simulator
 bench-four-state:
@@ -275,6 +306,9 @@ eco-synth: $(ECO_DESIGN) $(BASE_SYNTH)
 eco-bench: $(ECO_DESIGN)
 	$(ECO_MAKE) bench
 
+eco-bench-extra: $(ECO_DESIGN)
+	$(ECO_MAKE) bench-extra
+
 # functional ECO on the routed base: the patched netlist takes the base's scan chains, then the ECO stage places,
 # stitches and routes the change
 ECO_SYNTH := $(ECO_BUILD_DIR)/synth/$(DESIGN).v
@@ -386,15 +420,19 @@ endef
 
 ci-flow: $(BUILD_DIR)/3_place.odb
 
+# the testbench groups of the base revision, then its second bench run alone
 ci-bench:
-	$(call ci_part,signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) --out build/signoff-ci-bench -j $(CI_BENCH_THREADS))
+	$(call ci_part,status=0; signoff run $(SIGNOFF_CONFIG) --only $(CI_BENCH_CHECKS) --out build/signoff-ci-bench -j $(CI_BENCH_THREADS) || status=1; \
+		$(MAKE) --no-print-directory bench-extra NUM_THREADS=$(CI_BENCH_THREADS) || status=1; exit $$status)
 
 ci-mutants:
 	$(call ci_part,signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff-ci-mutants -j $(CI_MUTANT_THREADS))
 
-# the ECO revision's lock, design and testbench checks on the patched copy
+# the ECO revision's lock, design and testbench checks on the patched copy, then its second bench
 ci-eco:
-	$(call ci_part,$(MAKE) --no-print-directory eco-src && signoff run signoff/sbe_eco.toml --only $(CI_ECO_CHECKS) --out build/signoff-ci-eco -j $(CI_ECO_THREADS))
+	$(call ci_part,$(MAKE) --no-print-directory eco-src && { status=0; \
+		signoff run signoff/sbe_eco.toml --only $(CI_ECO_CHECKS) --out build/signoff-ci-eco -j $(CI_ECO_THREADS) || status=1; \
+		$(MAKE) --no-print-directory eco-bench-extra NUM_THREADS=$(CI_ECO_THREADS) || status=1; exit $$status; })
 
 ci-layout:
 	$(call ci_part,$(MAKE) --no-print-directory ci-flow NUM_THREADS=$(CI_LAYOUT_THREADS) LAYOUT_THREADS=$(CI_LAYOUT_THREADS))

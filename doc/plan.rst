@@ -1159,6 +1159,32 @@ than the RTL's author. Its twelve runs finish within 40 seconds together.
      - mixed traffic over a few lines, overlapping regions and withheld credit,
        checked by the scoreboard (``+seed=1`` and ``+seed=2``)
 
+A second bench, ``tests/bench/sbe_reset_tb.sv`` (top ``sbe_reset_tb``, one run,
+``+test=rounds``), drives ``sbe`` through core resets between rounds of full-line
+writes that every host but the writer shares. The rounds send 1, 2, 3, 4, 1 and 6
+lines, each to lines of its own, and each ends with a core reset once all its
+lines have been written to the pool, so that resets follow both odd and even
+numbers of lines through the two-line ingress buffer. A last reset falls with 12
+lines accepted and none yet written, and a round of 3 lines follows it. After each
+reset every pool write and every BISnp must belong to a line sent since that
+reset; each pool write must carry that line's data, byte enables and host with
+no poison, each line is written once, and each round gives 7 BISnps a line.
+
+The twelve runs above leave the ingress buffer's slot pointers unchecked across a
+core reset: with the reset of the read slot pointer removed from
+``sbe_ingress``, all twelve pass in both revisions, so at each of their core
+resets that traffic follows, that pointer already holds its reset value. The
+second bench fails on that fault in both revisions, with pool writes that carry
+another line's data, lines written twice and BISnps for lines not in flight.
+
+Both sign-off configurations name the second bench as an extra bench, which
+sign-off's coverage and mutants run beside the twelve runs and which does not
+count at a release. Both also list that fault, ``ingress_read_slot_reset``
+(``tests/faults/ingress_read_slot_reset.patch``): sign-off's faults check plants
+it in a copy of the project and passes only if the second bench then fails.
+``make bench-extra`` and ``make eco-bench-extra`` run the second bench on either
+revision, and CI runs both.
+
 The ``workload`` and ``picker`` runs time accept to BISnp for every write that
 is not stalled and has a credit in hand, from the accept edge to the cycle in
 which its last BISnp is on a port, and print the worst as ``FIGURE

@@ -101,3 +101,17 @@ max = 9558.8
 [[goal]]
 figure = "power_mw"
 max = 97.87
+
+# a second bench of sbe: core resets between rounds of writes, each followed by the lines checked at the
+# pool and BISnp ports; its top runs beside the specification's bench in coverage and mutants
+[[extra_bench]]
+top = "sbe_reset_tb"
+files = ["tb/sbe_bench_pkg.sv", "tb/sbe_tb_host.sv", "tb/sbe_tb_pool.sv", "tests/bench/sbe_reset_tb.sv"]
+plusargs = ["+test=rounds"]
+
+# the core reset leaves the ingress buffer's read slot pointer as it was: only the second bench catches it
+[[fault]]
+name = "ingress_read_slot_reset"
+patch = "tests/faults/ingress_read_slot_reset.patch"
+command = "make --no-print-directory bench-extra"
+says = "FAIL  sbe_reset_tb:test=rounds"

@@ -121,3 +121,17 @@ figure = "cells_resized"
 [[goal]]
 figure = "nets_rerouted"
 max = 10000
+
+# a second bench of sbe: core resets between rounds of writes, each followed by the lines checked at the
+# pool and BISnp ports; its top runs beside the specification's bench in coverage and mutants
+[[extra_bench]]
+top = "sbe_reset_tb"
+files = ["tb/sbe_bench_pkg.sv", "tb/sbe_tb_host.sv", "tb/sbe_tb_pool.sv", "tests/bench/sbe_reset_tb.sv"]
+plusargs = ["+test=rounds"]
+
+# the core reset leaves the ingress buffer's read slot pointer as it was: only the second bench catches it
+[[fault]]
+name = "ingress_read_slot_reset"
+patch = "tests/faults/ingress_read_slot_reset.patch"
+command = "make --no-print-directory eco-bench-extra"
+says = "FAIL  sbe_reset_tb:test=rounds"
