@@ -303,3 +303,6 @@ tracker band west of the array is the most used region.
 - ``eco_route_first.rst``: the route order that has the ECO's router move the
   change's own nets before the base's, the nets rerouted before and after, and
   both revisions' sign-off on it.
+- ``reset_bench.rst``: the second bench of core resets between rounds of
+  writes, the fault in the ingress buffer that only it catches, and the
+  sign-off runs of both revisions with it.
