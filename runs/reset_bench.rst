@@ -98,6 +98,10 @@ project without 277 built files of over 1 MB; its bench builds from the RTL.
 
 The ECO layout of record ``eco_route_first``, unchanged in this run.
 
+CI from a fresh clone of commit bd31bc6 with an empty HOME passed in 556 s;
+its bench and ECO parts ran the second bench on both revisions
+(``pass  sbe_reset_tb:test=rounds``).
+
 What stays open
 ---------------
 
